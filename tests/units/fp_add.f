@@ -1,0 +1,2 @@
+rtl/fp_add.sv
+tests/units/fp_add_tb.sv

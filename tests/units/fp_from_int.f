@@ -1,0 +1,2 @@
+rtl/fp_from_int.sv
+tests/units/fp_from_int_tb.sv

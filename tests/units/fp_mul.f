@@ -1,0 +1,2 @@
+rtl/fp_mul.sv
+tests/units/fp_mul_tb.sv
