@@ -1,0 +1,157 @@
+Primrose-ARP integration notes
+==============================
+
+Primrose-ARP is delivered as one hardened top, ``arp_top``, that contains eight placed copies of
+one hardened partition, ``arp_beam``. Chip integration places ``arp_top`` as a block, drives its
+two streams and its feedthrough, feeds its power mesh and provides its clock, reset and scan.
+These notes collect what integration needs. The ports and their rules are specified in
+*Primrose-ARP interface*, and the floorplan, clocking and budgets in *Primrose-ARP
+specification*.
+
+
+Views
+-----
+
+The Makefile builds the hand-off views of both levels from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - content
+   * - GDS
+     - ``arp_top`` with the eight partitions merged, and ``arp_beam`` alone
+   * - LEF
+     - abstract of ``arp_top`` for the chip floorplan, and of ``arp_beam`` as the top uses it
+   * - Liberty
+     - timing views of ``arp_beam`` at the slow and fast corners, as the top uses them, and of
+       ``arp_top``
+   * - netlist
+     - the routed netlists of both levels, with stitched scan chains
+   * - SPEF
+     - extracted parasitics of both levels
+   * - SDC
+     - the constraint set of both levels in both modes
+
+The timing views of the partition are made from its closing run. Where a view rests on an
+abstract or typical-only SRAM model, the timing it gives is an estimate.
+
+
+Constraints and budgets
+-----------------------
+
+The constraints are arranged by level and by mode, functional (850 MHz, ``scan_en`` at 0) and
+scan shift (100 MHz, ``scan_en`` at 1). Both modes use an uncertainty of 35 ps for setup and
+8 ps for hold, and 5% OCV.
+
+The top's port budgets count from the mean clock arrival at the top's registers, so the clock
+insertion delay of the block cancels. Chip integration must therefore measure its own share of
+each interface from the same reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``s_axis_*`` in, ``s_axis_tready`` out
+     - 530 ps
+     - 530 ps
+   * - ``m_axis_tready`` in, ``m_axis_*`` out
+     - 470 ps
+     - 470 ps
+   * - ``ft_in``
+     - 650 ps
+     -
+   * - ``ft_out``
+     -
+     - 590 ps
+   * - ``scan_in``, ``scan_out``
+     - 588 ps
+     - 588 ps
+
+The outside driver is taken as ``BUFx2_ASAP7_75t_R`` and the outside load as 5 fF on every
+port. ``rst_n`` is asynchronous, and its wire inside the block to the synchronizer is bounded to
+one cycle.
+
+The partition has one constraint set for all eight instances, both orientations, all four
+positions and the feedthrough live or tied off. Its version 1 budgets and the version 2
+budgets from the rebudget after first assembly are both kept, and the rebudget record shows
+how version 2 was set.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - place
+     - ports
+     - pins
+   * - north end of the spine
+     - ``s_axis_*``, ``m_axis_*``
+     - 284
+   * - south end of the spine
+     - ``ft_out``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 531
+   * - west edge beside ``u_beam0``
+     - ``ft_in``
+     - 512
+
+The pins at the ends of the spine are on M5 and M7, and the ``ft_in`` pins are on the die's
+west edge at the height of ``u_beam0``, the south-west partition. The chip should bring the
+beamformer's bus to the west edge and take it from the south end, where it leaves two register
+stages later.
+
+
+Power
+-----
+
+The block's power mesh is on M8 and M9 over the whole die, and it is fed at regular points on
+the M9 straps, as a chip's grid feeds it. The block uses 1.75% of the supply in static IR drop
+at the top and 0.75% in each partition. The chip's own grid must keep its drop to the feed
+points within what remains of its budget. Each SRAM is taken at 2 mW in the IR checks.
+
+
+Clock and reset
+---------------
+
+``clk`` enters at the south end of the spine. There is one clock and one reset, so a reset of
+``arp_top`` resets the whole block.
+
+``rst_n`` may be asserted and released at any time, but must stay low for at least 16 cycles of
+``clk`` to be honoured. Every beat offered while ``rst_n`` is low may be lost, and the source
+must resend it. A beat offered in the first cycle after ``rst_n`` rises is held off and then
+accepted.
+
+Configuration is lost at every reset. After every reset the source must send a complete
+configuration packet (steering vector, lambda and delta) to each beam before that beam's first
+sample.
+
+
+Rules for the source
+--------------------
+
+- Each beam's pulse is one packet of its ``tdest`` with one sample beat per gate, at most 256
+  gates, and ``tlast`` on its last gate.
+- Beams must be interleaved gate by gate, so that no beam is more than four beats ahead of its
+  partition's intake. A beam sent as one contiguous pulse is served at one beat per frame, which
+  is correct but slow.
+- lambda and delta are set as *Primrose-ARP specification*, section Clutter-to-noise range and
+  diagonal loading, describes, with
+  delta ten times the noise power over 1 - lambda.
+- The sink of ``m_axis`` must sort moment beats by ``tid``, because the order across beams is
+  free. Within a beam the order is kept.
+
+
+Open items
+----------
+
+No view exists yet. The layout of either level has not been built, so every figure of the
+floorplan, the clock tree, the power grid and the budgets is planned. The partition's version 2
+budgets, the measured clutter-to-noise range and the measured insertion delay are not known
+yet.

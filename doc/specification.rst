@@ -1,0 +1,853 @@
+Primrose-ARP specification
+==========================
+
+Primrose-ARP is the adaptive range filter of one polarization of a phased-array weather radar
+processor. For each of eight receive beams it keeps a 4 x 4 Hermitian covariance of the
+oversampled range samples of every gate, factors it, and forms the minimum-variance output of
+the gate together with its lag-0 and lag-1 moments over a dwell. The processor carries two
+such subsystems, one per polarization.
+
+The design is eight copies of one hardened partition, ``arp_beam``, placed four on each side of
+a vertical spine, the top level ``arp_top``. Each partition filters one beam. The top receives
+one 128-bit AXI4-Stream of samples and configuration, broadcasts it down the spine, merges the
+eight partitions' moments onto one 128-bit AXI4-Stream, and carries the beamformer's 512-bit
+feedthrough bus through one partition to the spine's south end. Everything runs on one clock,
+``clk``, at 850 MHz in the ASAP7 kit.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - figure
+     - basis
+   * - clock
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, with 5% OCV, hold also at FF
+     - requirement
+   * - gate-pulse interval of one partition
+     - 64 cycles, 13.3 million gate-pulses a second
+     - planned, measured by the bench figure ``gate_pulse_cycles``
+   * - cells
+     - 27,000 a partition, 12,000 in the top, 228,000 in all
+     - estimate
+   * - SRAMs
+     - four ``fakeram_256x128`` a partition, 32 in all
+     -
+   * - partition outline
+     - 166 x 111 um
+     - derived in section Floorplan
+   * - top die
+     - 394 x 486 um
+     - derived in section Floorplan
+
+The ports, beat layouts, flags and state word are specified in *Primrose-ARP interface*. This
+document specifies the function, the arithmetic and the implementation.
+
+
+Arithmetic
+----------
+
+Number format
+~~~~~~~~~~~~~
+
+Every value inside the datapath is a 24-bit float (fp24) with a 17-bit significand. The format
+is narrower than IEEE single precision and sized to 16-bit input data, in the way that a
+float operator can be fitted to the precision a design needs (*Floating-Point Operators with
+FloPoCo*, sections 2.4 and 3.1, which treats a 24-bit format of similar shape).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 23
+     - sign s
+   * - 22:16
+     - exponent field e, biased by 63
+   * - 15:0
+     - fraction f, with a hidden one
+
+A value with e from 1 to 127 is (-1)^s x 1.f x 2^(e-63). An exponent field of 0 is zero,
+whatever the sign and fraction. The largest finite value is ``24'h7FFFFF``
+((2 - 2^-16) x 2^64), and the smallest nonzero magnitude is 2^-62. There is no infinity and no
+NaN.
+
+Rounding and range
+~~~~~~~~~~~~~~~~~~
+
+Every result is the exact result rounded to 17 significant bits, to nearest with ties to even,
+with the exponent taken as unbounded. A carry out of rounding renormalizes the significand.
+After rounding, a result with an exponent field above 127 saturates to the largest finite value
+with the result's sign, and one with an exponent field below 1 flushes to zero. Every zero
+result is the canonical +0 (``24'h000000``).
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - operation
+     - result
+     - latency (cycles)
+   * - ``fp_mul(a, b)``
+     - +0 if either operand is zero, else the product of the 17-bit significands with sign
+       s_a xor s_b and exponent e_a + e_b - 63, rounded
+     - 2
+   * - ``fp_add(a, b)``
+     - the exact sum, rounded. Exact cancellation gives +0. A zero operand acts as 0, so
+       ``fp_add(0, b)`` is b
+     - 2
+   * - ``fp_sub(a, b)``
+     - ``fp_add`` of a and b with its sign inverted
+     - 2
+   * - ``fp_from_int(v, SHIFT)``
+     - the 16-bit two's-complement v times 2^-SHIFT, exact, and +0 for v = 0. SHIFT is 0 for
+       samples and 15 for the steering vector (Q1.15)
+     - 0
+   * - ``a < b``
+     - ordinary signed numeric comparison, in which every zero compares equal
+     - part of ``fp_rsqrt``
+   * - ``rsqrt_floor(p, ref)``
+     - reciprocal square root with the pivot floor, below
+     - 4
+
+Each unit takes its operands in cycle t and gives a registered result in cycle t + latency.
+The units are fully pipelined, and each exports its latency as the parameter ``LATENCY``.
+``fp_from_int`` is combinational.
+
+Reciprocal square root with pivot floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt_floor(p, ref)`` returns r, close to 1/sqrt(v), and a flag. It is computed in exactly the
+following steps, which the reference model and the RTL both implement.
+
+#. The floor is ref x 2^-13, formed by subtracting 13 from ref's exponent field. The floor is
+   +0 if ref is zero or negative or its exponent field is 13 or less.
+#. If p < floor, then v = floor and the flag is 1. Otherwise v = p and the flag is 0.
+#. If v is zero, r is ``24'h7FFFFF``. The value v cannot be negative, because a negative p is
+   below every floor, including a floor of +0, and is replaced by it.
+#. Otherwise let M = 2^16 + f and E = e - 63 for v. If E is odd, X = 2M, Ee = E - 1 and
+   odd = 1. If E is even, X = M, Ee = E and odd = 0. X is 18 bits wide, and x = X / 2^16 lies
+   in [1, 4).
+#. The seed is Y0 = TABLE[i] with the 8-bit index i = {odd, f[15:9]}. With k = f[15:9],
+   TABLE[i] = round_half_up(2^11 / sqrt(x_mid)), where x_mid = (1 + (k + 0.5) / 128) for
+   odd = 0 and twice that for odd = 1. The entries run from TABLE[0] = 2044 to
+   TABLE[255] = 1025, and y0 = Y0 / 2^11.
+#. One Newton step follows in integers: S = Y0 x Y0, T = (X x S) >> 20 (truncated),
+   U = 3 x 2^18 - T and P = Y0 x U. The value y1 = P / 2^30 is the refined reciprocal square
+   root of x.
+#. P is normalized to 17 bits with its leading one at bit 16, rounding the dropped bits to
+   nearest with ties to even. A rounding carry to 2^17 halves the significand and raises the
+   leading-one position by one. With p the position of P's leading one after that, the result
+   has sign 0, unbiased exponent p - 30 - Ee / 2, and fraction equal to the low 16 bits of the
+   significand. No overflow or underflow can occur.
+
+.. list-table:: Widths of the Newton step
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - quantity
+     - definition
+     - width
+   * - X
+     - M or 2M
+     - 18 bits unsigned
+   * - Y0
+     - TABLE[i]
+     - 12 bits unsigned
+   * - S
+     - Y0 x Y0
+     - 24 bits
+   * - T
+     - (X x S) >> 20
+     - 19 bits
+   * - U
+     - 3 x 2^18 - T
+     - 20 bits, always positive
+   * - P
+     - Y0 x U
+     - 30 bits
+
+The widths of T, U and P are the largest that occur over every one of the 2^17 combinations
+of fraction and exponent parity, as computed with the reference model. Over the same inputs
+the worst error of r is 1.216 ulp of the exact reciprocal square root, which is the figure that
+the reference model's accuracy test (``test_rsqrt_accuracy``) prints and bounds at 2 ulp.
+
+Clutter-to-noise range and diagonal loading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Cholesky pivot carries a rounding error of a few ulp of its diagonal term. When one strong
+echo dominates the four samples of a gate, R is almost of rank one, and the later pivots are
+small differences of large terms. Below a certain pivot size the rounding error can make a
+pivot negative. The design therefore floors every pivot at 2^-13 of its own loaded diagonal
+term R_jj + delta and records the event in the sticky pivot flag of the gate. The output of a
+flagged gate is finite and bit-exact with the model, but it is not an accurate
+minimum-variance estimate.
+
+The diagonal loading delta is set from the noise power sigma^2 of one complex sample and the
+forgetting factor lambda as delta = 10 sigma^2 / (1 - lambda), that is ten times the noise
+floor that R converges to. With lambda = 1 - 2^-7 this is delta = 1280 sigma^2. For a
+clutter-to-noise ratio c, the loaded diagonal term is about (c + 11) sigma^2 / (1 - lambda), and
+the later pivots about 11 sigma^2 / (1 - lambda). The floor is then reached near
+c = 11 x 2^13, about 49.5 dB. Rounding error degrades the output before that point. The plan
+estimated the range that the format resolves at about 45 dB, and the measured range from the
+model's double-precision comparison is stated here once that sweep has run (section Status).
+
+
+Function of one partition
+-------------------------
+
+Each gate-pulse brings four complex samples x = (x_0, x_1, x_2, x_3) of one gate. For every
+gate of a 256-gate block, a 512-bit state word holds the covariance R (four real diagonal terms
+and six complex terms below the diagonal, 16 floats), the lag-0 sum R0 (1 float), the lag-1
+sum R1 (complex), the previous output y_prev (complex), a sticky pivot flag, a sticky framing
+flag and the dwell's pulse count. The layout is given in *Primrose-ARP interface*, section State
+word. With the forgetting factor lambda, the loading delta and the steering vector s of the
+beam's configuration, each gate-pulse
+
+#. updates R to lambda R + x x^H,
+#. factors A = R + delta I as L L^H by Cholesky, keeping d_j = 1 / L_jj from a reciprocal
+   square root of each pivot,
+#. solves L u = x and L v = s by forward substitution,
+#. forms the minimum-variance output y = v^H u / v^H v, which equals
+   s^H A^-1 x / s^H A^-1 s, and
+#. adds abs(y)^2 to R0 and y conj(y_prev) to R1, and stores y as y_prev.
+
+The quotient v^H u / v^H v is the normalized form of the terms s^H R^-1 x and s^H R^-1 s that
+adaptive detectors are built from, and the covariance update is the exponentially weighted form
+of the sample covariance estimate (*Space-Time Adaptive Processing in FPGA*, sections 3.1 and
+3.2).
+
+The dwell flags on the sample beat decide which parts of the state word are taken as zero
+before the update and when the moments are emitted (*Primrose-ARP interface*, section Dwell
+flags).
+
+Operation order
+~~~~~~~~~~~~~~~
+
+Float addition does not associate, so the order of every operation is part of the function.
+The reference model writes the order below once, as one function that calls only ``mul``,
+``add``, ``sub`` and ``rsqrt_floor``. The schedule generator traces that same function to build
+its dataflow graph, so the model and the hardware cannot differ in order.
+
+The inputs are fp24 values, already masked by the dwell flags: the 21 state floats, the sample
+x (converted with SHIFT 0), the steering vector s (converted with SHIFT 15), lambda and delta.
+Each complex helper below is a fixed sequence of real operations, and a complex tree sums each
+component separately.
+
+::
+
+    prod(a, b)       = ( sub(mul(a.re, b.re), mul(a.im, b.im)),
+                         add(mul(a.re, b.im), mul(a.im, b.re)) )
+    prod_conj(a, b)  = ( add(mul(a.re, b.re), mul(a.im, b.im)),
+                         sub(mul(a.im, b.re), mul(a.re, b.im)) )        a times conj(b)
+    mag2(a)          =   add(mul(a.re, a.re), mul(a.im, a.im))
+    cadd, csub       =   add or sub of each component
+
+    tree(t0)             = t0
+    tree(t0, t1)         = add(t0, t1)
+    tree(t0, t1, t2)     = add(add(t0, t1), t2)
+    tree(t0, t1, t2, t3) = add(add(t0, t1), add(t2, t3))
+
+    1  covariance update
+       for j in 0..3:
+           R'jj = add(mul(lam, Rjj), mag2(x_j))
+       for (i, j) in (1,0), (2,0), (3,0), (2,1), (3,1), (3,2):
+           R'ij = cadd((mul(lam, Rij.re), mul(lam, Rij.im)), prod_conj(x_i, x_j))
+
+    2  Cholesky, j outer and i inner, both ascending
+       for j in 0..3:
+           a_jj = add(R'jj, delta)
+           piv_j = a_00                                              for j = 0
+                   sub(a_jj, tree(mag2(L_jk) for k < j))             for j > 0
+           (d_j, flag_j) = rsqrt_floor(piv_j, a_jj)
+           for i in j+1..3:
+               c = R'ij                                              for j = 0
+                   csub(R'ij, tree(prod_conj(L_ik, L_jk) for k < j)) for j > 0
+               L_ij = (mul(c.re, d_j), mul(c.im, d_j))
+
+    3  forward solves, first w = x giving u, then w = s giving v
+       for j in 0..3:
+           t = w_j                                                   for j = 0
+               csub(w_j, tree(prod(L_jk, out_k) for k < j))          for j > 0
+           out_j = (mul(t.re, d_j), mul(t.im, d_j))
+
+    4  output
+       q = tree(prod_conj(u_j, v_j) for j in 0..3)                   v^H u
+       e = tree(mag2(v_j) for j in 0..3)                             v^H v
+       (r, unused) = rsqrt_floor(e, +0)
+       inv = mul(r, r)
+       y = (mul(q.re, inv), mul(q.im, inv))
+
+    5  moments
+       R0' = add(R0, mag2(y))
+       R1' = cadd(R1, prod_conj(y, y_prev))
+       y_prev' = y
+
+A gate-pulse returns the 21 new state floats (R', R0', R1', y_prev'), the output y and the
+four pivot flags flag_0 to flag_3. The fifth reciprocal square root has ref = +0, so it is
+never floored, and its flag is not used. The order contains 185 multiplies, 139 adds and
+subtracts and 5 reciprocal square roots.
+
+Operands of ``mul`` and ``add`` commute exactly, so only the association above is binding, not
+the order of the two operands of one call.
+
+With the zero configuration that a reset leaves, lambda, delta and s are +0. Then v = 0,
+e = +0, r = ``24'h7FFFFF``, inv saturates to the largest finite value, q = +0 and y = +0. The
+outputs of such gate-pulses are still exactly those of the model.
+
+
+Datapath and schedule
+---------------------
+
+The partition is a statically scheduled datapath without stalls. A frame counter runs
+continuously with a period of II = ceil(256 / ``MULTIPLIERS``) cycles, where ``MULTIPLIERS`` is
+the number of real multipliers in the complex multiply-accumulate. It is 4 in this design, and
+the generator also supports 5 and 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``MULTIPLIERS``
+     - II (cycles)
+     - gate-pulses a second
+     - multiplier occupancy
+   * - 4
+     - 64
+     - 13.3 million
+     - 72%
+   * - 5
+     - 52
+     - 16.3 million
+     - 71%
+   * - 6
+     - 43
+     - 19.8 million
+     - 72%
+
+Occupancy is 185 multiplies over ``MULTIPLIERS`` x II slots. The top never overrides the
+parameter.
+
+Admission
+~~~~~~~~~
+
+A gate-pulse can start only at cycle 0 of a frame, and only when every one of these holds:
+
+- the beat at the head of the sample FIFO is a sample beat,
+- the zero-fill after reset is complete,
+- a register context is free,
+- an egress slot is free, if the gate-pulse carries the last-pulse flag and will emit a
+  moment beat,
+- no gate-pulse in flight has the same gate.
+
+A configuration beat at the head of the FIFO waits until no context is in use, is then written
+into the configuration registers and leaves the FIFO. Once a gate-pulse is admitted, nothing
+stops it, and it owns one register context until its write-back.
+
+State access
+~~~~~~~~~~~~
+
+The state word of the admitted gate is read at cycle 0 of the admission frame and arrives
+four cycles later (``STATE_READ_LATENCY``). The updated word is written at cycle
+``WRITE_SLOT`` = floor(II / 2) of a later frame. Reads and writes therefore never meet on the
+single-port SRAMs. The write of every gate-pulse must follow its read within 128 cycles. The
+schedule generator checks this bound, and an RTL assertion checks it in every simulation.
+
+Modulo schedule
+~~~~~~~~~~~~~~~
+
+Every operation of the dataflow graph has a fixed cycle offset from the state read and a fixed
+unit. Only these offsets and units change with ``MULTIPLIERS``, so the results are bit-identical
+for 4, 5 and 6. The schedule is a modulo schedule of period II: no two operations of any
+gate-pulses in flight use one unit in the same cycle. A schedule of length L from read to
+write-back needs ceil(L / II) contexts, two at ``MULTIPLIERS`` = 4 and three at 5 or 6.
+
+The dependent chain runs through the covariance update, the four pivots (an add tree, a
+subtraction and a reciprocal square root each), the last solve step, the two inner products,
+the reciprocal and the moment update, about 30 operations. With two-cycle units, a four-cycle
+reciprocal square root and one cycle from a unit's result register to the next operand
+register, the plan estimates it at about 105 cycles. Three-cycle units would take about 140
+cycles and miss the 128-cycle bound, so the units are two cycles deep and the multipliers feed
+the adders of the complex multiply-accumulate directly.
+
+The register file is banked by context. The generator places every value in a bank so that no
+read multiplexer has more than 16 inputs, which keeps the result-to-operand loop within one
+cycle. Units and register file are placed as one cluster.
+
+The schedule generator is committed with the packages it writes, one package for each
+allowed value of ``MULTIPLIERS``. It checks the unit limits in every cycle of the frame, the
+register banks and multiplexer widths, the 128-cycle bound, and that the schedule length plus
+the send time of a moment beat fits in the egress FIFO's depth times II.
+
+Egress
+~~~~~~
+
+An egress slot is reserved at admission of an emitting gate-pulse and held until its moment
+beat leaves the partition, about 107 cycles at ``MULTIPLIERS`` = 4 by the plan's estimate. The
+egress FIFO therefore has one entry more than there are contexts: 3 entries at
+``MULTIPLIERS`` = 4. With only as many entries as contexts, emitting gate-pulses at
+``MULTIPLIERS`` = 5 would be admitted in two of every three frames (78 cycles a gate-pulse).
+
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - figure
+     - basis
+   * - cells in one partition
+     - 27,000
+     - estimate, about half in the register file
+   * - flip-flops in one partition
+     - about 6,000
+     - estimate, eight scan chains of about 750
+   * - SRAMs in one partition
+     - 4 x ``fakeram_256x128`` (16.72 x 84 um)
+     - one 512-bit state word per gate
+   * - cells in the top
+     - 12,000
+     - estimate
+   * - cells in all
+     - 228,000
+     - 8 x 27,000 + 12,000
+   * - SRAMs in all
+     - 32
+     -
+
+The cell counts are those of the plan. They are replaced here by the counts of each synthesis
+as they exist, and the limits that the sign-off command applies are twice these estimates.
+
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a rectangle of about 1.5 to 1 whose short edges are the outer edge and the
+spine edge. Its outline follows from the cell area, the SRAM area and the starting utilization
+of 52%, counted as cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - figure
+     - basis
+   * - scan flip-flops, about 6,000 at 0.365 um^2 (``SDFHx1``)
+     - 2,190 um^2
+     - estimate
+   * - other cells, about 21,000 at 0.085 um^2 on average
+     - 1,785 um^2
+     - estimate
+   * - cell area
+     - 3,975 um^2
+     - estimate
+   * - SRAM area, 4 x 16.72 x 84 um
+     - 5,618 um^2
+     - kit view
+   * - core at 52%
+     - 18,450 um^2
+     - derived
+   * - outline at 1.5 to 1
+     - 166 x 111 um (18,426 um^2)
+     - chosen
+
+The copies ``u_beam0`` to ``u_beam3`` are placed R0 from south to north on the west side of the
+spine, and ``u_beam4`` to ``u_beam7`` are placed MY on the east side. In R0 the outer edge is
+west and the spine edge is east.
+
+Partition layout
+~~~~~~~~~~~~~~~~
+
+From west to east the partition holds:
+
+- a fenced strip about 6 um wide along the outer edge for the 512 feedthrough flops, so that
+  they sit by ``ft_in``,
+- two facing SRAM pairs. Each pair is one SRAM placed MY, a 12 um channel that holds that pair's
+  state registers, and one SRAM placed R0, so that both SRAMs' pins face the channel,
+- the datapath cluster of register file and float units against the spine edge, with
+  ``beam_ingress`` and ``beam_egress`` by the pins.
+
+The SRAMs are 16.72 um wide and 84 um tall, have their pins on one long edge on M4, and block
+M1 to M4. The SRAM column is centred in the 111 um height, which leaves a band of
+(111 - 84) / 2 = 13.5 um above and below it for cells and wiring.
+
+The west pair's state words move as 128-bit beats, one SRAM a cycle, so the pair needs one
+128-bit read bus and one 128-bit write bus (256 nets) to the datapath. These nets route through
+the two bands on M2 and M4, not over the east pair. Each band offers 281 M4 tracks (pitch
+48 nm), or 211 after the router's 25% derate, for about 140 nets.
+
+Tracks over the SRAMs
+~~~~~~~~~~~~~~~~~~~~~
+
+The feedthrough crosses the SRAM column on M6, with M5 for jogs. M5 carries the SRAMs' supply
+over them, and the M6 straps over the SRAMs are at least 12 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - quantity
+     - figure
+     - basis
+   * - M6 tracks over 84 um at a pitch of 64 nm
+     - 1,312
+     - kit
+   * - tracks taken by at most 7 strap pairs (about 12 each)
+     - 84
+     - 12 um strap pitch
+   * - free tracks after the router's 25% derate
+     - 921
+     - derived
+   * - nets that cross the column (512 feedthrough, about 30 control)
+     - 542
+     - estimate
+   * - use of the free tracks
+     - 59%
+     - derived
+
+With the kit's stock M6 straps every 5.4 um (about 187 tracks) and the west pair's state nets
+also crossing on M6, about 800 nets would meet 844 free tracks. That margin is too small, so
+the strap pitch and the band routing above are required. The floorplan check counts the nets
+that cross the SRAM column against the free tracks of the placed design.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every port except ``ft_in`` is on the spine edge, and ``ft_in`` is on the outer edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - edge and ports
+     - pins
+     - note
+   * - spine edge: clock and reset
+     - 2
+     -
+   * - spine edge: samples (``smp_*``)
+     - 139
+     -
+   * - spine edge: moments (``mom_*``)
+     - 139
+     -
+   * - spine edge: ``ft_out``, ``ft_enable``
+     - 513
+     -
+   * - spine edge: scan
+     - 17
+     -
+   * - spine edge in all
+     - 810
+     - 111 um
+   * - outer edge: ``ft_in``
+     - 512
+     - 111 um
+
+On a 111 um edge, M4 has 2,312 tracks and M6 has 1,734. At every second track they offer 2,023
+slots, so the spine edge is filled to 40% and the outer edge to 25%.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - quantity
+     - figure
+     - basis
+   * - die width: 6 + 166 + 50 + 166 + 6 um
+     - 394 um
+     - derived
+   * - die height: 4 x 111 + 3 x 10 + 2 x 6 um
+     - 486 um
+     - derived
+   * - spine width
+     - 50 um
+     - planned
+   * - channel between partitions on one side
+     - 10 um (limit 12 um)
+     - planned
+   * - row pitch of the partitions
+     - 121 um
+     - derived
+   * - strip outside each outer edge, and margin at each end
+     - 6 um
+     - planned
+
+The spine is the top's placement region and is not a channel. Every signal between the top and
+a partition is registered in the spine beside that partition's pins, so long spine wires run
+only between top registers. ``top_feedthrough`` sits beside the spine edge of ``u_beam0``. The
+6 um strips outside the outer edges hold the tie cells of the seven unused ``ft_in`` inputs and
+the input buffers of the live one.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - place
+     - ports
+     - pins
+   * - north end of the spine
+     - ``s_axis_*``, ``m_axis_*``
+     - 284
+   * - south end of the spine
+     - ``ft_out``, ``clk``, ``rst_n``, scan
+     - 531
+   * - west edge beside ``u_beam0``
+     - ``ft_in``
+     - 512
+
+Pins at both ends of the spine go on M5 and M7, and the spine's straps stay off those tracks
+there. Across 50 um, M5 has 1,041 tracks and M7 has 781. At every second track that is 910
+slots, so the south end is filled to 58% and the north end to 31%.
+
+
+Clocking
+--------
+
+``clk`` enters at the south end of the spine and runs up the spine to its centre. From there an
+H-tree of equal branches reaches eight taps, one at the middle of each partition's spine edge.
+Each partition has its own tree from its ``clk`` pin, and the SRAM clock pins join the register
+tree. The top's own registers hang on the same taps and are balanced to the partitions'
+insertion delay as their timing views give it. The plan estimates the insertion delay from the
+top's ``clk`` pin to a register at 450 to 500 ps.
+
+The skew within 100 ps is a limit across both levels, so it is split between them. The plan
+gives each partition's tree 50 ps and the top's tree, from the taps to the partitions' pins and
+to the top's registers, the other 50 ps. The project's flat script measures the total.
+
+Port budgets count from the mean clock arrival at the registers. The insertion delay therefore
+cancels from every budget as long as the port registers sit within the clock check's window of
+that mean.
+
+The feedthrough station in every partition is clocked through ``arp_clock_gate``, enabled by
+``ft_enable``, which is 1 for ``u_beam0`` only. The gate's test enable is ``scan_en``.
+
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low at the top. In ``top_reset`` it passes the two-flop
+synchronizer ``arp_sync``, a counter then holds reset asserted for 16 cycles after the
+synchronized ``rst_n`` rises, and pipelines of equal depth carry it to every top register group
+and to the ``rst_n`` port of every partition. Everything therefore leaves reset in the same
+cycle, and the top's credit counters start equal to the partitions' empty FIFOs.
+
+Inside the partitions ``rst_n`` is synchronous. Every flip-flop that is reset uses a
+synchronous reset, because ASAP7's scan flops have none, and only control state is reset.
+Datapath registers, FIFO data and the register file are not.
+
+The shortest ``rst_n`` pulse that is honoured is 16 cycles. A reset acts as soon as it reaches a
+register, and it takes the synchronizer and the pipeline some cycles to get there. During those
+cycles ``s_axis`` can still accept beats, which the reset then erases. With a pulse of 16
+cycles or more, the reset has reached every register before ``rst_n`` rises, so
+``s_axis_tready`` and ``m_axis_tvalid`` are low from then on, and no beat offered after the
+rise is lost. A shorter pulse could let the source see ``rst_n`` high, offer a beat, have it
+accepted and then lose it. The source must not rely on a beat offered while ``rst_n`` is low
+and must resend it.
+
+Configuration (lambda, delta and the steering vector) is control state and resets to zero. The
+source must send a complete configuration packet to every beam after every reset and before
+that beam's first sample.
+
+After reset every partition writes zero to all 256 state words, with its four SRAMs in
+parallel, which takes 256 cycles. Only then does it admit its first gate-pulse, so no gate ever
+reads a stale word. Its sample FIFO may fill during the zero-fill, because the top's credits
+are already counted.
+
+The cycle-exact behaviour at the ports is given in *Primrose-ARP interface*, section Reset.
+
+
+Power
+-----
+
+The partition has M1 and M2 rails under the cell rows, M5 and M6 straps, and its supply pins on
+M6. Over the SRAMs M5 carries the supply and the M6 straps are at least 12 um apart (section
+Floorplan). The top has rails and straps in the spine and a mesh on M8 and M9 over the die.
+Because M6 and M8 are both horizontal, a regular M8 mesh would lie over same-net M6 straps in
+at most two of the four partition rows. Vertical M7 straps over every partition therefore land
+on its M6 straps and join the mesh, whatever the row. The top is fed at regular points on its
+M9 straps, as a chip's grid would feed it.
+
+Static IR drop is limited to 2.5% of the supply on each rail. The drops of the two levels add,
+so the limit is shared out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - static IR drop
+     - measured by
+   * - partition, from its M6 pins
+     - 0.75%
+     - sign-off IR check of ``arp_beam``
+   * - top, from the feed points to the partitions' pins and the top's cells
+     - 1.75%
+     - sign-off IR check of ``arp_top``
+
+Each SRAM is taken at 2 mW in both checks.
+
+
+Scan
+----
+
+Each partition has eight chains of about 750 flip-flops. The flow swaps the flip-flops to
+``SDFHx1`` after the floorplan and stitches the chains by location after a first global
+placement. Chain k of the top enters at ``scan_in[k]``, passes the top's own flip-flops of that
+chain, then chain k of ``u_beam0`` to ``u_beam7`` in position order, and leaves at
+``scan_out[k]``. In the RTL the scan outputs are tied low, and ``u_beam(n).scan_in`` is
+connected to ``u_beam(n-1).scan_out``.
+
+Scan shift runs at 100 MHz with ``scan_en`` at 1. Clock gates take ``scan_en`` on their test
+enable, SRAM enables are held off while ``scan_en`` is 1, and the synchronizer flip-flops stay
+out of the chains.
+
+
+Port budgets
+------------
+
+One constraint set serves all eight partition instances in every context: both orientations,
+four positions along the spine, and the feedthrough live or tied off. The top's port budgets
+are those of the requirements.
+
+.. list-table:: Top budgets, functional mode
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``s_axis_*`` in, ``s_axis_tready`` out
+     - 530 ps
+     - 530 ps
+   * - ``m_axis_tready`` in, ``m_axis_*`` out
+     - 470 ps
+     - 470 ps
+   * - ``ft_in``
+     - 650 ps
+     -
+   * - ``ft_out``
+     -
+     - 590 ps
+   * - ``scan_in``, ``scan_out``
+     - 588 ps
+     - 588 ps
+
+The requirements give one figure for each stream, which is also applied to the stream's ready
+signal as the outside logic's share of the cycle on that interface. The scan ports are given
+half a cycle. ``rst_n`` is asynchronous, and its wire to the synchronizer is bounded to one
+cycle.
+
+Partition budgets, version 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first partition budgets assume a top register beside every pin, which the top provides for
+every port except ``ft_in``. The live ``ft_in`` path leaves about 400 ps inside the partition
+after the 650 ps outside, the top's input buffer and the wire to the outer edge.
+
+Rebudget
+~~~~~~~~
+
+After the first assembly, flat timing with extracted parasitics across both levels gives, for
+every partition port, the delay outside the partition in each of the eight instances. The worst
+of the eight sets the port's version 2 budget, and the partition closes again against it. Both
+versions are kept. In the final flat run, no boundary path in any instance may be more than
+50 ps worse than at partition level.
+
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+A Python model implements the fp24 operations with the integer formulas of section
+Arithmetic and the operation order of section Function of one partition. Its operations are
+checked against exact rational arithmetic, and its outputs against double precision over a
+sweep of clutter-to-noise ratio. Its generator writes the float unit vectors and the bench's
+stimulus and expected moment beats into tests/cases/.
+
+Unit tests
+~~~~~~~~~~
+
+Each float unit is simulated against its vector file, which holds the edge cases (zeros,
+signs, cancellation, ties, rounding carries, saturation, flush to zero, every seed index, and
+p at and around the floor) and at least 24,000 random vectors.
+
+Top-level testbench
+~~~~~~~~~~~~~~~~~~~
+
+One self-checking testbench, written from this specification and *Primrose-ARP interface* by
+someone other than the RTL's author, drives ``s_axis`` from the stimulus files and checks every
+``m_axis`` beat against the expected beats of its beam, in order. The partition is tested where
+it stands in this bench, with ``u_beam0`` as the named instance. The runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - checks
+   * - sustained workload
+     - eight beams in gate-interleaved order, every pulse emitting. Prints
+       ``FIGURE gate_pulse_cycles`` and gives the activity for power
+   * - contiguous order
+     - one beam's pulse sent as a contiguous run, results correct
+   * - high clutter
+     - a case at the edge of the supported clutter-to-noise range
+   * - backpressure
+     - ``m_axis_tready`` held low and toggled
+   * - configuration change
+     - a configuration packet in mid-stream, behind gate-pulses in flight
+   * - reset in mid-traffic
+     - no beat lost or duplicated after reset, configuration lost, first beat after reset
+       accepted
+   * - shortest reset pulse
+     - a 16-cycle pulse, with a beat offered in the first cycle after ``rst_n`` rises
+   * - short first pulse
+     - a first pulse of fewer than 256 gates after reset, reading zero-filled words
+   * - framing error
+     - a pulse of more than 256 gates, framing flag set and cleared after emission
+   * - dwell flags
+     - first, last and restart, with the pivot and framing flags cleared between dwells
+   * - pulse of one gate
+     - repeated one-gate pulses, which meet on one gate
+   * - singular covariance
+     - pivots at the floor and the pivot flag
+   * - feedthrough
+     - ``ft_out`` two cycles after ``ft_in``
+
+Further checks
+~~~~~~~~~~~~~~
+
+The testbench runs on the RTL and on the synthesized and routed netlists. Mutants of the RTL are
+run from the first landing whose testbench passes, and a surviving mutant gets a better test.
+Coverage is collected from RTL freeze on. Equivalence is proved between the RTL and each
+netlist. The project's own scripts cover a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset, flat timing across
+both levels with the 50 ps boundary check, skew and the SLVT share, and the floorplan and scan
+targets of the placed design.
+
+
+Status
+------
+
+The fp24 reference operations, the float unit vectors and the float unit RTL exist. The
+operation model, the schedule generator, the control and top RTL, the testbench and the layout
+flow do not exist yet. Every size, track count, delay and margin in this document is therefore
+a planned figure or an estimate. The clutter-to-noise sweep of the model has not run, so the
+range in section Arithmetic is the plan's estimate.
