@@ -1,0 +1,20 @@
+set_units -time ps -capacitance fF
+
+# clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode
+# the layout leaves scan_en free, so that shift paths get hold repair at the functional clock
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] ports.sdc]
+
+# scan ports carry no function in this mode and keep the spine budget
+set_input_delay {*}$outside -max 200 $scan_in
+set_input_delay {*}$outside -min 20 $scan_in
+set_output_delay {*}$outside -max 200 $scan_out
+set_output_delay {*}$outside -min -10 $scan_out

@@ -1,0 +1,48 @@
+# propagated clocks after the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the state SRAMs have a typical view only, so their own delays get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# design rules
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# interfaces
+set samples_in [get_ports {smp_valid smp_data[*] smp_user[*] smp_last}]
+set samples_out [get_ports smp_credit]
+set moments_in [get_ports mom_credit]
+set moments_out [get_ports {mom_valid mom_data[*] mom_user[*] mom_last}]
+set control_in [get_ports {rst_n ft_enable scan_en}]
+set feedthrough_in [get_ports {ft_in[*]}]
+set feedthrough_out [get_ports {ft_out[*]}]
+set scan_in [get_ports {scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
+  [concat $samples_in $moments_in $control_in $feedthrough_in $scan_in]
+set_load 3 [concat $samples_out $moments_out $feedthrough_out $scan_out]
+
+# budgets v1, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# a spine register beside the pin
+set_input_delay {*}$outside -max 200 [concat $samples_in $moments_in $control_in]
+set_input_delay {*}$outside -min 20 [concat $samples_in $moments_in $control_in]
+set_output_delay {*}$outside -max 200 [concat $samples_out $moments_out $feedthrough_out]
+set_output_delay {*}$outside -min -10 [concat $samples_out $moments_out $feedthrough_out]
+
+# the beamformer's bus, after the outside delay and the spine's input buffer
+set_input_delay {*}$outside -max 776 $feedthrough_in
+set_input_delay {*}$outside -min 10 $feedthrough_in

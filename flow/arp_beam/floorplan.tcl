@@ -1,0 +1,50 @@
+source flow/arp_beam/setup.tcl
+
+# outline from the netlist's area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($dbu)}]
+set least_height [expr {$sram_height + 2 * $band_least}]
+set height_bound [expr {$core_height < $least_height}]
+if {$height_bound} {
+  set core_height $least_height
+}
+set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# record
+set record [open $build/outline.txt w]
+puts $record [format "cell_area_um2 %.1f" $cell_area]
+puts $record [format "macro_area_um2 %.1f" $macro_area]
+puts $record [format "utilization %.2f" $core_utilization]
+puts $record [format "core_area_um2 %.1f" $core_area]
+puts $record [format "aspect %.2f" $core_aspect]
+puts $record [format "height_bound_by_srams %d" $height_bound]
+puts $record [format "core_um %.3f x %.3f" $core_width $core_height]
+puts $record [format "die_um %.3f x %.3f" $die_width $die_height]
+puts $record [format "rows %d sites %d" $rows $sites]
+close $record
+puts [exec cat $build/outline.txt]
+
+write_def $build/$stage.def
+write_db $build/$stage.odb

@@ -1,0 +1,64 @@
+source flow/arp_beam/setup.tcl
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# state srams, west pair then east pair by the word's bit order
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+if {[llength $srams] != 4} {
+  error "expected 4 state srams, found [llength $srams]"
+}
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+
+# column centred, pins of each pair facing its channel
+set column_bottom [snap [expr {($core_bottom + $core_top - $sram_height) / 2}] $macro_y_grid]
+set pair_left [expr {$core_left + $strip_width + $macro_halo}]
+foreach pair {0 1} {
+  set west [lindex $srams [expr {2 * $pair}]]
+  set east [lindex $srams [expr {2 * $pair + 1}]]
+  set west_x [snap $pair_left $macro_x_grid]
+  set east_x [snap [expr {$west_x + $sram_width + $pair_channel}] $macro_x_grid]
+  place_macro -macro_name [$west getName] -location [list $west_x $column_bottom] -orientation MY
+  place_macro -macro_name [$east getName] -location [list $east_x $column_bottom] -orientation R0
+  set pair_left [expr {$east_x + $sram_width + 2 * $macro_halo}]
+}
+set column_right $pair_left
+
+# feedthrough strip along the outer edge
+set strip [odb::dbRegion_create $block feedthrough_strip]
+odb::dbBox_create $strip [$core xMin] [$core yMin] \
+  [expr {[$core xMin] + round($strip_width * $dbu)}] [$core yMax]
+$strip setRegionType EXCLUSIVE
+set strip_group [odb::dbGroup_create $strip feedthrough_strip]
+set strip_count 0
+foreach bterm [$block getBTerms] {
+  if {![string match {ft_in\[*\]} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      $strip_group addInst $inst
+      incr strip_count
+    }
+  }
+}
+puts "feedthrough strip: $strip_count registers"
+
+# rows cut round the macros, taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_def $build/$stage.def
+write_db $build/$stage.odb

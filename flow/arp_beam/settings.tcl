@@ -1,0 +1,45 @@
+# floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 1.08
+set site_width 0.054
+set row_height 0.27
+
+# macros
+set sram_master fakeram_256x128
+set strip_width 6.0
+set pair_channel 12.0
+set macro_halo 1.0
+set band_least 13.0
+set macro_x_grid 0.432
+set macro_y_grid 2.16
+
+# pins
+set feedthrough_layer M6
+set feedthrough_track_step 2
+set spine_layer M4
+set spine_pin_step 3
+
+# grid
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 12.0
+set m6_offset 6.0
+set m6_strap_keepout 0.4
+
+# placement
+set place_density 0.62
+set scan_chains 8
+set scan_skip_pattern {*arp_sync*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 40
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
