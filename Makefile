@@ -86,3 +86,60 @@ place-beam: $(BEAM_BUILD)/6_place.odb
 cts-beam: $(BEAM_BUILD)/7_cts.odb
 route-beam: $(BEAM_BUILD)/8_route.odb
 final-beam: $(BEAM_BUILD)/9_final.odb
+
+# arp_top
+TOP_BUILD := build/arp_top
+TOP_VT ?= RVT LVT
+TOP_RTL ?= rtl/arp_pkg.sv rtl/arp_sync.sv rtl/arp_clock_gate.sv $(sort $(wildcard rtl/top_*.sv)) \
+	rtl/arp_beam.sv rtl/arp_top.sv
+TOP_SDC_ALL := $(wildcard constraints/arp_top/*.sdc)
+TOP_SS_LIBS := $(call corner_libs,SS,$(TOP_VT))
+TOP_FF_LIBS := $(call corner_libs,FF,$(TOP_VT))
+TOP_LEFS := $(call cell_lefs,$(TOP_VT))
+BEAM_VIEWS ?= $(BEAM_BUILD)/views
+BEAM_LEF ?= $(BEAM_VIEWS)/arp_beam.lef
+BEAM_LIB_SS ?= $(wildcard $(BEAM_VIEWS)/arp_beam_SS.lib)
+BEAM_LIB_FF ?= $(wildcard $(BEAM_VIEWS)/arp_beam_FF.lib)
+
+export TOP_BUILD TOP_SS_LIBS TOP_FF_LIBS TOP_LEFS BEAM_LEF BEAM_LIB_SS BEAM_LIB_FF
+
+# synthesis, with the partitions as black boxes or by their timing view
+$(TOP_BUILD)/synth.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_VT) -- tools/synth_top.tcl tools/make.mk $(TOP_RTL) $(TOP_SDC_ALL) $(BEAM_LIB_SS)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	TOP_RTL='$(TOP_RTL)' $(SYNTHESIS) tools/synth_top.tcl $@.new > $(TOP_BUILD)/synth.log 2>&1 \
+		|| { tail -40 $(TOP_BUILD)/synth.log; false; }
+	grep '^synth-top:' $(TOP_BUILD)/synth.log
+	mv $@.new $@
+
+# layout stages: each reads the last one's database
+TOP_STAGES := 1_floorplan 2_macros 3_grid 4_pins 5_scan 6_place
+TOP_FLOW_COMMON := flow/arp_top/setup.tcl flow/arp_top/settings.tcl
+top_stage_script = flow/arp_top/$(word 2,$(subst _, ,$1)).tcl
+
+define top_stage
+$(TOP_BUILD)/$1.stamp: $2 FORCE
+	@$$(PYTHON) scripts/stamp.py $$@ $$(TOP_VT) -- $(call top_stage_script,$1) $$(TOP_FLOW_COMMON) $$(TOP_SDC_ALL) $$(BEAM_LEF) $2 $3
+
+$(TOP_BUILD)/$1.odb: $(TOP_BUILD)/$1.stamp
+	STAGE=$1 STAGE_IN=$2 $$(call layout,$(call top_stage_script,$1),$(TOP_BUILD)/$1.log)
+endef
+
+$(eval $(call top_stage,1_floorplan,$(TOP_BUILD)/synth.v))
+$(eval $(call top_stage,2_macros,$(TOP_BUILD)/1_floorplan.odb))
+$(eval $(call top_stage,3_grid,$(TOP_BUILD)/2_macros.odb))
+$(eval $(call top_stage,4_pins,$(TOP_BUILD)/3_grid.odb))
+$(eval $(call top_stage,5_scan,$(TOP_BUILD)/4_pins.odb))
+$(eval $(call top_stage,6_place,$(TOP_BUILD)/5_scan.odb,flow/arp_top/stitch.tcl))
+
+.PHONY: synth-top floorplan-top place-top floorplan-check-top ci-top-early
+synth-top: $(TOP_BUILD)/synth.v
+floorplan-top: $(TOP_BUILD)/4_pins.odb
+place-top: $(TOP_BUILD)/6_place.odb
+
+floorplan-check-top: $(TOP_BUILD)/4_pins.odb
+	openroad -exit -no_init -threads $(THREADS) scripts/floorplan_check_top.tcl
+
+# what the early sign-off run reads at the top
+ci-top-early: $(TOP_BUILD)/synth.v
