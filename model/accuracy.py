@@ -101,6 +101,8 @@ def main():
         rows = pool.map(measure, [(cnr, factor) for cnr in CNR_POINTS])
 
     print("delta = %g * noise power / (1 - lambda) = %s, lambda = 1 - 2^-7" % (factor, fp24.decode(loading(factor))))
+    print("error: |y - y double| over the rms of y double; floored: gate-pulses with a floored pivot")
+    print("residual: clutter power left in y double over its noise power")
     print("%8s %12s %12s %12s %12s" % ("cnr dB", "median err", "p99 err", "floored", "residual dB"))
     supported = None
     for cnr, median, high, floored, residual in rows:

@@ -182,9 +182,9 @@ def rsqrt_floor(p, ref):
     product = y0 * u
 
     # normalise to 17 bits
-    lead = product.bit_length() - 1
-    if lead > 16:
-        drop = lead - 16
+    leading = product.bit_length() - 1
+    if leading > 16:
+        drop = leading - 16
         kept = product >> drop
         rest = product & ((1 << drop) - 1)
         half = 1 << (drop - 1)
@@ -192,9 +192,9 @@ def rsqrt_floor(p, ref):
             kept += 1
             if kept == 1 << 17:
                 kept >>= 1
-                lead += 1
+                leading += 1
     else:
-        kept = product << (16 - lead)
+        kept = product << (16 - leading)
 
-    result_exponent = lead - 30 - even_exponent // 2 + BIAS
+    result_exponent = leading - 30 - even_exponent // 2 + BIAS
     return (result_exponent << 16) | (kept & 0xFFFF), flag
