@@ -19,23 +19,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# channels and the rows above and below the columns take no cells
-set spine_low [lindex [bounds u_beam0] 2]
-set spine_high [lindex [bounds u_beam4] 0]
-set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set edges [list 0]
-foreach position {0 1 2 3} {
-    lassign [bounds u_beam$position] x0 y0 x1 y1
-    lappend edges $y0 $y1
-}
-lappend edges $die_height
-foreach {low high} $edges {
-    create_blockage -region [list $left_x $low $spine_low $high]
-    create_blockage -region [list $spine_high $low [expr {$right_x + $beam_width}] $high]
-}
-
-# taps
+# rows stop at the partitions' sides and fill neither the channels nor the ends of the columns, so
+# that the top's cells stand only in the spine and the strips
+set row_halo_y [expr {max($channel / 2, $strip) + $beam_halo}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $beam_halo -halo_width_y $beam_halo
+    -halo_width_x $beam_halo -halo_width_y $row_halo_y
 
 save_stage $stage

@@ -25,6 +25,8 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
 }
 set block [ord::get_db_block]
 
+# constraints, with scan_en left free for hold repair on the chains
+set ::scan_en_free 1
 read_sdc constraints/arp_top/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -1,0 +1,92 @@
+proc reaches_port {net port} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![[$driver getMaster] isCore] || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# the top's scan flops, each chain ending beside u_beam0's scan input that it feeds
+set dbu [$block getDbUnitsPerMicron]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+if {[llength $flops] < 2 * $scan_chains} {
+    error "only [llength $flops] scan flops for $scan_chains chains"
+}
+
+# the flop nearest each scan input of u_beam0 closes that chain
+set beam [$block findInst u_beam0]
+set lasts {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [[$beam findITerm "scan_in\[$chain\]"] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach inst $flops {
+        if {$inst in $lasts} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    lappend lasts $best
+}
+
+# the others in one serpentine up the spine, cut into chains of equal length
+set band [expr {round($m5_pitch * $dbu)}]
+set ordered {}
+foreach inst $flops {
+    if {$inst in $lasts} continue
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+set total [llength $ordered]
+
+set record [open $build/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $total / $scan_chains}]
+    set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+    set members [lmap entry [lrange $ordered $first $last] { lindex $entry 2 }]
+    lappend members [lindex $lasts $chain]
+
+    # the chain goes between the port and u_beam0, which the netlist joins, maybe through buffers
+    set entry [$beam findITerm "scan_in\[$chain\]"]
+    set previous [$entry getNet]
+    if {[reaches_port $previous "scan_in\[$chain\]"] == 0} {
+        error "u_beam0's scan_in\[$chain\] is not driven from the port"
+    }
+    $entry disconnect
+    foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_link_[$inst getName]"]
+            $output connect $previous
+        }
+    }
+    $entry connect $previous
+    puts $record "chain $chain top_flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+}
+close $record
+puts [exec cat $build/scan_chains.txt]
