@@ -37,4 +37,8 @@ add_pdn_connect -grid beam -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# no part of either net stands alone
+check_power_grid -net VDD -floorplanning -dont_require_terminals
+check_power_grid -net VSS -floorplanning -dont_require_terminals
+
 save_stage $stage
