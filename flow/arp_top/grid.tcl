@@ -41,4 +41,43 @@ pdngen
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
 
+# feed points of a bump array over the die, VDD and VSS in a checkerboard, each bump fed on the M9
+# straps of its net under its pad
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set sources [open $build/power_sources.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} parity {0 1} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                lappend straps [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            }
+        }
+    }
+    set points {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            if {($row + $column) % 2 != $parity} continue
+            set x [expr {$first_x + $column * $bump_pitch}]
+            set y [expr {$first_y + $row * $bump_pitch}]
+            foreach strap [lsort -unique -real $straps] {
+                if {abs($strap - $x) > $bump_pad / 2} continue
+                foreach offset [list [expr {-$bump_pad / 4}] [expr {$bump_pad / 4}]] {
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+                }
+            }
+        }
+    }
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+    puts "power sources: [llength $points] points on $net"
+}
+close $sources
+
 save_stage $stage

@@ -28,6 +28,8 @@ set m7_pitch 10.8
 set mesh_width 1.6
 set mesh_spacing 2.0
 set mesh_pitch 10.8
+set bump_pitch 32.4
+set bump_pad 16.0
 
 # placement
 set place_density 0.55
