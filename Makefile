@@ -133,6 +133,7 @@ $(eval $(call top_stage,3_grid,$(TOP_BUILD)/2_macros.odb))
 $(eval $(call top_stage,4_pins,$(TOP_BUILD)/3_grid.odb))
 $(eval $(call top_stage,5_scan,$(TOP_BUILD)/4_pins.odb))
 $(eval $(call top_stage,6_place,$(TOP_BUILD)/5_scan.odb,flow/arp_top/stitch.tcl))
+$(eval $(call top_stage,7_cts,$(TOP_BUILD)/6_place.odb))
 
 # a stand-in abstract of the partition from its floorplan database, until its views are written;
 # it reads the partition's build as it stands and never starts it
@@ -143,10 +144,11 @@ beam-abstract-top:
 	STAGE_IN=$(BEAM_BUILD)/5_grid.odb ABSTRACT_LEF=$(BEAM_ABSTRACT) \
 		$(call layout,flow/arp_top/abstract.tcl,$(TOP_BUILD)/beam_abstract.log)
 
-.PHONY: synth-top floorplan-top place-top floorplan-check-top ci-top-early beam-abstract-top
+.PHONY: synth-top floorplan-top place-top cts-top floorplan-check-top ci-top-early beam-abstract-top
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/4_pins.odb
 place-top: $(TOP_BUILD)/6_place.odb
+cts-top: $(TOP_BUILD)/7_cts.odb
 
 floorplan-check-top: $(TOP_BUILD)/4_pins.odb
 	openroad -exit -no_init -threads $(THREADS) scripts/floorplan_check_top.tcl

@@ -39,6 +39,10 @@ set scan_skip_pattern {*arp_sync*}
 # clock tree
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_R
+set clock_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 40
+set trunk_step 62.0
+set tap_inset 3.0
 
 # routing
 set signal_layers M2-M7

@@ -27,6 +27,9 @@ set block [ord::get_db_block]
 
 # constraints, with scan_en left free for hold repair on the chains
 set ::scan_en_free 1
+if {$stage in {8_route 9_final}} {
+    set ::clock_tree_built 1
+}
 read_sdc constraints/arp_top/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
