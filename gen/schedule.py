@@ -801,10 +801,10 @@ def emit(plan):
     vector("STORE_REGISTER", store_words, register_bits)
     vector("CONSTANT", constants, 24)
     lines.append("")
-    lines.append("  // control rows, the last row first")
-    lines.append("  localparam logic [%d:0] TABLE = {" % (plan.period * plan.row_bits - 1))
-    for row in reversed(range(plan.period)):
-        separator = "," if row else ""
+    lines.append("  // control rows")
+    lines.append("  localparam logic [ROW_BITS-1:0] TABLE [ROWS] = '{")
+    for row in range(plan.period):
+        separator = "," if row < plan.period - 1 else ""
         lines.append("    %s%s" % (hex_literal(plan.row_bits, plan.rows[row]), separator))
     lines.append("  };")
     lines.append("")
@@ -818,9 +818,8 @@ def parse_package(text):
         package[key] = int(value)
     for key, value in re.findall(r"localparam logic \[\d+:0\] (\w+) = \d+'h([0-9a-f]+);", text):
         package[key] = int(value, 16)
-    match = re.search(r"localparam logic \[\d+:0\] TABLE = \{(.*?)\};", text, re.S)
-    rows = [int(value, 16) for value in re.findall(r"\d+'h([0-9a-f]+)", match.group(1))]
-    package["ROWS_LIST"] = list(reversed(rows))
+    match = re.search(r"localparam logic \[ROW_BITS-1:0\] TABLE \[ROWS\] = '\{(.*?)\};", text, re.S)
+    package["ROWS_LIST"] = [int(value, 16) for value in re.findall(r"\d+'h([0-9a-f]+)", match.group(1))]
     return package
 
 
