@@ -141,9 +141,8 @@ Rules for the source
 - Beams must be interleaved gate by gate, so that no beam is more than four beats ahead of its
   partition's intake. A beam sent as one contiguous pulse is served at one beat per frame, which
   is correct but slow.
-- lambda and delta are set as *Primrose-ARP specification*, section Clutter-to-noise range and
-  diagonal loading, describes, with
-  delta ten times the noise power over 1 - lambda.
+- delta is set to ten times the noise power over 1 - lambda, as *Primrose-ARP specification*,
+  section Clutter-to-noise range and diagonal loading, describes.
 - The sink of ``m_axis`` must sort moment beats by ``tid``, because the order across beams is
   free. Within a beam the order is kept.
 

@@ -181,20 +181,75 @@ Clutter-to-noise range and diagonal loading
 
 Each Cholesky pivot carries a rounding error of a few ulp of its diagonal term. When one strong
 echo dominates the four samples of a gate, R is almost of rank one, and the later pivots are
-small differences of large terms. Below a certain pivot size the rounding error can make a
-pivot negative. The design therefore floors every pivot at 2^-13 of its own loaded diagonal
-term R_jj + delta and records the event in the sticky pivot flag of the gate. The output of a
-flagged gate is finite and bit-exact with the model, but it is not an accurate
-minimum-variance estimate.
+small differences of large terms, so rounding can make them negative. The design therefore
+floors every pivot at 2^-13 of its own loaded diagonal term R_jj + delta and records the event
+in the sticky pivot flag of the gate. The output of a flagged gate is finite and bit-exact with
+the model, but it is not an accurate minimum-variance estimate.
 
-The diagonal loading delta is set from the noise power sigma^2 of one complex sample and the
-forgetting factor lambda as delta = 10 sigma^2 / (1 - lambda), that is ten times the noise
-floor that R converges to. With lambda = 1 - 2^-7 this is delta = 1280 sigma^2. For a
-clutter-to-noise ratio c, the loaded diagonal term is about (c + 11) sigma^2 / (1 - lambda), and
-the later pivots about 11 sigma^2 / (1 - lambda). The floor is then reached near
-c = 11 x 2^13, about 49.5 dB. Rounding error degrades the output before that point. The plan
-estimated the range that the format resolves at about 45 dB, and the measured range from the
-model's double-precision comparison is stated here once that sweep has run (section Status).
+The diagonal loading is set from the noise power sigma^2 of one complex sample and the
+forgetting factor lambda as delta = 20 sigma^2 / (1 - lambda), twenty times the noise floor that
+R converges to. For a clutter-to-noise ratio c, the loaded diagonal term is then about
+(c + 21) sigma^2 / (1 - lambda) and the later pivots about 21 sigma^2 / (1 - lambda), so the floor
+is reached near c = 21 x 2^13, about 52 dB. Rounding degrades the output well before that.
+
+The supported clutter-to-noise range is 0 to 40 dB. It is the range in which the 99th
+percentile of the output error stays below 0.1 of the rms output and no pivot is floored. The
+figures below come from the model's accuracy sweep (``model/accuracy.py`` with its defaults:
+lambda = 1 - 2^-7, delta as above, noise of 8 LSB rms, one echo off the look direction, the
+last 256 of 512 pulses on 8 gates), which compares the model with double precision.
+
+.. list-table:: Accuracy against double precision
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clutter-to-noise (dB)
+     - median error
+     - 99th percentile error
+     - gate-pulses floored
+     - clutter left over noise (dB)
+   * - 0
+     - 1.4e-5
+     - 4.5e-5
+     - 0%
+     - -13.1
+   * - 20
+     - 2.3e-4
+     - 6.7e-4
+     - 0%
+     - -15.4
+   * - 30
+     - 1.4e-3
+     - 5.6e-3
+     - 0%
+     - -22.9
+   * - 35
+     - 4.9e-3
+     - 1.7e-2
+     - 0%
+     - -24.0
+   * - 40
+     - 1.7e-2
+     - 6.7e-2
+     - 0%
+     - -22.6
+   * - 45
+     - 4.1e-2
+     - 1.5e-1
+     - 0%
+     - -24.0
+   * - 50
+     - 1.6e-1
+     - 6.3e-1
+     - 0%
+     - -23.8
+   * - 55
+     - 3.9e-1
+     - 1.7
+     - 100%
+     - -22.8
+
+Errors are abs(y - y_double) over the rms of y_double. The last column is the clutter power
+that the double-precision filter leaves in y, over its noise power.
 
 
 Function of one partition
@@ -303,34 +358,12 @@ outputs of such gate-pulses are still exactly those of the model.
 Datapath and schedule
 ---------------------
 
-The partition is a statically scheduled datapath without stalls. A frame counter runs
-continuously with a period of II = ceil(256 / ``MULTIPLIERS``) cycles, where ``MULTIPLIERS`` is
-the number of real multipliers in the complex multiply-accumulate. It is 4 in this design, and
-the generator also supports 5 and 6.
+The partition is a statically scheduled datapath without stalls. It has ``MULTIPLIERS`` real
+multipliers, as many adders and one reciprocal square root unit. ``MULTIPLIERS`` is 4 in this
+design, and the top never overrides it. The schedule generator also supports 5 and 6.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - ``MULTIPLIERS``
-     - II (cycles)
-     - gate-pulses a second
-     - multiplier occupancy
-   * - 4
-     - 64
-     - 13.3 million
-     - 72%
-   * - 5
-     - 52
-     - 16.3 million
-     - 71%
-   * - 6
-     - 43
-     - 19.8 million
-     - 72%
-
-Occupancy is 185 multiplies over ``MULTIPLIERS`` x II slots. The top never overrides the
-parameter.
+A frame counter runs continuously with a period of II = ceil(256 / ``MULTIPLIERS``) cycles. At
+4 multipliers, II is 64 cycles, so one partition takes 13.3 million gate-pulses a second.
 
 Admission
 ~~~~~~~~~
@@ -339,58 +372,109 @@ A gate-pulse can start only at cycle 0 of a frame, and only when every one of th
 
 - the beat at the head of the sample FIFO is a sample beat,
 - the zero-fill after reset is complete,
-- a register context is free,
+- the register context of this frame is free,
 - an egress slot is free, if the gate-pulse carries the last-pulse flag and will emit a
   moment beat,
 - no gate-pulse in flight has the same gate.
 
-A configuration beat at the head of the FIFO waits until no context is in use, is then written
-into the configuration registers and leaves the FIFO. Once a gate-pulse is admitted, nothing
-stops it, and it owns one register context until its write-back.
+Contexts are used in turn, one for each frame. A configuration beat at the head of the FIFO
+waits until no context is in use, is then written into the configuration registers, and leaves
+the FIFO in the same cycle. Once a gate-pulse is admitted, nothing stops it.
 
 State access
 ~~~~~~~~~~~~
 
 The state word of the admitted gate is read at cycle 0 of the admission frame and arrives
-four cycles later (``STATE_READ_LATENCY``). The updated word is written at cycle
-``WRITE_SLOT`` = floor(II / 2) of a later frame. Reads and writes therefore never meet on the
-single-port SRAMs. The write of every gate-pulse must follow its read within 128 cycles. The
-schedule generator checks this bound, and an RTL assertion checks it in every simulation.
+``STATE_READ_LATENCY`` = 4 cycles later, when the dwell flags mask it. The updated word is
+written at cycle ``WRITE_SLOT`` of frame ``WRITE_FRAME`` after admission, which the generator
+chooses just after the last stored result is ready. No write falls in cycle 0 of a frame, so
+reads and writes never meet on the single-port SRAMs. The write of every gate-pulse must follow
+its read within 128 cycles. The schedule generator checks this bound, and an RTL assertion
+checks it in every simulation.
 
 Modulo schedule
 ~~~~~~~~~~~~~~~
 
 Every operation of the dataflow graph has a fixed cycle offset from the state read and a fixed
 unit. Only these offsets and units change with ``MULTIPLIERS``, so the results are bit-identical
-for 4, 5 and 6. The schedule is a modulo schedule of period II: no two operations of any
-gate-pulses in flight use one unit in the same cycle. A schedule of length L from read to
-write-back needs ceil(L / II) contexts, two at ``MULTIPLIERS`` = 4 and three at 5 or 6.
+for 4, 5 and 6. The schedule is a modulo schedule of period II, in which no unit issues two
+operations in one cycle of the frame, whatever gate-pulses are in flight. A schedule of length L
+from read to write-back needs ceil(L / II) contexts.
 
-The dependent chain runs through the covariance update, the four pivots (an add tree, a
-subtraction and a reciprocal square root each), the last solve step, the two inner products,
-the reciprocal and the moment update, about 30 operations. With two-cycle units, a four-cycle
-reciprocal square root and one cycle from a unit's result register to the next operand
-register, the plan estimates it at about 105 cycles. Three-cycle units would take about 140
-cycles and miss the 128-cycle bound, so the units are two cycles deep and the multipliers feed
-the adders of the complex multiply-accumulate directly.
+Adder k can take the result of multiplier k on its first operand and that of multiplier k + 1
+(modulo ``MULTIPLIERS``) on its second, straight from the multiplier's result register. Every
+other operand comes from the banked register file through one operand register for each unit
+input. The generator places every value in a register so that no operand multiplexer has more
+than 16 inputs, which keeps the result-to-operand loop within one cycle. Units and register file
+are placed as one cluster.
 
-The register file is banked by context. The generator places every value in a bank so that no
-read multiplexer has more than 16 inputs, which keeps the result-to-operand loop within one
-cycle. Units and register file are placed as one cluster.
+.. list-table:: Schedules written by the generator
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-The schedule generator is committed with the packages it writes, one package for each
-allowed value of ``MULTIPLIERS``. It checks the unit limits in every cycle of the frame, the
-register banks and multiplexer widths, the 128-cycle bound, and that the schedule length plus
-the send time of a moment beat fits in the egress FIFO's depth times II.
+   * - ``MULTIPLIERS``
+     - 4
+     - 5
+     - 6
+   * - II (cycles)
+     - 64
+     - 52
+     - 43
+   * - length, read to write-back (cycles)
+     - 107
+     - 111
+     - 107
+   * - write-back (``WRITE_FRAME``, ``WRITE_SLOT``)
+     - 1, 43
+     - 2, 7
+     - 2, 21
+   * - contexts
+     - 2
+     - 3
+     - 3
+   * - registers of 24 bits
+     - 127
+     - 158
+     - 169
+   * - of these, holding stored floats
+     - 37
+     - 53
+     - 53
+   * - largest operand multiplexer (inputs)
+     - 15
+     - 14
+     - 15
+   * - multiplier, adder, rsqrt occupancy
+     - 72%, 54%, 8%
+     - 71%, 53%, 10%
+     - 72%, 54%, 12%
+   * - control table (rows x bits)
+     - 128 x 325
+     - 156 x 436
+     - 129 x 477
+
+The figures are those that ``gen/schedule.py --check --verbose`` prints for the committed
+packages. The 107-cycle schedule at 4 multipliers agrees with the plan's estimate of about 105
+cycles for the dependent chain, which runs through the covariance update, the four pivots, the
+last solve step, the two inner products, the reciprocal and the moment update. Three-cycle
+units would have taken it past the 128-cycle bound, so the units are two cycles deep.
+
+The generator is committed with the packages it writes, one for each allowed value of
+``MULTIPLIERS``. It checks the unit limits in every cycle of the frame, every dependence and
+chained operand, the register allocation, the multiplexer widths, the 128-cycle bound, and that
+the write-back plus the send time of a moment beat (3 cycles) fits in the egress FIFO's depth
+times II. It then simulates its own tables over six gate-pulses against the model's function.
+Each check has a fault that the generator can inject to see it fail.
 
 Egress
 ~~~~~~
 
-An egress slot is reserved at admission of an emitting gate-pulse and held until its moment
-beat leaves the partition, about 107 cycles at ``MULTIPLIERS`` = 4 by the plan's estimate. The
-egress FIFO therefore has one entry more than there are contexts: 3 entries at
-``MULTIPLIERS`` = 4. With only as many entries as contexts, emitting gate-pulses at
-``MULTIPLIERS`` = 5 would be admitted in two of every three frames (78 cycles a gate-pulse).
+The moment beat of an emitting gate-pulse is formed at its write-back from the stored R0, R1 and
+y_prev and the new flags and count. An egress slot is reserved at admission and held until the
+beat leaves the partition, 110 cycles at 4 multipliers. The egress FIFO therefore has one entry
+more than there are contexts, 3 entries at 4 multipliers. With only as many entries as contexts,
+emitting gate-pulses at 5 multipliers would be admitted in two of every three frames, 78 cycles
+a gate-pulse.
 
 
 Sizes
@@ -405,10 +489,19 @@ Sizes
      - basis
    * - cells in one partition
      - 27,000
-     - estimate, about half in the register file
+     - estimate
    * - flip-flops in one partition
-     - about 6,000
-     - estimate, eight scan chains of about 750
+     - about 6,400
+     - estimate from the parts below
+   * - register file and operand registers
+     - 3,480 flip-flops
+     - 127 registers and 18 operand registers of 24 bits, from the generator
+   * - state read and write registers
+     - 1,024 flip-flops
+     - two 512-bit words
+   * - feedthrough station
+     - 512 flip-flops
+     -
    * - SRAMs in one partition
      - 4 x ``fakeram_256x128`` (16.72 x 84 um)
      - one 512-bit state word per gate
@@ -422,8 +515,8 @@ Sizes
      - 32
      -
 
-The cell counts are those of the plan. They are replaced here by the counts of each synthesis
-as they exist, and the limits that the sign-off command applies are twice these estimates.
+The sign-off limits on cell count are twice the estimates, 54,000 for the partition and
+24,000 for the top's own cells.
 
 
 Floorplan
@@ -433,8 +526,11 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition is a rectangle of about 1.5 to 1 whose short edges are the outer edge and the
-spine edge. Its outline follows from the cell area, the SRAM area and the starting utilization
-of 52%, counted as cells and macros over the core.
+spine edge. The floorplan computes its core from the synthesized netlist: the area of cells and
+SRAMs over the starting utilization of 52% gives the core area, the aspect ratio of 1.5 gives
+the height, and both are rounded up to whole rows (0.27 um) and sites (0.054 um). The height
+is never less than the SRAM height plus two bands of 13 um, 110 um. A margin of 1.08 um on
+every side gives the die. The estimate below uses the planned cell count.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +554,12 @@ of 52%, counted as cells and macros over the core.
    * - core at 52%
      - 18,450 um^2
      - derived
-   * - outline at 1.5 to 1
-     - 166 x 111 um (18,426 um^2)
-     - chosen
+   * - core at 1.5 to 1
+     - 166 x 111 um
+     - derived
+   * - die with the 1.08 um margin
+     - 168 x 113 um
+     - derived
 
 The copies ``u_beam0`` to ``u_beam3`` are placed R0 from south to north on the west side of the
 spine, and ``u_beam4`` to ``u_beam7`` are placed MY on the east side. In R0 the outer edge is
@@ -471,16 +570,21 @@ Partition layout
 
 From west to east the partition holds:
 
-- a fenced strip about 6 um wide along the outer edge for the 512 feedthrough flops, so that
-  they sit by ``ft_in``,
-- two facing SRAM pairs. Each pair is one SRAM placed MY, a 12 um channel that holds that pair's
-  state registers, and one SRAM placed R0, so that both SRAMs' pins face the channel,
+- a fenced strip 6 um wide along the outer edge that holds the 512 feedthrough flip-flops and
+  nothing else, so that they sit by ``ft_in``,
+- two facing SRAM pairs. Each pair is one SRAM placed MY, a 12 um channel that holds the pair's
+  state registers, and one SRAM placed R0, so that both SRAMs' pins face the channel. The west
+  pair holds bits 0 to 255 of the state word and the east pair bits 256 to 511,
 - the datapath cluster of register file and float units against the spine edge, with
   ``beam_ingress`` and ``beam_egress`` by the pins.
 
+Every SRAM has a 1 um halo. With the estimated core, the SRAM column runs from about 7 um to
+about 102 um from the outer edge, which leaves about 64 um of the 166 um width for the datapath
+cluster.
+
 The SRAMs are 16.72 um wide and 84 um tall, have their pins on one long edge on M4, and block
-M1 to M4. The SRAM column is centred in the 111 um height, which leaves a band of
-(111 - 84) / 2 = 13.5 um above and below it for cells and wiring.
+M1 to M4. The SRAM column is centred in the height, which leaves a band of (111 - 84) / 2, about
+13.5 um, above and below it for cells and wiring.
 
 The west pair's state words move as 128-bit beats, one SRAM a cycle, so the pair needs one
 128-bit read bus and one 128-bit write bus (256 nets) to the datapath. These nets route through
@@ -490,8 +594,11 @@ the two bands on M2 and M4, not over the east pair. Each band offers 281 M4 trac
 Tracks over the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~
 
-The feedthrough crosses the SRAM column on M6, with M5 for jogs. M5 carries the SRAMs' supply
-over them, and the M6 straps over the SRAMs are at least 12 um apart.
+The feedthrough runs straight across the partition on M6, each bit on one track from its
+``ft_in`` pin on the outer edge to its ``ft_out`` pin on the spine edge. The bits take every
+second free M6 track over the SRAM column. M5 carries the SRAMs' supply over them, and the M6
+supply straps alternate between VDD and VSS every 12 um, with a keep-out of 0.4 um each side
+of a strap's centre line for the pins.
 
 .. list-table::
    :header-rows: 1
@@ -503,63 +610,72 @@ over them, and the M6 straps over the SRAMs are at least 12 um apart.
    * - M6 tracks over 84 um at a pitch of 64 nm
      - 1,312
      - kit
-   * - tracks taken by at most 7 strap pairs (about 12 each)
-     - 84
-     - 12 um strap pitch
+   * - tracks in the keep-outs of 7 straps (12.5 each)
+     - 88
+     - 12 um strap spacing
+   * - free tracks
+     - 1,224
+     - derived
+   * - tracks spanned by the feedthrough (512 bits at every second track)
+     - 1,023
+     - derived
    * - free tracks after the router's 25% derate
-     - 921
+     - 918
      - derived
    * - nets that cross the column (512 feedthrough, about 30 control)
      - 542
      - estimate
-   * - use of the free tracks
+   * - use of the derated free tracks
      - 59%
      - derived
 
-With the kit's stock M6 straps every 5.4 um (about 187 tracks) and the west pair's state nets
-also crossing on M6, about 800 nets would meet 844 free tracks. That margin is too small, so
-the strap pitch and the band routing above are required. The floorplan check counts the nets
-that cross the SRAM column against the free tracks of the placed design.
+With the kit's stock M6 straps every 5.4 um and the west pair's state nets also crossing on
+M6, about 800 nets would meet about 844 derated free tracks. That margin is too small, so the
+strap spacing and the band routing above are required. The floorplan check counts the nets that
+cross the SRAM column against the free tracks of the placed design.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-Every port except ``ft_in`` is on the spine edge, and ``ft_in`` is on the outer edge.
+``ft_in`` is on the outer edge and every other port on the spine edge. ``clk`` is at the middle
+of the spine edge. The sample ports lie north of it and the moment ports south of it, and
+``rst_n``, ``ft_enable`` and the scan ports within 12 um of the middle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 15 30
+   :widths: 45 15 15 25
 
    * - edge and ports
      - pins
-     - note
-   * - spine edge: clock and reset
-     - 2
-     -
-   * - spine edge: samples (``smp_*``)
-     - 139
-     -
-   * - spine edge: moments (``mom_*``)
-     - 139
-     -
-   * - spine edge: ``ft_out``, ``ft_enable``
-     - 513
-     -
-   * - spine edge: scan
-     - 17
-     -
-   * - spine edge in all
-     - 810
-     - 111 um
-   * - outer edge: ``ft_in``
+     - layer
+     - spacing
+   * - outer edge, ``ft_in``
      - 512
-     - 111 um
+     - M6
+     - every second free track over the SRAMs
+   * - spine edge, ``ft_out``
+     - 512
+     - M6
+     - level with ``ft_in``
+   * - spine edge, ``smp_*`` and ``mom_*``
+     - 278
+     - M4
+     - at least 3 tracks
+   * - spine edge, ``clk``, ``rst_n``, ``ft_enable``, scan
+     - 20
+     - M4
+     - at least 3 tracks
 
-On a 111 um edge, M4 has 2,312 tracks and M6 has 1,734. At every second track they offer 2,023
-slots, so the spine edge is filled to 40% and the outer edge to 25%.
+At a spacing of 3 M4 tracks (0.144 um) the 113 um spine edge offers about 780 slots for its
+298 pins on M4, 38%.
 
 Top
 ~~~
+
+The top's die follows from the partition's die. From west to east it holds a 6 um strip, the
+west column of partitions, the 50 um spine, the east column and another 6 um strip. From south
+to north it holds a 6 um margin, four rows of partitions with 10 um channels between them, and
+a 6 um margin. Positions are rounded up to the site and to a 0.192 um grid.
 
 .. list-table::
    :header-rows: 1
@@ -568,66 +684,74 @@ Top
    * - quantity
      - figure
      - basis
-   * - die width: 6 + 166 + 50 + 166 + 6 um
-     - 394 um
-     - derived
-   * - die height: 4 x 111 + 3 x 10 + 2 x 6 um
-     - 486 um
-     - derived
+   * - die width, 6 + 168 + 50 + 168 + 6 um
+     - 398 um
+     - estimate
+   * - die height, 6 + 4 x 113 + 3 x 10 + 6 um
+     - 494 um
+     - estimate
    * - spine width
      - 50 um
-     - planned
+     -
    * - channel between partitions on one side
      - 10 um (limit 12 um)
-     - planned
+     -
    * - row pitch of the partitions
-     - 121 um
-     - derived
-   * - strip outside each outer edge, and margin at each end
-     - 6 um
-     - planned
+     - 123 um
+     - estimate
 
-The spine is the top's placement region and is not a channel. Every signal between the top and
-a partition is registered in the spine beside that partition's pins, so long spine wires run
-only between top registers. ``top_feedthrough`` sits beside the spine edge of ``u_beam0``. The
-6 um strips outside the outer edges hold the tie cells of the seven unused ``ft_in`` inputs and
-the input buffers of the live one.
+The spine is the top's placement region and is not a channel, and the rows of the top's cells
+stop at the partitions' sides. Every signal between the top and a partition is registered in
+the spine beside that partition's pins, so long spine wires run only between top registers.
+``top_feedthrough`` sits beside the spine edge of ``u_beam0``. The 6 um strips outside the outer
+edges hold the tie cells of the seven unused ``ft_in`` inputs and the input buffers of the live
+one.
 
 .. list-table:: Top pins
    :header-rows: 1
-   :widths: 45 25 30
+   :widths: 35 30 15 20
 
    * - place
      - ports
      - pins
+     - layers
    * - north end of the spine
      - ``s_axis_*``, ``m_axis_*``
      - 284
+     - M5, M7
    * - south end of the spine
      - ``ft_out``, ``clk``, ``rst_n``, scan
      - 531
-   * - west edge beside ``u_beam0``
+     - M5, M7
+   * - west edge, level with ``u_beam0``'s pins
      - ``ft_in``
      - 512
+     - M6
 
-Pins at both ends of the spine go on M5 and M7, and the spine's straps stay off those tracks
-there. Across 50 um, M5 has 1,041 tracks and M7 has 781. At every second track that is 910
-slots, so the south end is filled to 58% and the north end to 31%.
+Pins at both ends of the spine are placed at least two tracks apart, 1 um clear of the
+partitions' columns, and off the tracks of the spine's straps. ``clk`` is at the middle of the
+south end. Across the 48 um between the margins, M5 has 1,000 tracks and M7 750, so at every
+second track they offer 875 slots, less the strap tracks. The south end is then filled to about
+61% and the north end to about 32%.
 
 
 Clocking
 --------
 
-``clk`` enters at the south end of the spine and runs up the spine to its centre. From there an
-H-tree of equal branches reaches eight taps, one at the middle of each partition's spine edge.
-Each partition has its own tree from its ``clk`` pin, and the SRAM clock pins join the register
-tree. The top's own registers hang on the same taps and are balanced to the partitions'
-insertion delay as their timing views give it. The plan estimates the insertion delay from the
-top's ``clk`` pin to a register at 450 to 500 ps.
+``clk`` enters at the middle of the spine's south end and runs up the spine to its centre. From
+there an H-tree of equal branches reaches eight taps, one at the middle of each partition's spine
+edge, where the partition's ``clk`` pin is. The middle of the spine is kept free of supply straps
+on M5 and M7 for this trunk. The top's own registers hang on the same taps and are balanced to
+the partitions' insertion delay as their timing views give it.
 
-The skew within 100 ps is a limit across both levels, so it is split between them. The plan
-gives each partition's tree 50 ps and the top's tree, from the taps to the partitions' pins and
-to the top's registers, the other 50 ps. The project's flat script measures the total.
+Each partition builds its own tree from its ``clk`` pin with a skew bound of 40 ps. The SRAMs
+are taken off the tree while it is built, so that it balances the registers alone, and each
+SRAM clock pin then joins the register leaf whose driver is nearest to it. The plan estimates the
+insertion delay from the top's ``clk`` pin to a register at 450 to 500 ps.
+
+The skew limit of 100 ps holds across both levels. The partition's tree takes up to 40 ps of
+it, and the top's tree, from the taps to the partitions' pins and to the top's own registers,
+the rest. The project's flat script measures the total.
 
 Port budgets count from the mean clock arrival at the registers. The insertion delay therefore
 cancels from every budget as long as the port registers sit within the clock check's window of
@@ -674,13 +798,18 @@ The cycle-exact behaviour at the ports is given in *Primrose-ARP interface*, sec
 Power
 -----
 
-The partition has M1 and M2 rails under the cell rows, M5 and M6 straps, and its supply pins on
-M6. Over the SRAMs M5 carries the supply and the M6 straps are at least 12 um apart (section
-Floorplan). The top has rails and straps in the spine and a mesh on M8 and M9 over the die.
-Because M6 and M8 are both horizontal, a regular M8 mesh would lie over same-net M6 straps in
-at most two of the four partition rows. Vertical M7 straps over every partition therefore land
-on its M6 straps and join the mesh, whatever the row. The top is fed at regular points on its
-M9 straps, as a chip's grid would feed it.
+The partition has M1 and M2 rails under the cell rows, M5 straps 0.12 um wide every 5.4 um, and
+M6 straps 0.288 um wide that alternate between VDD and VSS every 12 um. Its supply pins are the
+M6 straps. The SRAMs' supply pins on M4 are reached by the M5 straps.
+
+The top has rails and straps in the spine and strips, and a mesh on M8 and M9 over the die with
+straps 1.6 um wide every 10.8 um. Because M6 and M8 are both horizontal, a regular M8 mesh
+would lie over same-net M6 straps in at most two of the four partition rows. Vertical M7 straps
+over every partition therefore land on its M6 straps and join the mesh, whatever the row.
+
+The top is fed as a chip's bump array would feed it. Bumps stand on a 32.4 um grid over the
+die, VDD and VSS in a checkerboard, and each bump feeds the M9 straps of its net under its
+16 um pad.
 
 Static IR drop is limited to 2.5% of the supply on each rail. The drops of the two levels add,
 so the limit is shared out:
@@ -755,9 +884,42 @@ cycle.
 Partition budgets, version 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first partition budgets assume a top register beside every pin, which the top provides for
-every port except ``ft_in``. The live ``ft_in`` path leaves about 400 ps inside the partition
-after the 650 ps outside, the top's input buffer and the wire to the outer edge.
+Version 1 assumes the floorplan of this specification, in which a spine register beside the pin
+launches every partition input but ``ft_in`` and captures every output. The derivation is kept
+with the constraints (*Port budgets of arp_beam, version 1*). Figures count from the mean clock
+arrival at the partition's registers, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - input delay, max and min
+     - output delay, max and min
+   * - ``smp_*``, ``mom_credit``, ``rst_n``, ``ft_enable``
+     - 200 ps, 20 ps
+     -
+   * - ``smp_credit``, ``mom_*``, ``ft_out``
+     -
+     - 200 ps, -10 ps
+   * - ``ft_in``
+     - 776 ps, 10 ps
+     -
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - 200 ps, 20 ps
+     - 200 ps, -10 ps
+   * - ``scan_in``, ``scan_out`` in scan shift
+     - 4,000 ps
+     - 4,000 ps
+
+The 200 ps of a registered neighbour hold the spine register's clock to output or setup, the
+wire to the pin, 30 ps of skew between the two levels' port registers and a margin for the
+top's port buffers. The ``ft_in`` figure leaves about 400 ps inside the partition after the
+beamformer's 650 ps and about 126 ps for the spine's input buffer and its wire. ``ft_enable`` is
+not held by case analysis, because the timer would then leave the 512 feedthrough registers
+untimed. Inputs are driven by ``BUFx2``, the clock by ``BUFx4``, and every output drives 3 fF.
+The SRAMs have a typical view only, so their delays take a 10% derate against 5% for other cells
+and nets.
 
 Rebudget
 ~~~~~~~~
@@ -794,42 +956,43 @@ Top-level testbench
 One self-checking testbench, written from this specification and *Primrose-ARP interface* by
 someone other than the RTL's author, drives ``s_axis`` from the stimulus files and checks every
 ``m_axis`` beat against the expected beats of its beam, in order. The partition is tested where
-it stands in this bench, with ``u_beam0`` as the named instance. The runs are:
+it stands in this bench, with ``u_beam0`` as the named instance. Every run also checks that
+``s_axis_tready`` and ``m_axis_tvalid`` are low in reset, that ``m_axis`` holds a beat that was
+not taken, and the feedthrough in every cycle. A run is chosen by its name:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 20 80
 
    * - run
-     - checks
-   * - sustained workload
+     - stimulus and checks
+   * - ``workload``
      - eight beams in gate-interleaved order, every pulse emitting. Prints
-       ``FIGURE gate_pulse_cycles`` and gives the activity for power
-   * - contiguous order
-     - one beam's pulse sent as a contiguous run, results correct
-   * - high clutter
-     - a case at the edge of the supported clutter-to-noise range
-   * - backpressure
-     - ``m_axis_tready`` held low and toggled
-   * - configuration change
+       ``FIGURE gate_pulse_cycles`` against the goal of 64 and gives the activity for power
+   * - ``contiguous``
+     - each beam's pulse sent as a contiguous run, results correct
+   * - ``backpressure``
+     - the workload with random gaps on ``s_axis`` and ``m_axis_tready`` toggled at random
+   * - ``config_change``
      - a configuration packet in mid-stream, behind gate-pulses in flight
-   * - reset in mid-traffic
-     - no beat lost or duplicated after reset, configuration lost, first beat after reset
-       accepted
-   * - shortest reset pulse
-     - a 16-cycle pulse, with a beat offered in the first cycle after ``rst_n`` rises
-   * - short first pulse
+   * - ``reset_mid``
+     - a reset of 16 to 48 cycles in mid-traffic, then a second case from fresh state with a beat
+       offered in the first cycle after ``rst_n`` rises, configuration lost
+   * - ``reset_short``
+     - the same with the shortest honoured pulse of 16 cycles
+   * - ``short_first``
      - a first pulse of fewer than 256 gates after reset, reading zero-filled words
-   * - framing error
+   * - ``framing``
      - a pulse of more than 256 gates, framing flag set and cleared after emission
-   * - dwell flags
-     - first, last and restart, with the pivot and framing flags cleared between dwells
-   * - pulse of one gate
-     - repeated one-gate pulses, which meet on one gate
-   * - singular covariance
+   * - ``one_gate``
+     - repeated pulses of one gate, which meet on one gate
+   * - ``clutter``
+     - a case at the edge of the supported clutter-to-noise range
+   * - ``singular``
      - pivots at the floor and the pivot flag
-   * - feedthrough
-     - ``ft_out`` two cycles after ``ft_in``
+
+The dwell flags, including the clearing of the pivot and framing flags between dwells, are
+exercised by the cases of these runs.
 
 Further checks
 ~~~~~~~~~~~~~~
@@ -846,8 +1009,11 @@ targets of the placed design.
 Status
 ------
 
-The fp24 reference operations, the float unit vectors and the float unit RTL exist. The
-operation model, the schedule generator, the control and top RTL, the testbench and the layout
-flow do not exist yet. Every size, track count, delay and margin in this document is therefore
-a planned figure or an estimate. The clutter-to-noise sweep of the model has not run, so the
-range in section Arithmetic is the plan's estimate.
+The reference model, its accuracy sweep and bench cases, the schedule generator with its three
+packages, the float units, the engine (sequencer, register file and multiply-accumulate), the
+testbench, the constraints of both levels and the layout scripts exist. The other partition
+units, the wrappers and the top's RTL do not exist yet, so no bench run, synthesis or layout of
+the real design has been made. The layout scripts have run only on a stand-in netlist, and no
+figure of those runs is used here. Every size, track count, delay and margin of the floorplan,
+clocking and power sections is therefore a planned figure or an estimate. The accuracy table
+and the schedule table are measured from the model and the generator as committed.
