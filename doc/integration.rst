@@ -49,28 +49,16 @@ The top's port budgets count from the mean clock arrival at the top's registers,
 insertion delay of the block cancels. Chip integration must therefore measure its own share of
 each interface from the same reference.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+======================================  ===========  ============
+ports                                   input delay  output delay
+======================================  ===========  ============
+``s_axis_*`` in, ``s_axis_tready`` out  530 ps       530 ps
+``m_axis_tready`` in, ``m_axis_*`` out  470 ps       470 ps
+``ft_in``                               650 ps
+``ft_out``                                           590 ps
+``scan_in``, ``scan_out``               588 ps       588 ps
+======================================  ===========  ============
 
-   * - ports
-     - input delay
-     - output delay
-   * - ``s_axis_*`` in, ``s_axis_tready`` out
-     - 530 ps
-     - 530 ps
-   * - ``m_axis_tready`` in, ``m_axis_*`` out
-     - 470 ps
-     - 470 ps
-   * - ``ft_in``
-     - 650 ps
-     -
-   * - ``ft_out``
-     -
-     - 590 ps
-   * - ``scan_in``, ``scan_out``
-     - 588 ps
-     - 588 ps
 
 The outside driver is taken as ``BUFx2_ASAP7_75t_R`` and the outside load as 5 fF on every
 port. ``rst_n`` is asynchronous, and its wire inside the block to the synchronizer is bounded to
@@ -141,7 +129,7 @@ Rules for the source
 - Beams must be interleaved gate by gate, so that no beam is more than four beats ahead of its
   partition's intake. A beam sent as one contiguous pulse is served at one beat per frame, which
   is correct but slow.
-- delta is set to ten times the noise power over 1 - lambda, as *Primrose-ARP specification*,
+- delta is set to twenty times the noise power over 1 - lambda, as *Primrose-ARP specification*,
   section Clutter-to-noise range and diagonal loading, describes.
 - The sink of ``m_axis`` must sort moment beats by ``tid``, because the order across beams is
   free. Within a beam the order is kept.

@@ -88,16 +88,13 @@ to 256 gates.
 Sample beat
 ~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+=================  ===============================================
+``tdata`` bits     field
+=================  ===============================================
+[32j+15 : 32j]     x_j.re, 16-bit two's complement, for j = 0 to 3
+[32j+31 : 32j+16]  x_j.im, 16-bit two's complement
+=================  ===============================================
 
-   * - ``tdata`` bits
-     - field
-   * - [32j+15 : 32j]
-     - x_j.re, 16-bit two's complement, for j = 0 to 3
-   * - [32j+31 : 32j+16]
-     - x_j.im, 16-bit two's complement
 
 The samples convert exactly to fp24 (``fp_from_int`` with SHIFT 0).
 
@@ -106,25 +103,15 @@ Configuration packet
 
 A configuration packet is two beats with ``tuser[3]`` = 1, sent to the beam's ``tdest``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 30 55
+====================  ================  ==========================================================
+index ``tuser[5:4]``  ``tdata`` bits    field
+====================  ================  ==========================================================
+0                     as a sample beat  steering vector s_j, Q1.15 (``fp_from_int`` with SHIFT 15)
+1                     [23:0]            lambda, fp24
+1                     [47:24]           delta, fp24
+1                     [127:48]          0
+====================  ================  ==========================================================
 
-   * - index ``tuser[5:4]``
-     - ``tdata`` bits
-     - field
-   * - 0
-     - as a sample beat
-     - steering vector s_j, Q1.15 (``fp_from_int`` with SHIFT 15)
-   * - 1
-     - [23:0]
-     - lambda, fp24
-   * - 1
-     - [47:24]
-     - delta, fp24
-   * - 1
-     - [127:48]
-     - 0
 
 The second beat carries ``tlast``, but ``tlast`` is ignored on configuration beats, and they do
 not count as gates. Each beat is written on its own, so a beat of index 0 changes only the
@@ -134,24 +121,17 @@ the source must not send them.
 TUSER of samples
 ~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
+===  ========================
+bit  meaning
+===  ========================
+0    first pulse of the dwell
+1    last pulse of the dwell
+2    restart
+3    configuration beat
+5:4  configuration index
+7:6  reserved, 0
+===  ========================
 
-   * - bit
-     - meaning
-   * - 0
-     - first pulse of the dwell
-   * - 1
-     - last pulse of the dwell
-   * - 2
-     - restart
-   * - 3
-     - configuration beat
-   * - 5:4
-     - configuration index
-   * - 7:6
-     - reserved, 0
 
 The effect of bits 0 to 2 is given in section Dwell flags.
 
@@ -162,37 +142,30 @@ Moments
 A gate-pulse whose sample carries the last-pulse flag emits one moment beat on ``m_axis``, with
 the beam in ``tid``.
 
-.. list-table:: Moment beat
-   :header-rows: 1
-   :widths: 25 75
+.. table:: Moment beat
 
-   * - ``tdata`` bits
-     - field
-   * - [7:0]
-     - gate index
-   * - [31:8]
-     - R0, fp24
-   * - [55:32]
-     - R1.re, fp24
-   * - [79:56]
-     - R1.im, fp24
-   * - [103:80]
-     - y.re, fp24
-   * - [127:104]
-     - y.im, fp24
+   ==============  ===========
+   ``tdata`` bits  field
+   ==============  ===========
+   [7:0]           gate index
+   [31:8]          R0, fp24
+   [55:32]         R1.re, fp24
+   [79:56]         R1.im, fp24
+   [103:80]        y.re, fp24
+   [127:104]       y.im, fp24
+   ==============  ===========
 
-.. list-table:: TUSER of moments
-   :header-rows: 1
-   :widths: 25 75
 
-   * - ``tuser`` bits
-     - field
-   * - 0
-     - pivot flag
-   * - 1
-     - framing flag
-   * - 7:2
-     - pulse count of the dwell, saturating at 63
+.. table:: TUSER of moments
+
+   ==============  ==========================================
+   ``tuser`` bits  field
+   ==============  ==========================================
+   0               pivot flag
+   1               framing flag
+   7:2             pulse count of the dwell, saturating at 63
+   ==============  ==========================================
+
 
 ``tlast`` is set on the moment beat whose sample carried ``tlast``. R0, R1, the flags and the
 count are the values after this gate-pulse's update, and y is its output.
@@ -237,18 +210,14 @@ Dwell flags
 Before the update, parts of the gate's state word are taken as zero according to the sample's
 flags. The word in the SRAM is not changed until the write-back.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
+=======  ===============================================================================
+flag     taken as zero before the update
+=======  ===============================================================================
+restart  the whole state word
+first    R0, R1, y_prev, the pulse count, the pivot flag and the framing flag. R is kept
+neither  nothing
+=======  ===============================================================================
 
-   * - flag
-     - taken as zero before the update
-   * - restart
-     - the whole state word
-   * - first
-     - R0, R1, y_prev, the pulse count, the pivot flag and the framing flag. R is kept
-   * - neither
-     - nothing
 
 The update then sets:
 

@@ -55,18 +55,14 @@ is narrower than IEEE single precision and sized to 16-bit input data, in the wa
 float operator can be fitted to the precision a design needs (*Floating-Point Operators with
 FloPoCo*, sections 2.4 and 3.1, which treats a 24-bit format of similar shape).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
+=====  ==============================
+bits   field
+=====  ==============================
+23     sign s
+22:16  exponent field e, biased by 63
+15:0   fraction f, with a hidden one
+=====  ==============================
 
-   * - bits
-     - field
-   * - 23
-     - sign s
-   * - 22:16
-     - exponent field e, biased by 63
-   * - 15:0
-     - fraction f, with a hidden one
 
 A value with e from 1 to 127 is (-1)^s x 1.f x 2^(e-63). An exponent field of 0 is zero,
 whatever the sign and fraction. The largest finite value is ``24'h7FFFFF``
@@ -145,31 +141,19 @@ following steps, which the reference model and the RTL both implement.
    has sign 0, unbiased exponent p - 30 - Ee / 2, and fraction equal to the low 16 bits of the
    significand. No overflow or underflow can occur.
 
-.. list-table:: Widths of the Newton step
-   :header-rows: 1
-   :widths: 15 45 40
+.. table:: Widths of the Newton step
 
-   * - quantity
-     - definition
-     - width
-   * - X
-     - M or 2M
-     - 18 bits unsigned
-   * - Y0
-     - TABLE[i]
-     - 12 bits unsigned
-   * - S
-     - Y0 x Y0
-     - 24 bits
-   * - T
-     - (X x S) >> 20
-     - 19 bits
-   * - U
-     - 3 x 2^18 - T
-     - 20 bits, always positive
-   * - P
-     - Y0 x U
-     - 30 bits
+   ========  =============  ========================
+   quantity  definition     width
+   ========  =============  ========================
+   X         M or 2M        18 bits unsigned
+   Y0        TABLE[i]       12 bits unsigned
+   S         Y0 x Y0        24 bits
+   T         (X x S) >> 20  19 bits
+   U         3 x 2^18 - T   20 bits, always positive
+   P         Y0 x U         30 bits
+   ========  =============  ========================
+
 
 The widths of T, U and P are the largest that occur over every one of the 2^17 combinations
 of fraction and exponent parity, as computed with the reference model. Over the same inputs
@@ -198,58 +182,24 @@ figures below come from the model's accuracy sweep (``model/accuracy.py`` with i
 lambda = 1 - 2^-7, delta as above, noise of 8 LSB rms, one echo off the look direction, the
 last 256 of 512 pulses on 8 gates), which compares the model with double precision.
 
-.. list-table:: Accuracy against double precision
-   :header-rows: 1
-   :widths: 20 20 20 20 20
+.. table:: Accuracy against double precision
 
-   * - clutter-to-noise (dB)
-     - median error
-     - 99th percentile error
-     - gate-pulses floored
-     - clutter left over noise (dB)
-   * - 0
-     - 1.4e-5
-     - 4.5e-5
-     - 0%
-     - -13.1
-   * - 20
-     - 2.3e-4
-     - 6.7e-4
-     - 0%
-     - -15.4
-   * - 30
-     - 1.4e-3
-     - 5.6e-3
-     - 0%
-     - -22.9
-   * - 35
-     - 4.9e-3
-     - 1.7e-2
-     - 0%
-     - -24.0
-   * - 40
-     - 1.7e-2
-     - 6.7e-2
-     - 0%
-     - -22.6
-   * - 45
-     - 4.1e-2
-     - 1.5e-1
-     - 0%
-     - -24.0
-   * - 50
-     - 1.6e-1
-     - 6.3e-1
-     - 0%
-     - -23.8
-   * - 55
-     - 3.9e-1
-     - 1.7
-     - 100%
-     - -22.8
+   =======================  ============  =========================  =======  =================
+   clutter-to-noise (dB)    median error  99th percentile error      floored  clutter left (dB)
+   =======================  ============  =========================  =======  =================
+   0                        1.4e-5        4.5e-5                     0%       -13.1
+   20                       2.3e-4        6.7e-4                     0%       -15.4
+   30                       1.4e-3        5.6e-3                     0%       -22.9
+   35                       4.9e-3        1.7e-2                     0%       -24.0
+   40                       1.7e-2        6.7e-2                     0%       -22.6
+   45                       4.1e-2        1.5e-1                     0%       -24.0
+   50                       1.6e-1        6.3e-1                     0%       -23.8
+   55                       3.9e-1        1.7                        100%     -22.8
+   =======================  ============  =========================  =======  =================
 
-Errors are abs(y - y_double) over the rms of y_double. The last column is the clutter power
-that the double-precision filter leaves in y, over its noise power.
+Errors are abs(y - y_double) over the rms of y_double. The floored column counts gate-pulses
+with a floored pivot, and the last column is the clutter power that the double-precision filter
+leaves in y, over its noise power.
 
 
 Function of one partition
@@ -408,50 +358,22 @@ input. The generator places every value in a register so that no operand multipl
 than 16 inputs, which keeps the result-to-operand loop within one cycle. Units and register file
 are placed as one cluster.
 
-.. list-table:: Schedules written by the generator
-   :header-rows: 1
-   :widths: 40 20 20 20
+.. table:: Schedules written by the generator
 
-   * - ``MULTIPLIERS``
-     - 4
-     - 5
-     - 6
-   * - II (cycles)
-     - 64
-     - 52
-     - 43
-   * - length, read to write-back (cycles)
-     - 107
-     - 111
-     - 107
-   * - write-back (``WRITE_FRAME``, ``WRITE_SLOT``)
-     - 1, 43
-     - 2, 7
-     - 2, 21
-   * - contexts
-     - 2
-     - 3
-     - 3
-   * - registers of 24 bits
-     - 127
-     - 158
-     - 169
-   * - of these, holding stored floats
-     - 37
-     - 53
-     - 53
-   * - largest operand multiplexer (inputs)
-     - 15
-     - 14
-     - 15
-   * - multiplier, adder, rsqrt occupancy
-     - 72%, 54%, 8%
-     - 71%, 53%, 10%
-     - 72%, 54%, 12%
-   * - control table (rows x bits)
-     - 128 x 325
-     - 156 x 436
-     - 129 x 477
+   ============================================  ============  =============  =============
+   ``MULTIPLIERS``                               4             5              6
+   ============================================  ============  =============  =============
+   II (cycles)                                   64            52             43
+   length, read to write-back (cycles)           107           111            107
+   write-back (``WRITE_FRAME``, ``WRITE_SLOT``)  1, 43         2, 7           2, 21
+   contexts                                      2             3              3
+   registers of 24 bits                          127           158            169
+   of these, holding stored floats               37            53             53
+   largest operand multiplexer (inputs)          15            14             15
+   multiplier, adder, rsqrt occupancy            72%, 54%, 8%  71%, 53%, 10%  72%, 54%, 12%
+   control table (rows x bits)                   128 x 325     156 x 436      129 x 477
+   ============================================  ============  =============  =============
+
 
 The figures are those that ``gen/schedule.py --check --verbose`` prints for the committed
 packages. The 107-cycle schedule at 4 multipliers agrees with the plan's estimate of about 105
@@ -532,34 +454,18 @@ the height, and both are rounded up to whole rows (0.27 um) and sites (0.054 um)
 is never less than the SRAM height plus two bands of 13 um, 110 um. A margin of 1.08 um on
 every side gives the die. The estimate below uses the planned cell count.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+=======================================================  ============  ========
+quantity                                                 figure        basis
+=======================================================  ============  ========
+scan flip-flops, about 6,000 at 0.365 um^2 (``SDFHx1``)  2,190 um^2    estimate
+other cells, about 21,000 at 0.085 um^2 on average       1,785 um^2    estimate
+cell area                                                3,975 um^2    estimate
+SRAM area, 4 x 16.72 x 84 um                             5,618 um^2    kit view
+core at 52%                                              18,450 um^2   derived
+core at 1.5 to 1                                         166 x 111 um  derived
+die with the 1.08 um margin                              168 x 113 um  derived
+=======================================================  ============  ========
 
-   * - quantity
-     - figure
-     - basis
-   * - scan flip-flops, about 6,000 at 0.365 um^2 (``SDFHx1``)
-     - 2,190 um^2
-     - estimate
-   * - other cells, about 21,000 at 0.085 um^2 on average
-     - 1,785 um^2
-     - estimate
-   * - cell area
-     - 3,975 um^2
-     - estimate
-   * - SRAM area, 4 x 16.72 x 84 um
-     - 5,618 um^2
-     - kit view
-   * - core at 52%
-     - 18,450 um^2
-     - derived
-   * - core at 1.5 to 1
-     - 166 x 111 um
-     - derived
-   * - die with the 1.08 um margin
-     - 168 x 113 um
-     - derived
 
 The copies ``u_beam0`` to ``u_beam3`` are placed R0 from south to north on the west side of the
 spine, and ``u_beam4`` to ``u_beam7`` are placed MY on the east side. In R0 the outer edge is
@@ -600,34 +506,18 @@ second free M6 track over the SRAM column. M5 carries the SRAMs' supply over the
 supply straps alternate between VDD and VSS every 12 um, with a keep-out of 0.4 um each side
 of a strap's centre line for the pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 55 20 25
+==================================================================  ======  ===================
+quantity                                                            figure  basis
+==================================================================  ======  ===================
+M6 tracks over 84 um at a pitch of 64 nm                            1,312   kit
+tracks in the keep-outs of 7 straps (12.5 each)                     88      12 um strap spacing
+free tracks                                                         1,224   derived
+tracks spanned by the feedthrough (512 bits at every second track)  1,023   derived
+free tracks after the router's 25% derate                           918     derived
+nets that cross the column (512 feedthrough, about 30 control)      542     estimate
+use of the derated free tracks                                      59%     derived
+==================================================================  ======  ===================
 
-   * - quantity
-     - figure
-     - basis
-   * - M6 tracks over 84 um at a pitch of 64 nm
-     - 1,312
-     - kit
-   * - tracks in the keep-outs of 7 straps (12.5 each)
-     - 88
-     - 12 um strap spacing
-   * - free tracks
-     - 1,224
-     - derived
-   * - tracks spanned by the feedthrough (512 bits at every second track)
-     - 1,023
-     - derived
-   * - free tracks after the router's 25% derate
-     - 918
-     - derived
-   * - nets that cross the column (512 feedthrough, about 30 control)
-     - 542
-     - estimate
-   * - use of the derated free tracks
-     - 59%
-     - derived
 
 With the kit's stock M6 straps every 5.4 um and the west pair's state nets also crossing on
 M6, about 800 nets would meet about 844 derated free tracks. That margin is too small, so the
@@ -677,28 +567,16 @@ west column of partitions, the 50 um spine, the east column and another 6 um str
 to north it holds a 6 um margin, four rows of partitions with 10 um channels between them, and
 a 6 um margin. Positions are rounded up to the site and to a 0.192 um grid.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 55 20 25
+=======================================  ===================  ========
+quantity                                 figure               basis
+=======================================  ===================  ========
+die width, 6 + 168 + 50 + 168 + 6 um     398 um               estimate
+die height, 6 + 4 x 113 + 3 x 10 + 6 um  494 um               estimate
+spine width                              50 um
+channel between partitions on one side   10 um (limit 12 um)
+row pitch of the partitions              123 um               estimate
+=======================================  ===================  ========
 
-   * - quantity
-     - figure
-     - basis
-   * - die width, 6 + 168 + 50 + 168 + 6 um
-     - 398 um
-     - estimate
-   * - die height, 6 + 4 x 113 + 3 x 10 + 6 um
-     - 494 um
-     - estimate
-   * - spine width
-     - 50 um
-     -
-   * - channel between partitions on one side
-     - 10 um (limit 12 um)
-     -
-   * - row pitch of the partitions
-     - 123 um
-     - estimate
 
 The spine is the top's placement region and is not a channel, and the rows of the top's cells
 stop at the partitions' sides. Every signal between the top and a partition is registered in
@@ -707,26 +585,16 @@ the spine beside that partition's pins, so long spine wires run only between top
 edges hold the tie cells of the seven unused ``ft_in`` inputs and the input buffers of the live
 one.
 
-.. list-table:: Top pins
-   :header-rows: 1
-   :widths: 35 30 15 20
+.. table:: Top pins
 
-   * - place
-     - ports
-     - pins
-     - layers
-   * - north end of the spine
-     - ``s_axis_*``, ``m_axis_*``
-     - 284
-     - M5, M7
-   * - south end of the spine
-     - ``ft_out``, ``clk``, ``rst_n``, scan
-     - 531
-     - M5, M7
-   * - west edge, level with ``u_beam0``'s pins
-     - ``ft_in``
-     - 512
-     - M6
+   ========================================  ====================================  ====  ======
+   place                                     ports                                 pins  layers
+   ========================================  ====================================  ====  ======
+   north end of the spine                    ``s_axis_*``, ``m_axis_*``            284   M5, M7
+   south end of the spine                    ``ft_out``, ``clk``, ``rst_n``, scan  531   M5, M7
+   west edge, level with ``u_beam0``'s pins  ``ft_in``                             512   M6
+   ========================================  ====================================  ====  ======
+
 
 Pins at both ends of the spine are placed at least two tracks apart, 1 um clear of the
 partitions' columns, and off the tracks of the spine's straps. ``clk`` is at the middle of the
@@ -853,28 +721,18 @@ One constraint set serves all eight partition instances in every context: both o
 four positions along the spine, and the feedthrough live or tied off. The top's port budgets
 are those of the requirements.
 
-.. list-table:: Top budgets, functional mode
-   :header-rows: 1
-   :widths: 40 30 30
+.. table:: Top budgets, functional mode
 
-   * - ports
-     - input delay
-     - output delay
-   * - ``s_axis_*`` in, ``s_axis_tready`` out
-     - 530 ps
-     - 530 ps
-   * - ``m_axis_tready`` in, ``m_axis_*`` out
-     - 470 ps
-     - 470 ps
-   * - ``ft_in``
-     - 650 ps
-     -
-   * - ``ft_out``
-     -
-     - 590 ps
-   * - ``scan_in``, ``scan_out``
-     - 588 ps
-     - 588 ps
+   ======================================  ===========  ============
+   ports                                   input delay  output delay
+   ======================================  ===========  ============
+   ``s_axis_*`` in, ``s_axis_tready`` out  530 ps       530 ps
+   ``m_axis_tready`` in, ``m_axis_*`` out  470 ps       470 ps
+   ``ft_in``                               650 ps
+   ``ft_out``                                           590 ps
+   ``scan_in``, ``scan_out``               588 ps       588 ps
+   ======================================  ===========  ============
+
 
 The requirements give one figure for each stream, which is also applied to the stream's ready
 signal as the outside logic's share of the cycle on that interface. The scan ports are given
