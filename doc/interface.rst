@@ -297,7 +297,8 @@ Where requests meet
        every one after it the new values
    * - two gate-pulses of one beam on one gate, which happens with pulses of one gate
      - The second waits until the first has written its gate back, and then reads the first's
-       result. The outcome is that of processing in order, and only the rate drops
+       result. The outcome is that of processing in order, and only the rate drops, to one
+       gate-pulse every two frames for a run of one-gate pulses
    * - credits at reset
      - Every counter starts at 4 and every FIFO empty, and all leave reset in the same cycle
    * - beams contending for ``s_axis``

@@ -33,12 +33,12 @@ feedthrough bus through one partition to the spine's south end. Everything runs 
    * - SRAMs
      - four ``fakeram_256x128`` a partition, 32 in all
      -
-   * - partition outline
-     - 166 x 111 um
-     - derived in section Floorplan
+   * - partition die
+     - about 168 x 113 um
+     - estimate, derived in section Floorplan
    * - top die
-     - 394 x 486 um
-     - derived in section Floorplan
+     - about 398 x 494 um
+     - estimate, derived in section Floorplan
 
 The ports, beat layouts, flags and state word are specified in *Primrose-ARP interface*. This
 document specifies the function, the arithmetic and the implementation.
@@ -137,8 +137,8 @@ following steps, which the reference model and the RTL both implement.
    root of x.
 #. P is normalized to 17 bits with its leading one at bit 16, rounding the dropped bits to
    nearest with ties to even. A rounding carry to 2^17 halves the significand and raises the
-   leading-one position by one. With p the position of P's leading one after that, the result
-   has sign 0, unbiased exponent p - 30 - Ee / 2, and fraction equal to the low 16 bits of the
+   leading-one position by one. With n the position of P's leading one after that, the result
+   has sign 0, unbiased exponent n - 30 - Ee / 2, and fraction equal to the low 16 bits of the
    significand. No overflow or underflow can occur.
 
 .. table:: Widths of the Newton step
