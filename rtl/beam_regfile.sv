@@ -113,9 +113,12 @@ module beam_regfile #(
       assign data = writer_data[int'(WRITER[index*MAX_WRITERS*WRITER_BITS +: WRITER_BITS])];
     end else begin : multiple
       localparam int BITS = $clog2(COUNT);
-      logic [23:0] candidate [COUNT];
-      for (genvar input_index = 0; input_index < COUNT; input_index++) begin : candidate_input
-        assign candidate[input_index] = writer_data[int'(WRITER[(index*MAX_WRITERS + input_index)*WRITER_BITS +: WRITER_BITS])];
+      logic [23:0] candidate [2**BITS];
+
+      // unused select codes repeat the last writer
+      for (genvar input_index = 0; input_index < 2**BITS; input_index++) begin : candidate_input
+        localparam int ENTRY = input_index < COUNT ? input_index : COUNT - 1;
+        assign candidate[input_index] = writer_data[int'(WRITER[(index*MAX_WRITERS + ENTRY)*WRITER_BITS +: WRITER_BITS])];
       end
       assign data = candidate[control[LOW +: BITS]];
     end
@@ -142,18 +145,20 @@ module beam_regfile #(
 
   // operand multiplexers
   for (genvar port = 0; port < PORTS; port++) begin : operand_mux
-    logic [23:0] candidate [MUX_INPUTS];
-    for (genvar input_index = 0; input_index < MUX_INPUTS; input_index++) begin : candidate_input
-      assign candidate[input_index] = source[int'(PORT_SOURCE[(port*MUX_INPUTS + input_index)*SOURCE_BITS +: SOURCE_BITS])];
+    logic [23:0] candidate [2**SELECT_BITS];
+    for (genvar input_index = 0; input_index < 2**SELECT_BITS; input_index++) begin : candidate_input
+      localparam int ENTRY = input_index < MUX_INPUTS ? input_index : MUX_INPUTS - 1;
+      assign candidate[input_index] = source[int'(PORT_SOURCE[(port*MUX_INPUTS + ENTRY)*SOURCE_BITS +: SOURCE_BITS])];
     end
     assign operand_next[port] = candidate[control[SELECT_LOW + port*SELECT_BITS +: SELECT_BITS]];
   end
 
   // stored floats of the context being written back
   for (genvar n = 0; n < STATE_FLOATS; n++) begin : store_mux
-    logic [23:0] candidate [CONTEXTS];
-    for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : candidate_context
-      assign candidate[context_index] = value[int'(STORE_REGISTER[(n*CONTEXTS + context_index)*REGISTER_BITS +: REGISTER_BITS])];
+    logic [23:0] candidate [2**CONTEXT_BITS];
+    for (genvar context_index = 0; context_index < 2**CONTEXT_BITS; context_index++) begin : candidate_context
+      localparam int ENTRY = context_index < CONTEXTS ? context_index : CONTEXTS - 1;
+      assign candidate[context_index] = value[int'(STORE_REGISTER[(n*CONTEXTS + ENTRY)*REGISTER_BITS +: REGISTER_BITS])];
     end
     assign stored[n] = candidate[store_context];
   end

@@ -218,7 +218,7 @@ module beam_sequencer #(
         restart[frame_context] <= head_user[2];
         tlast[frame_context] <= head_last;
         framing_now[frame_context] <= overrun;
-        age[frame_context] <= '0;
+        age[frame_context] <= 8'd1;
       end
       if (load && valid[frame_context]) begin
         pivot[frame_context] <= !load_moments && state_rd_data[504];
