@@ -182,21 +182,18 @@ def chainable(node, position):
 
 def build_items(graph):
     items = []
-    owner = {}
+    owner = set()
     for node in graph.ops:
         if node.kind in ("add", "sub"):
             links = [position for position in range(2) if chainable(node, position)]
             if links:
                 item = {"add": node, "links": links, "members": [node] + [node.operands[p] for p in links]}
                 items.append(item)
-                for member in item["members"]:
-                    owner[member.index] = item
+                owner.update(member.index for member in item["members"])
     for node in graph.ops:
         if node.index not in owner:
-            item = {"add": None, "links": [], "members": [node]}
-            items.append(item)
-            owner[node.index] = item
-    return items, owner
+            items.append({"add": None, "links": [], "members": [node]})
+    return items
 
 
 class Item:
@@ -210,11 +207,10 @@ class Item:
         self.predecessors = []
         self.ready = 0
         self.sink = None
-        self.time = None
 
 
 def build_graph_items(machine, graph, dropped):
-    items, owner = build_items(graph)
+    items = build_items(graph)
     result = []
     by_node = {}
     for item in items:

@@ -258,6 +258,21 @@ module beam_engine_tb;
     end
   end
 
+  // control outputs are never unknown out of reset
+  int unknown = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && $isunknown({head_pop, cfg_write, state_rd_en, state_wr_en, egress_reserve, egress_push})) begin
+      unknown <= unknown + 1;
+      if (unknown < REPORTED)
+        $display("unknown control output at cycle %0d", cycle);
+    end
+    if (rst_n && state_rd_en && $isunknown(state_rd_addr))
+      unknown <= unknown + 1;
+    if (rst_n && state_wr_en && $isunknown(state_wr_addr))
+      unknown <= unknown + 1;
+  end
+
   // run
   initial begin
     rst_n = 1'b0;
@@ -269,8 +284,8 @@ module beam_engine_tb;
       $display("saw %0d of %0d write-backs and %0d of %0d moment beats", write_index, write_count, moment_index, moment_count);
       missing = 1;
     end
-    $display("%0d passed, %0d failed", passed, failed + missing);
-    if (failed + missing != 0)
+    $display("%0d passed, %0d failed", passed, failed + missing + unknown);
+    if (failed + missing + unknown != 0)
       $fatal(1, "beam_engine differs from the reference model");
     $finish;
   end
