@@ -797,11 +797,14 @@ def emit(plan):
     vector("STORE_REGISTER", store_words, register_bits)
     vector("CONSTANT", constants, 24)
     lines.append("")
-    lines.append("  // control rows")
-    lines.append("  localparam logic [ROW_BITS-1:0] TABLE [ROWS] = '{")
-    for row in range(plan.period):
-        separator = "," if row < plan.period - 1 else ""
-        lines.append("    %s%s" % (hex_literal(plan.row_bits, plan.rows[row]), separator))
+    table_rows = 1 << bits_for(plan.period)
+    lines.append("  // control rows, padded with idle rows to a power of two")
+    lines.append("  localparam int TABLE_ROWS = %d;" % table_rows)
+    lines.append("  localparam logic [ROW_BITS-1:0] TABLE [TABLE_ROWS] = '{")
+    for row in range(table_rows):
+        separator = "," if row < table_rows - 1 else ""
+        value = plan.rows[row] if row < plan.period else 0
+        lines.append("    %s%s" % (hex_literal(plan.row_bits, value), separator))
     lines.append("  };")
     lines.append("")
     lines.append("endpackage")
@@ -814,8 +817,9 @@ def parse_package(text):
         package[key] = int(value)
     for key, value in re.findall(r"localparam logic \[\d+:0\] (\w+) = \d+'h([0-9a-f]+);", text):
         package[key] = int(value, 16)
-    match = re.search(r"localparam logic \[ROW_BITS-1:0\] TABLE \[ROWS\] = '\{(.*?)\};", text, re.S)
-    package["ROWS_LIST"] = [int(value, 16) for value in re.findall(r"\d+'h([0-9a-f]+)", match.group(1))]
+    match = re.search(r"localparam logic \[ROW_BITS-1:0\] TABLE \[TABLE_ROWS\] = '\{(.*?)\};", text, re.S)
+    rows = [int(value, 16) for value in re.findall(r"\d+'h([0-9a-f]+)", match.group(1))]
+    package["ROWS_LIST"] = rows[:package["ROWS"]]
     return package
 
 

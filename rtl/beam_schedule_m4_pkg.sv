@@ -46,8 +46,9 @@ package beam_schedule_m4_pkg;
   localparam logic [293:0] STORE_REGISTER = 294'h3f7efbf7e7cf7efd7af3e3bf6ebd39f2e3c37eedbb35ead3a33e6cb931e2c382fdebb72dda;
   localparam logic [23:0] CONSTANT = 24'h000000;
 
-  // control rows
-  localparam logic [ROW_BITS-1:0] TABLE [ROWS] = '{
+  // control rows, padded with idle rows to a power of two
+  localparam int TABLE_ROWS = 128;
+  localparam logic [ROW_BITS-1:0] TABLE [TABLE_ROWS] = '{
     325'h0a9508eac742d62aa67c074e00000000000015a00d00bf3c9f1ff80dc000000000f448000000000f00,
     325'h000000000000000000000000000000000000000000000000000000000c0000000000781010800003ff,
     325'h000000000000000000000000000000000000000000000000000000000400000000944c919090100fff,

@@ -121,6 +121,21 @@ module beam_sequencer #(
   logic [5:0]          count [CONTEXTS];
   logic [7:0]          age [CONTEXTS];
 
+  // one-hot context selects: the frame's own, the one written back, the one taking a pivot flag
+  logic [CONTEXT_BITS-1:0] flag_context;
+  logic [CONTEXTS-1:0]     frame_select;
+  logic [CONTEXTS-1:0]     store_select;
+  logic [CONTEXTS-1:0]     flag_select;
+
+  assign store_context = earlier(frame_context, WRITE_FRAME);
+  assign flag_context = earlier(frame_context, int'(control[STAGE_LOW +: STAGE_BITS]));
+
+  for (genvar index = 0; index < CONTEXTS; index++) begin : context_select
+    assign frame_select[index] = frame_context == CONTEXT_BITS'(index);
+    assign store_select[index] = store_context == CONTEXT_BITS'(index);
+    assign flag_select[index] = flag_context == CONTEXT_BITS'(index);
+  end
+
   // admission
   logic [7:0]          gate_counter;
   logic                overrun;
@@ -136,7 +151,7 @@ module beam_sequencer #(
     end
   end
 
-  assign admit = frame_cycle == '0 && head_valid && !head_user[3] && state_ready && !valid[frame_context]
+  assign admit = frame_cycle == '0 && head_valid && !head_user[3] && state_ready && (valid & frame_select) == '0
                  && (!head_user[1] || egress_slot_free) && !gate_busy;
   assign configure = head_valid && head_user[3] && valid == '0;
   assign head_pop = admit || configure;
@@ -162,14 +177,16 @@ module beam_sequencer #(
   end
 
   // state word as read, masked by the dwell flags
-  logic                    load;
-  logic                    load_clear;
-  logic                    load_moments;
-  logic [5:0]              old_count;
+  logic       load;
+  logic       load_clear;
+  logic       load_moments;
+  logic       load_framing;
+  logic [5:0] old_count;
 
-  assign load = frame_cycle == CYCLE_BITS'(STATE_READ_LATENCY);
-  assign load_clear = restart[frame_context];
-  assign load_moments = restart[frame_context] || first[frame_context];
+  assign load = frame_cycle == CYCLE_BITS'(STATE_READ_LATENCY) && (valid & frame_select) != '0;
+  assign load_clear = (restart & frame_select) != '0;
+  assign load_moments = ((restart | first) & frame_select) != '0;
+  assign load_framing = (framing_now & frame_select) != '0;
   assign old_count = load_moments ? 6'd0 : state_rd_data[511:506];
 
   for (genvar n = 0; n < STATE_FLOATS; n++) begin : state_mask
@@ -180,15 +197,36 @@ module beam_sequencer #(
     end
   end
 
-  // pivot flags and write-back
-  logic                    flag;
-  logic [CONTEXT_BITS-1:0] flag_context;
-  logic                    write_back;
+  // context written back this cycle
+  logic       write_back;
+  logic       store_last;
+  logic       store_tlast;
+  logic       store_pivot;
+  logic       store_framing;
+  logic [7:0] store_gate;
+  logic [5:0] store_count;
 
-  assign flag = control[FLAG_LOW];
-  assign flag_context = earlier(frame_context, int'(control[STAGE_LOW +: STAGE_BITS]));
-  assign store_context = earlier(frame_context, WRITE_FRAME);
-  assign write_back = frame_cycle == CYCLE_BITS'(WRITE_SLOT) && valid[store_context];
+  always_comb begin
+    store_gate = '0;
+    store_count = '0;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      if (store_select[index]) begin
+        store_gate = gate[index];
+        store_count = count[index];
+      end
+    end
+  end
+
+  assign write_back = frame_cycle == CYCLE_BITS'(WRITE_SLOT) && (valid & store_select) != '0;
+  assign store_last = (last & store_select) != '0;
+  assign store_tlast = (tlast & store_select) != '0;
+  assign store_pivot = (pivot & store_select) != '0;
+  assign store_framing = (framing & store_select) != '0;
+
+  // pivot flags
+  logic flag;
+
+  assign flag = control[FLAG_LOW] && floored;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,60 +245,59 @@ module beam_sequencer #(
       end
     end else begin
       for (int index = 0; index < CONTEXTS; index++) begin
-        if (valid[index])
+        if (admit && frame_select[index]) begin
+          valid[index] <= 1'b1;
+          gate[index] <= gate_counter;
+          first[index] <= head_user[0];
+          last[index] <= head_user[1];
+          restart[index] <= head_user[2];
+          tlast[index] <= head_last;
+          framing_now[index] <= overrun;
+          age[index] <= 8'd1;
+        end else if (valid[index]) begin
           age[index] <= age[index] + 1'b1;
+        end
+        if (load && frame_select[index]) begin
+          pivot[index] <= !load_moments && state_rd_data[504];
+          framing[index] <= (!load_moments && state_rd_data[505]) || load_framing;
+          count[index] <= old_count == 6'(COUNT_LIMIT) ? old_count : old_count + 1'b1;
+        end
+        if (flag && valid[index] && flag_select[index])
+          pivot[index] <= 1'b1;
+        if (write_back && store_select[index])
+          valid[index] <= 1'b0;
       end
-      if (admit) begin
-        valid[frame_context] <= 1'b1;
-        gate[frame_context] <= gate_counter;
-        first[frame_context] <= head_user[0];
-        last[frame_context] <= head_user[1];
-        restart[frame_context] <= head_user[2];
-        tlast[frame_context] <= head_last;
-        framing_now[frame_context] <= overrun;
-        age[frame_context] <= 8'd1;
-      end
-      if (load && valid[frame_context]) begin
-        pivot[frame_context] <= !load_moments && state_rd_data[504];
-        framing[frame_context] <= (!load_moments && state_rd_data[505]) || framing_now[frame_context];
-        count[frame_context] <= old_count == 6'(COUNT_LIMIT) ? old_count : old_count + 1'b1;
-      end
-      if (flag && valid[flag_context] && floored)
-        pivot[flag_context] <= 1'b1;
-      if (write_back)
-        valid[store_context] <= 1'b0;
     end
   end
 
   // new state word, moments cleared after a last pulse
-  logic clear;
-
-  assign clear = last[store_context];
   assign state_wr_en = write_back;
-  assign state_wr_addr = gate[store_context];
+  assign state_wr_addr = store_gate;
 
   always_comb begin
     state_wr_data = '0;
     for (int n = 0; n < STATE_FLOATS; n++) begin
-      if (!(clear && n >= 16 && n <= 18))
+      if (!(store_last && n >= 16 && n <= 18))
         state_wr_data[24*n +: 24] = stored[n];
     end
-    state_wr_data[504] = !clear && pivot[store_context];
-    state_wr_data[505] = !clear && framing[store_context];
-    state_wr_data[511:506] = clear ? 6'd0 : count[store_context];
+    state_wr_data[504] = !store_last && store_pivot;
+    state_wr_data[505] = !store_last && store_framing;
+    state_wr_data[511:506] = store_last ? 6'd0 : store_count;
   end
 
   // moment beat
-  assign egress_push = write_back && last[store_context];
-  assign egress_data = {stored[20], stored[19], stored[18], stored[17], stored[16], gate[store_context]};
-  assign egress_user = {count[store_context], framing[store_context], pivot[store_context]};
-  assign egress_last = tlast[store_context];
+  assign egress_push = write_back && store_last;
+  assign egress_data = {stored[20], stored[19], stored[18], stored[17], stored[16], store_gate};
+  assign egress_user = {store_count, store_framing, store_pivot};
+  assign egress_last = store_tlast;
 
   // every write-back lands within the bound from its state read
   always_ff @(posedge clk) begin
-    if (rst_n && write_back)
-      assert (age[store_context] <= 8'(BOUND))
-        else $error("write-back of gate %0d comes %0d cycles after its state read", gate[store_context], age[store_context]);
+    for (int index = 0; index < CONTEXTS; index++) begin
+      if (rst_n && write_back && store_select[index])
+        assert (age[index] <= 8'(BOUND))
+          else $error("write-back of gate %0d comes %0d cycles after its state read", gate[index], age[index]);
+    end
   end
 
 endmodule
