@@ -35,20 +35,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # the port's tie-off gives way to the chain's last flop
+  # the port's tie-off, and any port buffer behind it, give way to the chain's last flop
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$port getNet]
+  set orphan [$port getNet]
   $port connect $previous
-  if {$tied ne "NULL"} {
-    foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+  while {$orphan ne "NULL" && [llength [$orphan getBTerms]] == 0 && [llength [$orphan getITerms]] == 1} {
+    set driver [[lindex [$orphan getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(TIE|BUF)} $master]} break
+    set input [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $orphan
+    set orphan $input
   }
   puts $record "chain $chain length [expr {$last - $first + 1}] first [[lindex $flops $first 2] getName] last [[lindex $flops $last 2] getName]"
 }

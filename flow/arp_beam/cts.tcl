@@ -1,0 +1,81 @@
+source flow/arp_beam/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# srams off the tree while it is built, so that it balances the registers alone
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_buffer -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -max_skew $clock_max_skew
+
+# each sram on the register leaf whose driver is nearest its clock pin
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne "NULL" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    lappend leaves $net [$driver getAvgXY]
+  }
+}
+foreach {pin root} $sram_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach {net place} $leaves {
+    lassign $place found_leaf leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "sram [[$pin getInst] getName] clock on [$best getName], [expr {$best_distance / $dbu}] um from its driver"
+}
+
+# constraints again with the tree in place, so that the port budgets follow it
+set ::clock_tree_built 1
+read_sdc $::env(BEAM_SDC)
+estimate_parasitics -placement
+
+# insertion delay and skew for the top
+set record [open $build/clock.txt w]
+foreach corner {ss ff} {
+  puts $record [format "mean_arrival_%s_ps %.1f" $corner [mean_clock_arrival clk $corner]]
+}
+close $record
+puts [exec cat $build/clock.txt]
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# timing repair behind the tree
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8
+gather_into_fence $block feedthrough_strip
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_design_area
+
+write_def $build/$stage.def
+write_db $build/$stage.odb
