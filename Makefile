@@ -88,6 +88,54 @@ cts-beam: $(BEAM_BUILD)/7_cts.odb
 route-beam: $(BEAM_BUILD)/8_route.odb
 final-beam: $(BEAM_BUILD)/9_final.odb
 
+# sign-off inputs from the routed block
+$(BEAM_BUILD)/arp_beam.gds: $(BEAM_BUILD)/9_final.odb scripts/def_to_gds.py
+	cd $(BEAM_BUILD) && klayout -zz -r $(CURDIR)/scripts/def_to_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(BEAM_LEFS)" -rd gds="$(foreach vt,$(BEAM_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_short,$(vt))_220121a.gds)" \
+		-rd design=9_final.def -rd out=arp_beam.gds > gds.log 2>&1 || { tail -20 gds.log; false; }
+
+BEAM_VIEWS := $(foreach corner,ss tt ff,$(BEAM_BUILD)/views/arp_beam_$(corner).lib)
+$(BEAM_BUILD)/views/arp_beam_%.lib: $(BEAM_BUILD)/9_final.odb flow/arp_beam/views.tcl $(BEAM_SDC_ALL)
+	mkdir -p $(@D)
+	VIEW_CORNER=$* STAGE=views STAGE_IN=$< $(call layout,flow/arp_beam/views.tcl,$(BEAM_BUILD)/views/$*.log)
+
+.PHONY: gds-beam views-beam image-beam
+gds-beam: $(BEAM_BUILD)/arp_beam.gds
+views-beam: $(BEAM_VIEWS)
+
+# layout pictures from the DEF of any stage: make image-beam IMAGE_STAGE=6_place
+IMAGE_STAGE ?= 9_final
+image-beam: $(BEAM_BUILD)/$(IMAGE_STAGE).odb
+	IMAGE_LEFS="$(BEAM_LEFS)" IMAGE_DEF=$(BEAM_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$(realpath $(BEAM_BUILD))/$(IMAGE_STAGE).png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(BEAM_BUILD)/image.log 2>&1 \
+		|| { tail -20 $(BEAM_BUILD)/image.log; false; }
+
+# continuous integration: synthesis to placement, constraint and supply checks, equivalence, floorplan check
+.PHONY: ci-beam checks-beam equiv-beam floorplan-check-beam
+ci-beam: checks-beam equiv-beam floorplan-check-beam
+
+checks-beam: $(BEAM_BUILD)/6_place.odb
+	for mode in func shift; do \
+		BEAM_SDC=constraints/arp_beam/$$mode.sdc STAGE=checks STAGE_IN=$(BEAM_BUILD)/6_place.odb \
+			$(call layout,flow/arp_beam/checks.tcl,$(BEAM_BUILD)/checks_$$mode.log) || exit 1; \
+	done
+	$(PYTHON) scripts/log_check.py $(BEAM_BUILD)/synth.log $(foreach stage,$(wordlist 1,6,$(BEAM_STAGES)),$(BEAM_BUILD)/$(stage).log) \
+		$(BEAM_BUILD)/checks_func.log $(BEAM_BUILD)/checks_shift.log
+
+BEAM_EQUIV := $(BEAM_BUILD)/equiv
+equiv-beam: checks-beam
+	rm -rf $(BEAM_EQUIV) && mkdir -p $(BEAM_EQUIV)/in
+	$(call equivalence_reference,arp_beam,$(BEAM_RTL),$(BEAM_EQUIV)/in/ref.v,$(BEAM_EQUIV)/reference.log)
+	$(PYTHON) scripts/strip_ports.py $(BEAM_BUILD)/6_place.v $(BEAM_EQUIV)/in/net.v scan_out
+	cp -r $(BEAM_BUILD)/synth_stages $(BEAM_EQUIV)/in/stages
+	$(call equivalence_job,arp_beam,$(BEAM_EQUIV)/job.yaml)
+	$(call equivalence,$(BEAM_EQUIV),job.yaml,equivalence.log)
+	@grep -i "equivalent\|pass" $(BEAM_EQUIV)/equivalence.log | tail -3
+
+floorplan-check-beam: $(BEAM_BUILD)/6_place.odb
+	$(PYTHON) scripts/floorplan_check.py --def $(BEAM_BUILD)/6_place.def --settings flow/arp_beam/settings.tcl \
+		--lef $(BEAM_LEFS) | tee $(BEAM_BUILD)/floorplan_check.txt; exit $${PIPESTATUS[0]}
+
 # arp_top
 TOP_BUILD := build/arp_top
 TOP_VT ?= RVT LVT
@@ -155,51 +203,3 @@ floorplan-check-top: $(TOP_BUILD)/4_pins.odb
 
 # what the early sign-off run reads at the top
 ci-top-early: $(TOP_BUILD)/synth.v
-
-# sign-off inputs from the routed block
-$(BEAM_BUILD)/arp_beam.gds: $(BEAM_BUILD)/9_final.odb scripts/def_to_gds.py
-	cd $(BEAM_BUILD) && klayout -zz -r $(CURDIR)/scripts/def_to_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd lefs="$(BEAM_LEFS)" -rd gds="$(foreach vt,$(BEAM_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_short,$(vt))_220121a.gds)" \
-		-rd design=9_final.def -rd out=arp_beam.gds > gds.log 2>&1 || { tail -20 gds.log; false; }
-
-BEAM_VIEWS := $(foreach corner,ss tt ff,$(BEAM_BUILD)/views/arp_beam_$(corner).lib)
-$(BEAM_BUILD)/views/arp_beam_%.lib: $(BEAM_BUILD)/9_final.odb flow/arp_beam/views.tcl $(BEAM_SDC_ALL)
-	mkdir -p $(@D)
-	VIEW_CORNER=$* STAGE=views STAGE_IN=$< $(call layout,flow/arp_beam/views.tcl,$(BEAM_BUILD)/views/$*.log)
-
-.PHONY: gds-beam views-beam image-beam
-gds-beam: $(BEAM_BUILD)/arp_beam.gds
-views-beam: $(BEAM_VIEWS)
-
-# layout pictures from the DEF of any stage: make image-beam IMAGE_STAGE=6_place
-IMAGE_STAGE ?= 9_final
-image-beam: $(BEAM_BUILD)/$(IMAGE_STAGE).odb
-	IMAGE_LEFS="$(BEAM_LEFS)" IMAGE_DEF=$(BEAM_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$(realpath $(BEAM_BUILD))/$(IMAGE_STAGE).png \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(BEAM_BUILD)/image.log 2>&1 \
-		|| { tail -20 $(BEAM_BUILD)/image.log; false; }
-
-# continuous integration: synthesis to placement, constraint and supply checks, equivalence, floorplan check
-.PHONY: ci-beam checks-beam equiv-beam floorplan-check-beam
-ci-beam: checks-beam equiv-beam floorplan-check-beam
-
-checks-beam: $(BEAM_BUILD)/6_place.odb
-	for mode in func shift; do \
-		BEAM_SDC=constraints/arp_beam/$$mode.sdc STAGE=checks STAGE_IN=$(BEAM_BUILD)/6_place.odb \
-			$(call layout,flow/arp_beam/checks.tcl,$(BEAM_BUILD)/checks_$$mode.log) || exit 1; \
-	done
-	$(PYTHON) scripts/log_check.py $(BEAM_BUILD)/synth.log $(foreach stage,$(wordlist 1,6,$(BEAM_STAGES)),$(BEAM_BUILD)/$(stage).log) \
-		$(BEAM_BUILD)/checks_func.log $(BEAM_BUILD)/checks_shift.log
-
-BEAM_EQUIV := $(BEAM_BUILD)/equiv
-equiv-beam: checks-beam
-	rm -rf $(BEAM_EQUIV) && mkdir -p $(BEAM_EQUIV)/in
-	$(call equivalence_reference,arp_beam,$(BEAM_RTL),$(BEAM_EQUIV)/in/ref.v,$(BEAM_EQUIV)/reference.log)
-	$(PYTHON) scripts/strip_ports.py $(BEAM_BUILD)/6_place.v $(BEAM_EQUIV)/in/net.v scan_out
-	cp -r $(BEAM_BUILD)/synth_stages $(BEAM_EQUIV)/in/stages
-	$(call equivalence_job,arp_beam,$(BEAM_EQUIV)/job.yaml)
-	$(call equivalence,$(BEAM_EQUIV),job.yaml,equivalence.log)
-	@grep -i "equivalent\|pass" $(BEAM_EQUIV)/equivalence.log | tail -3
-
-floorplan-check-beam: $(BEAM_BUILD)/6_place.odb
-	$(PYTHON) scripts/floorplan_check.py --def $(BEAM_BUILD)/6_place.def --settings flow/arp_beam/settings.tcl \
-		--lef $(BEAM_LEFS) | tee $(BEAM_BUILD)/floorplan_check.txt; exit $${PIPESTATUS[0]}
