@@ -220,6 +220,9 @@ def main():
             overlaps.append(f"{name} outside the core")
         if design.cells[name]["status"] != "FIXED":
             overlaps.append(f"{name} not fixed")
+        for value, step in ((x0, float(settings["macro_x_grid"])), (y0, float(settings["macro_y_grid"]))):
+            if abs(value / step - round(value / step)) > 1e-6:
+                overlaps.append(f"{name} off the {step} um macro grid")
         for other_x, other in macros:
             if other != name:
                 ox0, oy0, ox1, oy1 = design.cells[other]["box"]
@@ -303,33 +306,45 @@ def main():
     net_of_pin = design.net_of_pin
     scan_flops = {name for name, cell in design.cells.items() if cell["master"].startswith("SDFH")}
     visited = set()
-    for chain in range(chains):
-        net = net_of_pin.get(f"scan_in\\[{chain}\\]") or net_of_pin.get(f"scan_in[{chain}]")
-        length = 0
-        ended = False
-        guard = 0
-        while net and guard < 100000:
-            guard += 1
-            step = None
-            for owner, pin in design.nets[net]:
-                if owner == "PIN" and pin.startswith("scan_out") and re.search(rf"\[{chain}\\?\]$", pin):
-                    ended = True
-                if owner != "PIN" and owner in design.cells:
+    def reached(net):
+        """Scan inputs and scan ports reached from a net through buffers and inverters."""
+        inputs, ports, seen, frontier = [], [], set(), [net]
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in design.nets.get(current, []):
+                if owner == "PIN":
+                    ports.append(pin)
+                elif owner in design.cells:
                     master = design.cells[owner]["master"]
                     if master.startswith("SDFH") and pin == "SI":
-                        step = (owner, "QN")
-                    elif master.startswith(("BUF", "HB", "INV")) and pin == "A" and step is None:
-                        step = (owner, "Y")
-            if step is None:
+                        inputs.append(owner)
+                    elif master.startswith(("BUF", "HB", "INV")) and pin == "A":
+                        frontier.append(design.pin_of[owner].get("Y"))
+        return inputs, ports
+
+    for chain in range(chains):
+        net = net_of_pin.get(f"scan_in[{chain}]")
+        length = 0
+        ended = False
+        while net:
+            inputs, ports = reached(net)
+            if any(re.fullmatch(rf"scan_out\\?\[{chain}\\?\]", port) for port in ports):
+                ended = True
+            if len(inputs) > 1:
+                faults.append(f"chain {chain} forks into {len(inputs)} scan inputs")
                 break
-            owner, output = step
-            if design.cells[owner]["master"].startswith("SDFH"):
-                if owner in visited:
-                    faults.append(f"chain {chain} loops at {owner}")
-                    break
-                visited.add(owner)
-                length += 1
-            net = design.pin_of[owner].get(output)
+            if not inputs:
+                break
+            owner = inputs[0]
+            if owner in visited:
+                faults.append(f"chain {chain} loops at {owner}")
+                break
+            visited.add(owner)
+            length += 1
+            net = design.pin_of[owner].get("QN")
         if not ended:
             faults.append(f"chain {chain} does not reach scan_out[{chain}]")
         lengths.append(length)
