@@ -12,6 +12,19 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 buffer_ports -inputs -outputs
 
+# the live feedthrough, which runs straight into u_beam0, gets its input buffers in the west strip
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {![string match ft_in* [$bterm getName]]} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [$bterm getName] -buffer_cell $port_buffer -location [list [expr {$strip / 2}] [ord::dbu_to_microns $y]] \
+        -buffer_name ft_in_buffer -net_name ft_in_buffered
+    incr buffered
+}
+puts "feedthrough input buffers: $buffered"
+
 # slew, load and fanout repair, then legal places
 estimate_parasitics -placement
 repair_design

@@ -34,6 +34,7 @@ set bump_pad 16.0
 # placement
 set place_density 0.55
 set scan_chains 8
+set port_buffer BUFx2_ASAP7_75t_R
 set scan_skip_pattern {*arp_sync*}
 
 # clock tree
@@ -47,3 +48,4 @@ set tap_inset 3.0
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25

@@ -50,24 +50,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lasts $best
 }
 
-# the others in one serpentine up the spine, cut into chains of equal length
-set band [expr {round($m5_pitch * $dbu)}]
-set ordered {}
+# the others in lanes of equal count side by side along the spine, each lane a chain from the south
+# end northwards, so that the port reaches its chain's first flop by a short wire and the long way
+# back south to u_beam0 runs between flops
+set others {}
 foreach inst $flops {
     if {$inst in $lasts} continue
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend others [list $x $y $inst]
 }
-set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
-set total [llength $ordered]
-
-set record [open $build/scan_chains.txt w]
+set others [lsort -integer -index 0 $others]
+set total [llength $others]
+set lanes {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $total / $scan_chains}]
     set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-    set members [lmap entry [lrange $ordered $first $last] { lindex $entry 2 }]
-    lappend members [lindex $lasts $chain]
+    lappend lanes [lmap entry [lsort -integer -index 1 [lrange $others $first $last]] { lindex $entry 2 }]
+}
+
+set record [open $build/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [concat [lindex $lanes $chain] [list [lindex $lasts $chain]]]
 
     # the chain goes between the port and u_beam0, which the netlist joins, maybe through buffers
     set entry [$beam findITerm "scan_in\[$chain\]"]
