@@ -1,0 +1,21 @@
+module arp_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata,
+  input  logic         test_hold
+);
+
+  // held off during scan shift, so the contents survive it
+  fakeram_256x128 u_macro (
+    .rd_out(rdata),
+    .addr_in(addr),
+    .we_in(we && !test_hold),
+    .wd_in(wdata),
+    .clk(clk),
+    .ce_in(ce && !test_hold)
+  );
+
+endmodule
