@@ -127,14 +127,16 @@ module top_merge (
       end
     end
 
-    // round robin from the input after the last one served
+    // round robin: the lowest input above the last one served, else the lowest of all
     always_comb begin
       grant = '0;
-      for (int offset = 1; offset <= INPUTS; offset++) begin
-        int index;
-        index = (int'(last_grant) + offset) % INPUTS;
-        if (grant == '0 && request[index] && credits != '0)
-          grant[index] = 1'b1;
+      for (int index = INPUTS - 1; index >= 0; index--) begin
+        if (request[index] && credits != '0)
+          grant = INPUTS'(1) << index;
+      end
+      for (int index = INPUTS - 1; index >= 0; index--) begin
+        if (request[index] && credits != '0 && index > int'(last_grant))
+          grant = INPUTS'(1) << index;
       end
     end
 
