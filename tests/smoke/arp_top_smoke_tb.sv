@@ -218,17 +218,15 @@ module arp_top_smoke_tb;
 
     $display("smoke: %0d moment beats, %0d feedthrough cycles checked, %0d failures", moment_total, ft_checks,
              failures);
-    if (failures == 0)
-      $display("SMOKE PASS");
-    else
-      $display("SMOKE FAIL");
+    if (failures != 0)
+      $fatal(1, "SMOKE FAIL");
+    $display("SMOKE PASS");
     $finish;
   end
 
   initial begin
     #(WATCHDOG * 1.176);
-    $display("SMOKE FAIL: watchdog at cycle %0d", cycle);
-    $finish;
+    $fatal(1, "SMOKE FAIL: watchdog at cycle %0d", cycle);
   end
 
 endmodule
