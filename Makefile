@@ -145,10 +145,10 @@ TOP_SDC_ALL := $(wildcard constraints/arp_top/*.sdc)
 TOP_SS_LIBS := $(call corner_libs,SS,$(TOP_VT))
 TOP_FF_LIBS := $(call corner_libs,FF,$(TOP_VT))
 TOP_LEFS := $(call cell_lefs,$(TOP_VT))
-BEAM_VIEWS ?= $(BEAM_BUILD)/views
-BEAM_LEF ?= $(BEAM_VIEWS)/arp_beam.lef
-BEAM_LIB_SS ?= $(wildcard $(BEAM_VIEWS)/arp_beam_SS.lib)
-BEAM_LIB_FF ?= $(wildcard $(BEAM_VIEWS)/arp_beam_FF.lib)
+BEAM_VIEW_DIR := $(BEAM_BUILD)/views
+BEAM_LEF ?= $(firstword $(wildcard $(BEAM_VIEW_DIR)/arp_beam.lef) $(TOP_BUILD)/beam_abstract/arp_beam.lef)
+BEAM_LIB_SS ?= $(wildcard $(BEAM_VIEW_DIR)/arp_beam_ss.lib)
+BEAM_LIB_FF ?= $(wildcard $(BEAM_VIEW_DIR)/arp_beam_ff.lib)
 
 export TOP_BUILD TOP_SS_LIBS TOP_FF_LIBS TOP_LEFS BEAM_LEF BEAM_LIB_SS BEAM_LIB_FF
 
@@ -182,6 +182,8 @@ $(eval $(call top_stage,4_pins,$(TOP_BUILD)/3_grid.odb))
 $(eval $(call top_stage,5_scan,$(TOP_BUILD)/4_pins.odb))
 $(eval $(call top_stage,6_place,$(TOP_BUILD)/5_scan.odb,flow/arp_top/stitch.tcl))
 $(eval $(call top_stage,7_cts,$(TOP_BUILD)/6_place.odb))
+$(eval $(call top_stage,8_route,$(TOP_BUILD)/7_cts.odb))
+$(eval $(call top_stage,9_final,$(TOP_BUILD)/8_route.odb))
 
 # a stand-in abstract of the partition from its floorplan database, until its views are written;
 # it reads the partition's build as it stands and never starts it
@@ -192,14 +194,17 @@ beam-abstract-top:
 	STAGE_IN=$(BEAM_BUILD)/5_grid.odb ABSTRACT_LEF=$(BEAM_ABSTRACT) \
 		$(call layout,flow/arp_top/abstract.tcl,$(TOP_BUILD)/beam_abstract.log)
 
-.PHONY: synth-top floorplan-top place-top cts-top floorplan-check-top ci-top-early beam-abstract-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top floorplan-check-top ci-top-early beam-abstract-top
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/4_pins.odb
 place-top: $(TOP_BUILD)/6_place.odb
 cts-top: $(TOP_BUILD)/7_cts.odb
+route-top: $(TOP_BUILD)/8_route.odb
+final-top: $(TOP_BUILD)/9_final.odb
 
 floorplan-check-top: $(TOP_BUILD)/4_pins.odb
 	openroad -exit -no_init -threads $(THREADS) scripts/floorplan_check_top.tcl
 
-# what the early sign-off run reads at the top
-ci-top-early: $(TOP_BUILD)/synth.v
+# what the early sign-off run reads at the top: the netlist, and the partition's stand-in abstract
+# where its views are not written, as in CI
+ci-top-early: $(TOP_BUILD)/synth.v $(if $(wildcard $(BEAM_VIEW_DIR)/arp_beam.lef),,beam-abstract-top)
