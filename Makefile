@@ -107,7 +107,7 @@ views-beam: $(BEAM_VIEWS)
 IMAGE_STAGE ?= 9_final
 image-beam: $(BEAM_BUILD)/$(IMAGE_STAGE).odb
 	IMAGE_LEFS="$(BEAM_LEFS)" IMAGE_DEF=$(BEAM_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$(realpath $(BEAM_BUILD))/$(IMAGE_STAGE).png \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(BEAM_BUILD)/image.log 2>&1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(BEAM_BUILD)/image.log 2>&1 \
 		|| { tail -20 $(BEAM_BUILD)/image.log; false; }
 
 # continuous integration: synthesis to placement, constraint and supply checks, equivalence, floorplan check

@@ -2,8 +2,12 @@ foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(IMAGE_POWER)] && $::env(IMAGE_POWER)}]
-gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(IMAGE_POWER)] && $::env(IMAGE_POWER)}]
-save_image -resolution 0.1 $::env(IMAGE_PNG)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -width 1600 $::env(IMAGE_PNG)
 exit

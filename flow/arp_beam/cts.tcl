@@ -65,7 +65,7 @@ report_clock_latency -digits 1
 # timing repair behind the tree
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
-gather_into_fence $block feedthrough_strip
+gather_into_fences $block
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -35,7 +35,106 @@ foreach pair {0 1} {
   place_macro -macro_name [$east getName] -location [list $east_x $column_bottom] -orientation R0
   set pair_left [expr {$east_x + $sram_width + 2 * $macro_halo}]
 }
-set column_right $pair_left
+
+# each pair's state registers fenced in its channel, found from the srams' pins
+proc register_behind {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+# a register that loads through its enable multiplexer, which also reads the register back
+proc enable_register {mux} {
+  set output [lindex [lmap iterm [$mux getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set inputs [lmap iterm [$mux getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
+  set found {}
+  foreach load [[$output getNet] getITerms] {
+    set register [$load getInst]
+    if {![[$register getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} continue
+    set back [[$register findITerm QN] getNet]
+    set backs [list $back]
+    if {$back ne "NULL"} {
+      foreach reader [$back getITerms] {
+        if {[string match INV* [[[$reader getInst] getMaster] getName]]} {
+          lappend backs [[[$reader getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    foreach net $backs {
+      if {$net ne "NULL" && $net in $inputs} {
+        lappend found $register
+        break
+      }
+    }
+  }
+  return $found
+}
+proc registers_ahead {iterm} {
+  set found {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal]} continue
+      if {[[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found {*}[enable_register $inst]
+      }
+    }
+  }
+  return $found
+}
+foreach pair {0 1} {
+  set west [lindex $srams [expr {2 * $pair}]]
+  set east [lindex $srams [expr {2 * $pair + 1}]]
+  set channel [odb::dbRegion_create $block pair${pair}_channel]
+  odb::dbBox_create $channel [expr {[[$west getBBox] xMax] + round($macro_halo * $dbu)}] [[$west getBBox] yMin] \
+    [expr {[[$east getBBox] xMin] - round($macro_halo * $dbu)}] [[$west getBBox] yMax]
+  $channel setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $channel pair${pair}_channel]
+  set registers [dict create]
+  foreach sram [list $west $east] {
+    foreach iterm [$sram getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach register [registers_ahead $iterm] {
+          dict set registers $register 1
+        }
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+        set register [register_behind $iterm]
+        if {$register ne ""} {
+          dict set registers $register 1
+        }
+      }
+    }
+  }
+  foreach register [dict keys $registers] {
+    if {[$register getGroup] eq "NULL"} {
+      $group addInst $register
+    }
+  }
+  puts "pair $pair channel: [dict size $registers] state registers"
+}
 
 # feedthrough strip along the outer edge
 set strip [odb::dbRegion_create $block feedthrough_strip]

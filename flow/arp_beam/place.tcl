@@ -13,7 +13,7 @@ repair_design
 puts "scan_en fanout after repair: [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
 
 # legal placement
-gather_into_fence $block feedthrough_strip
+gather_into_fences $block
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,7 +14,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
-gather_into_fence $block feedthrough_strip
+gather_into_fences $block
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
