@@ -31,8 +31,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# M6 and M8 both run across, so the M7 straps over every partition join its M6 supply pins to the mesh
-define_pdn_grid -name beam -macro -cells arp_beam -voltage_domains CORE -halo 0
+# M6 and M8 both run across, so the M7 straps over every partition join its M6 supply pins to the mesh;
+# the spine's lower straps stop short of the partitions, whose spine edges are dense with M4 and M6 pins
+define_pdn_grid -name beam -macro -cells arp_beam -voltage_domains CORE -halo $beam_halo
 add_pdn_connect -grid beam -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -5,7 +5,7 @@ set strip 6.0
 set spine 50.0
 set channel 10.0
 set beam_y_grid 0.192
-set beam_halo 0.54
+set beam_halo 1.08
 
 # pins
 set spine_pin_layers {M5 M7}
