@@ -19,110 +19,119 @@ module top_ingress (
 
   localparam int BEAMS = arp_pkg::BEAMS;
   localparam int POSITIONS = arp_pkg::POSITIONS;
-  localparam int DEST_BITS = arp_pkg::DEST_BITS;
-  localparam int WIDTH = DEST_BITS + arp_pkg::BEAT_BITS;
+  localparam int BEAT_BITS = arp_pkg::BEAT_BITS;
+  localparam int WIDTH = BEAMS + BEAT_BITS;
   localparam int CREDIT_BITS = $clog2(arp_pkg::SAMPLE_CREDITS + 1);
 
-  // skid buffer, head at entry 0
-  logic [WIDTH-1:0]     skid [2];
-  logic [1:0]           occupied;
-  logic [1:0]           remaining;
-  logic [1:0]           write;
-  logic                 accept;
-  logic                 dispatch;
-  logic [DEST_BITS-1:0] head_dest;
+  // tdest decoded on entry, so that the credit check behind the skid buffer is one and-or
+  logic [BEAMS-1:0] tdest_select;
+  logic [WIDTH-1:0] incoming_beat;
+
+  assign tdest_select = BEAMS'(1) << s_axis_tdest;
+  assign incoming_beat = {tdest_select, s_axis_tlast, s_axis_tuser, s_axis_tdata};
+
+  // skid buffer of two entries behind alternating read and write pointers; the entry at the
+  // write pointer loads s_axis whenever tready is high, so that tvalid and the dispatch drive
+  // only the pointers and the count, never the load enables of the data registers
+  logic [WIDTH-1:0] skid [2];
+  logic             skid_read;
+  logic             skid_write;
+  logic [1:0]       skid_count;
+  logic [1:0]       skid_count_next;
+  logic             accept;
+  logic             dispatch;
+  logic [WIDTH-1:0] head;
+  logic [BEAMS-1:0] head_select;
 
   assign accept = s_axis_tvalid && s_axis_tready;
-  assign remaining = dispatch ? occupied >> 1 : occupied;
-  assign write = {2{accept}} & ~remaining & {remaining[0], 1'b1};
+  assign skid_count_next = skid_count + 2'(accept) - 2'(dispatch);
 
   always_ff @(posedge clk) begin
     if (!north_rst_n) begin
-      occupied <= '0;
+      skid_read <= 1'b0;
+      skid_write <= 1'b0;
+      skid_count <= '0;
       s_axis_tready <= 1'b0;
     end else begin
-      occupied <= remaining | write;
-      s_axis_tready <= !(remaining[1] || write[1]);
+      if (dispatch)
+        skid_read <= !skid_read;
+      if (accept)
+        skid_write <= !skid_write;
+      skid_count <= skid_count_next;
+      s_axis_tready <= skid_count_next != 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write[0])
-      skid[0] <= {s_axis_tdest, s_axis_tlast, s_axis_tuser, s_axis_tdata};
-    else if (dispatch)
-      skid[0] <= skid[1];
-    if (write[1])
-      skid[1] <= {s_axis_tdest, s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    if (s_axis_tready)
+      skid[skid_write] <= incoming_beat;
   end
 
-  assign head_dest = skid[0][WIDTH-1 -: DEST_BITS];
+  assign head = skid[skid_read];
+  assign head_select = head[WIDTH-1 -: BEAMS];
 
-  // sample credits, one counter per partition
+  // sample credits, one counter per partition, with a flag of a credit left
   logic [CREDIT_BITS-1:0] credit [BEAMS];
+  logic [CREDIT_BITS-1:0] credit_next [BEAMS];
   logic [BEAMS-1:0]       credit_left;
   logic [BEAMS-1:0]       taken;
   logic [BEAMS-1:0]       returned;
 
+  assign dispatch = skid_count != '0 && (head_select & credit_left) != '0;
+  assign taken = {BEAMS{dispatch}} & head_select;
+
   for (genvar beam = 0; beam < BEAMS; beam++) begin : counter
-    assign credit_left[beam] = credit[beam] != '0;
-    assign taken[beam] = dispatch && head_dest == DEST_BITS'(beam);
+    assign credit_next[beam] = credit[beam] + CREDIT_BITS'(returned[beam]) - CREDIT_BITS'(taken[beam]);
 
     always_ff @(posedge clk) begin
-      if (!north_rst_n)
+      if (!north_rst_n) begin
         credit[beam] <= CREDIT_BITS'(arp_pkg::SAMPLE_CREDITS);
-      else
-        credit[beam] <= credit[beam] + CREDIT_BITS'(returned[beam]) - CREDIT_BITS'(taken[beam]);
+        credit_left[beam] <= 1'b1;
+      end else begin
+        credit[beam] <= credit_next[beam];
+        credit_left[beam] <= credit_next[beam] != '0;
+      end
     end
   end
 
-  assign dispatch = occupied[0] && credit_left[head_dest];
-
   // broadcast down the spine, one register beside each position, which drives the pins of
-  // both partitions there, each with its own valid
-  logic [WIDTH-1:0]     broadcast [POSITIONS];
-  logic [POSITIONS-1:1] broadcast_valid;
+  // both partitions there
+  logic [BEAT_BITS-1:0] broadcast [POSITIONS];
 
   for (genvar position = 0; position < POSITIONS; position++) begin : station
-    logic [WIDTH-1:0]     incoming;
-    logic                 incoming_valid;
-    logic [DEST_BITS-1:0] incoming_dest;
-
     if (position == POSITIONS - 1) begin : north
-      assign incoming = skid[0];
-      assign incoming_valid = dispatch;
-    end else begin : below
-      assign incoming = broadcast[position + 1];
-      assign incoming_valid = broadcast_valid[position + 1];
-    end
-
-    assign incoming_dest = incoming[WIDTH-1 -: DEST_BITS];
-
-    always_ff @(posedge clk) begin
-      broadcast[position] <= incoming;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!position_rst_n[position]) begin
-        smp_valid[position] <= 1'b0;
-        smp_valid[position + POSITIONS] <= 1'b0;
-      end else begin
-        smp_valid[position] <= incoming_valid && incoming_dest == DEST_BITS'(position);
-        smp_valid[position + POSITIONS] <= incoming_valid && incoming_dest == DEST_BITS'(position + POSITIONS);
-      end
-    end
-
-    if (position > 0) begin : pass
       always_ff @(posedge clk) begin
-        if (!position_rst_n[position])
-          broadcast_valid[position] <= 1'b0;
-        else
-          broadcast_valid[position] <= incoming_valid;
+        broadcast[position] <= head[BEAT_BITS-1:0];
+      end
+    end else begin : below
+      always_ff @(posedge clk) begin
+        broadcast[position] <= broadcast[position + 1];
       end
     end
 
     assign smp_data[128*position +: 128] = broadcast[position][127:0];
     assign smp_user[8*position +: 8] = broadcast[position][135:128];
     assign smp_last[position] = broadcast[position][136];
+  end
+
+  // each partition's valid runs down beside the broadcast to its own position
+  for (genvar beam = 0; beam < BEAMS; beam++) begin : route
+    localparam int POSITION = beam % POSITIONS;
+    localparam int HOPS = POSITIONS - POSITION;
+    logic [HOPS:0] valid;
+
+    assign valid[0] = taken[beam];
+
+    for (genvar hop = 1; hop <= HOPS; hop++) begin : hop_register
+      always_ff @(posedge clk) begin
+        if (!position_rst_n[POSITIONS - hop])
+          valid[hop] <= 1'b0;
+        else
+          valid[hop] <= valid[hop - 1];
+      end
+    end
+
+    assign smp_valid[beam] = valid[HOPS];
   end
 
   // credit returns, registered beside the partition and then at each position up the spine

@@ -21,11 +21,21 @@ module top_merge (
   localparam int ID_BITS = arp_pkg::DEST_BITS;
   localparam int BEAT_BITS = arp_pkg::BEAT_BITS;
   localparam int WIDTH = ID_BITS + BEAT_BITS;
-  localparam int CREDIT_BITS = $clog2(arp_pkg::MOMENT_CREDITS + 1);
+  localparam int CREDITS = arp_pkg::MOMENT_CREDITS;
+  localparam int READ_COPIES = 4;
+  localparam int SLICE = WIDTH / READ_COPIES;
 
-  // each stage passes one beat a cycle up the spine against credits for the buffer above it
+  // Every buffer here holds two beats behind alternating read and write pointers, and counts
+  // them as a thermometer (bit 0 not empty, bit 1 full). The entry at the write pointer loads
+  // whenever the buffer is not full, whether or not a beat comes, so that the valid and the
+  // grant drive only the pointers and counts, never the load enables of the data registers.
+
+  // each stage passes one beat a cycle up the spine against credits for the buffer above it,
+  // through a register beside the stage, so that the wire to the next position starts at a flop
   logic [POSITIONS-1:0] send;
   logic [WIDTH-1:0]     send_beat [POSITIONS];
+  logic [POSITIONS-1:0] forward_valid;
+  logic [WIDTH-1:0]     forward_beat [POSITIONS];
   logic [POSITIONS-1:0] returned;
 
   for (genvar position = 0; position < POSITIONS; position++) begin : stage
@@ -36,7 +46,7 @@ module top_merge (
     logic [INPUTS-1:0]      request;
     logic [INPUTS-1:0]      grant;
     logic [GRANT_BITS-1:0]  last_grant;
-    logic [CREDIT_BITS-1:0] credits;
+    logic [CREDITS-1:0]     credits;
     logic [WIDTH-1:0]       candidate [INPUTS];
 
     // the two partitions: pin registers, then a buffer of one entry per moment credit
@@ -46,44 +56,46 @@ module top_merge (
       logic                 pin_valid;
       logic [BEAT_BITS-1:0] pin_beat;
       logic [BEAT_BITS-1:0] entry [2];
-      logic [1:0]           occupied;
-      logic [1:0]           remaining;
-      logic [1:0]           write;
+      logic                 read;
+      logic                 write;
+      logic [1:0]           held;
 
       always_ff @(posedge clk) begin
         pin_beat <= {mom_last[BEAM], mom_user[8*BEAM +: 8], mom_data[128*BEAM +: 128]};
       end
 
-      assign remaining = grant[side] ? occupied >> 1 : occupied;
-      assign write = {2{pin_valid}} & ~remaining & {remaining[0], 1'b1};
-
       always_ff @(posedge clk) begin
         if (!position_rst_n[position]) begin
           pin_valid <= 1'b0;
-          occupied <= '0;
+          read <= 1'b0;
+          write <= 1'b0;
+          held <= '0;
           mom_credit[BEAM] <= 1'b0;
         end else begin
           pin_valid <= mom_valid[BEAM];
-          occupied <= remaining | write;
+          if (grant[side])
+            read <= !read;
+          if (pin_valid)
+            write <= !write;
+          if (pin_valid && !grant[side])
+            held <= {held[0], 1'b1};
+          if (grant[side] && !pin_valid)
+            held <= {1'b0, held[1]};
           mom_credit[BEAM] <= grant[side];
         end
       end
 
       always_ff @(posedge clk) begin
-        if (write[0])
-          entry[0] <= pin_beat;
-        else if (grant[side])
-          entry[0] <= entry[1];
-        if (write[1])
-          entry[1] <= pin_beat;
+        if (!held[1])
+          entry[write] <= pin_beat;
       end
 
-      assign request[side] = occupied[0];
-      assign candidate[side] = {ID_BITS'(BEAM), entry[0]};
+      assign request[side] = held[0];
+      assign candidate[side] = {ID_BITS'(BEAM), entry[read]};
 
       always_ff @(posedge clk) begin
         if (position_rst_n[position])
-          assert (!(pin_valid && remaining[1]))
+          assert (!(pin_valid && held[1]))
             else $error("moment buffer of beam %0d written while full", BEAM);
       end
     end
@@ -91,38 +103,40 @@ module top_merge (
     // the stage below, whose beats already carry their id
     if (position > 0) begin : below
       logic [WIDTH-1:0] entry [2];
-      logic [1:0]       occupied;
-      logic [1:0]       remaining;
-      logic [1:0]       write;
-
-      assign remaining = grant[BELOW] ? occupied >> 1 : occupied;
-      assign write = {2{send[position - 1]}} & ~remaining & {remaining[0], 1'b1};
+      logic             read;
+      logic             write;
+      logic [1:0]       held;
 
       always_ff @(posedge clk) begin
         if (!position_rst_n[position]) begin
-          occupied <= '0;
+          read <= 1'b0;
+          write <= 1'b0;
+          held <= '0;
           returned[position - 1] <= 1'b0;
         end else begin
-          occupied <= remaining | write;
+          if (grant[BELOW])
+            read <= !read;
+          if (forward_valid[position - 1])
+            write <= !write;
+          if (forward_valid[position - 1] && !grant[BELOW])
+            held <= {held[0], 1'b1};
+          if (grant[BELOW] && !forward_valid[position - 1])
+            held <= {1'b0, held[1]};
           returned[position - 1] <= grant[BELOW];
         end
       end
 
       always_ff @(posedge clk) begin
-        if (write[0])
-          entry[0] <= send_beat[position - 1];
-        else if (grant[BELOW])
-          entry[0] <= entry[1];
-        if (write[1])
-          entry[1] <= send_beat[position - 1];
+        if (!held[1])
+          entry[write] <= forward_beat[position - 1];
       end
 
-      assign request[BELOW] = occupied[0];
-      assign candidate[BELOW] = entry[0];
+      assign request[BELOW] = held[0];
+      assign candidate[BELOW] = entry[read];
 
       always_ff @(posedge clk) begin
         if (position_rst_n[position])
-          assert (!(send[position - 1] && remaining[1]))
+          assert (!(forward_valid[position - 1] && held[1]))
             else $error("merge buffer at position %0d written while full", position);
       end
     end
@@ -131,75 +145,93 @@ module top_merge (
     always_comb begin
       grant = '0;
       for (int index = INPUTS - 1; index >= 0; index--) begin
-        if (request[index] && credits != '0)
+        if (request[index] && credits[0])
           grant = INPUTS'(1) << index;
       end
       for (int index = INPUTS - 1; index >= 0; index--) begin
-        if (request[index] && credits != '0 && index > int'(last_grant))
+        if (request[index] && credits[0] && index > int'(last_grant))
           grant = INPUTS'(1) << index;
       end
     end
 
     always_comb begin
-      send_beat[position] = candidate[0];
-      for (int index = 1; index < INPUTS; index++) begin
+      send_beat[position] = '0;
+      for (int index = 0; index < INPUTS; index++) begin
         if (grant[index])
-          send_beat[position] = candidate[index];
+          send_beat[position] = send_beat[position] | candidate[index];
       end
     end
 
     assign send[position] = grant != '0;
 
     always_ff @(posedge clk) begin
+      forward_beat[position] <= send_beat[position];
+    end
+
+    always_ff @(posedge clk) begin
       if (!position_rst_n[position]) begin
+        forward_valid[position] <= 1'b0;
         last_grant <= '0;
-        credits <= CREDIT_BITS'(arp_pkg::MOMENT_CREDITS);
+        credits <= '1;
       end else begin
+        forward_valid[position] <= send[position];
         for (int index = 0; index < INPUTS; index++) begin
           if (grant[index])
             last_grant <= GRANT_BITS'(index);
         end
-        credits <= credits + CREDIT_BITS'(returned[position]) - CREDIT_BITS'(send[position]);
+        if (returned[position] && !send[position])
+          credits <= {credits[CREDITS-2:0], 1'b1};
+        if (send[position] && !returned[position])
+          credits <= credits >> 1;
       end
     end
   end
 
-  // m_axis skid register at the north end, head at entry 0
-  logic [WIDTH-1:0] output_entry [2];
-  logic [1:0]       output_occupied;
-  logic [1:0]       output_remaining;
-  logic [1:0]       output_write;
-  logic             output_taken;
+  // m_axis skid register at the north end; the read pointer is kept in four copies, each
+  // selecting a quarter of the beat, to keep its fanout within the m_axis output budget
+  logic [WIDTH-1:0]       output_entry [2];
+  logic [READ_COPIES-1:0] output_read;
+  logic                   output_write;
+  logic [1:0]             output_held;
+  logic                   output_taken;
+  logic [WIDTH-1:0]       output_beat;
 
   assign output_taken = m_axis_tvalid && m_axis_tready;
-  assign output_remaining = output_taken ? output_occupied >> 1 : output_occupied;
-  assign output_write = {2{send[POSITIONS-1]}} & ~output_remaining & {output_remaining[0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (!north_rst_n) begin
-      output_occupied <= '0;
+      output_read <= '0;
+      output_write <= 1'b0;
+      output_held <= '0;
       returned[POSITIONS-1] <= 1'b0;
     end else begin
-      output_occupied <= output_remaining | output_write;
+      if (output_taken)
+        output_read <= ~output_read;
+      if (forward_valid[POSITIONS-1])
+        output_write <= !output_write;
+      if (forward_valid[POSITIONS-1] && !output_taken)
+        output_held <= {output_held[0], 1'b1};
+      if (output_taken && !forward_valid[POSITIONS-1])
+        output_held <= {1'b0, output_held[1]};
       returned[POSITIONS-1] <= output_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_write[0])
-      output_entry[0] <= send_beat[POSITIONS-1];
-    else if (output_taken)
-      output_entry[0] <= output_entry[1];
-    if (output_write[1])
-      output_entry[1] <= send_beat[POSITIONS-1];
+    if (!output_held[1])
+      output_entry[output_write] <= forward_beat[POSITIONS-1];
   end
 
-  assign m_axis_tvalid = output_occupied[0];
-  assign {m_axis_tid, m_axis_tlast, m_axis_tuser, m_axis_tdata} = output_entry[0];
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : output_slice
+    assign output_beat[SLICE*copy +: SLICE] = output_entry[output_read[copy]][SLICE*copy +: SLICE];
+  end
+
+  assign m_axis_tvalid = output_held[0];
+  assign {m_axis_tid, m_axis_tlast, m_axis_tuser, m_axis_tdata} = output_beat;
 
   always_ff @(posedge clk) begin
     if (north_rst_n)
-      assert (!(send[POSITIONS-1] && output_remaining[1]))
+      assert (!(forward_valid[POSITIONS-1] && output_held[1]))
         else $error("m_axis skid written while full");
   end
 
