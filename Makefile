@@ -86,13 +86,17 @@ floorplan-beam: $(BEAM_BUILD)/5_grid.odb
 place-beam: $(BEAM_BUILD)/6_place.odb
 cts-beam: $(BEAM_BUILD)/7_cts.odb
 route-beam: $(BEAM_BUILD)/8_route.odb
-final-beam: $(BEAM_BUILD)/9_final.odb
+final-beam: $(BEAM_BUILD)/9_final.odb $(BEAM_BUILD)/congestion.txt
+
+$(BEAM_BUILD)/congestion.txt: $(BEAM_BUILD)/8_route.odb scripts/congestion_summary.py
+	$(PYTHON) scripts/congestion_summary.py $(BEAM_BUILD)/congestion.rpt $(BEAM_BUILD)/8_route.def $(SRAM) > $@
+	cat $@
 
 # sign-off inputs from the routed block
-$(BEAM_BUILD)/arp_beam.gds: $(BEAM_BUILD)/9_final.odb scripts/def_to_gds.py
+$(BEAM_BUILD)/9_final.gds: $(BEAM_BUILD)/9_final.odb scripts/def_to_gds.py
 	cd $(BEAM_BUILD) && klayout -zz -r $(CURDIR)/scripts/def_to_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(BEAM_LEFS)" -rd gds="$(foreach vt,$(BEAM_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_short,$(vt))_220121a.gds)" \
-		-rd design=9_final.def -rd out=arp_beam.gds > gds.log 2>&1 || { tail -20 gds.log; false; }
+		-rd design=9_final.def -rd out=9_final.gds > gds.log 2>&1 || { tail -20 gds.log; false; }
 
 BEAM_VIEWS := $(foreach corner,ss tt ff,$(BEAM_BUILD)/views/arp_beam_$(corner).lib)
 $(BEAM_BUILD)/views/arp_beam_%.lib: $(BEAM_BUILD)/9_final.odb flow/arp_beam/views.tcl $(BEAM_SDC_ALL)
@@ -100,7 +104,7 @@ $(BEAM_BUILD)/views/arp_beam_%.lib: $(BEAM_BUILD)/9_final.odb flow/arp_beam/view
 	VIEW_CORNER=$* STAGE=views STAGE_IN=$< $(call layout,flow/arp_beam/views.tcl,$(BEAM_BUILD)/views/$*.log)
 
 .PHONY: gds-beam views-beam image-beam
-gds-beam: $(BEAM_BUILD)/arp_beam.gds
+gds-beam: $(BEAM_BUILD)/9_final.gds
 views-beam: $(BEAM_VIEWS)
 
 # layout pictures from the DEF of any stage: make image-beam IMAGE_STAGE=6_place
