@@ -3,34 +3,32 @@ include tools/checks.mk
 CHECK_BUILD := build/checks
 CHECK_SCRIPTS := scripts/checks
 
-.PHONY: checks check-xprop check-xprop-netlist check-scan-beam check-scan-top check-slvt-beam check-slvt check-skew
+.PHONY: checks check-xprop check-xprop-netlist check-scan-beam check-scan-top check-slvt-beam check-slvt \
+	check-skew-beam check-skew
 checks: check-xprop check-xprop-netlist check-scan-beam check-scan-top check-slvt check-skew
 
 # cell models: the kit's Verilog covers the regular threshold only, and the others differ in name alone
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
-CELL_MODELS_R := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
-CELL_MODELS_L := $(patsubst $(CELL_MODEL_DIR)/%,$(CHECK_BUILD)/cells/%,$(subst _RVT_,_LVT_,$(CELL_MODELS_R)))
-CELL_MODELS_SL := $(patsubst $(CELL_MODEL_DIR)/%,$(CHECK_BUILD)/cells/%,$(subst _RVT_,_SLVT_,$(CELL_MODELS_R)))
-CELL_MODELS := $(CELL_MODELS_R) $(CELL_MODELS_L) $(CELL_MODELS_SL)
+CELL_MODELS_R := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
+CELL_MODELS := $(CELL_MODELS_R) $(foreach flavour,L SL,$(patsubst $(CELL_MODEL_DIR)/%,$(CHECK_BUILD)/cells/$(flavour)/%,$(CELL_MODELS_R)))
 
-$(CHECK_BUILD)/cells/%.v:
-	@test -n "$(CELL_MODELS_R)" || { echo "no cell models in $(CELL_MODEL_DIR)"; false; }
+$(CHECK_BUILD)/cells/L/%.v: $(CELL_MODEL_DIR)/%.v
 	mkdir -p $(@D)
-	flavour=$(if $(findstring _SLVT_,$*),SL,L); \
-	sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1$$flavour/" \
-		$(CELL_MODEL_DIR)/$(subst _SLVT_,_RVT_,$(subst _LVT_,_RVT_,$*)).v > $@
+	sed -E 's/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1L/' $< > $@
+
+$(CHECK_BUILD)/cells/SL/%.v: $(CELL_MODEL_DIR)/%.v
+	mkdir -p $(@D)
+	sed -E 's/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1SL/' $< > $@
 
 SIM_RAM ?= sim/fakeram_256x128.v
 SIM_MODELS := $(SIM_RAM) sim/ICGx1_ASAP7_75t_R.v
 
 # unknown control outputs after reset, on the RTL
-XPROP_RESET_PIPELINE ?= 2
 XPROP_RTL := $(BEAM_RTL) $(filter-out $(BEAM_RTL),$(TOP_RTL))
-XPROP_PARAMETERS := $(call sim_parameters,RESET_PIPELINE=$(XPROP_RESET_PIPELINE))
 
 check-xprop: $(XPROP_RTL) $(SIM_MODELS) $(CHECK_SCRIPTS)/xprop_tb.sv
 	mkdir -p $(CHECK_BUILD)/xprop_rtl
-	$(call simulate,xprop_tb,$(XPROP_PARAMETERS),$(XPROP_RTL) $(SIM_MODELS) $(CHECK_SCRIPTS)/xprop_tb.sv,$(CHECK_BUILD)/xprop_rtl/sim.log); \
+	$(call simulate,xprop_tb,,$(XPROP_RTL) $(SIM_MODELS) $(CHECK_SCRIPTS)/xprop_tb.sv,$(CHECK_BUILD)/xprop_rtl/sim.log); \
 	$(PYTHON) $(CHECK_SCRIPTS)/sim_result.py $(CHECK_BUILD)/xprop_rtl/sim.log XPROP --status $$?
 
 # the same with every partition as its synthesized netlist
@@ -39,28 +37,45 @@ XPROP_TOP_RTL := $(filter-out rtl/arp_beam.sv,$(TOP_RTL))
 
 check-xprop-netlist: $(XPROP_NETLIST) $(XPROP_TOP_RTL) $(CELL_MODELS) $(SIM_RAM) $(CHECK_SCRIPTS)/xprop_tb.sv
 	mkdir -p $(CHECK_BUILD)/xprop_netlist
-	$(call simulate,xprop_tb,$(sim_netlist) $(XPROP_PARAMETERS),$(XPROP_TOP_RTL) $(XPROP_NETLIST) \
+	$(call simulate,xprop_tb,$(sim_netlist),$(XPROP_TOP_RTL) $(XPROP_NETLIST) \
 		$(CELL_MODELS) $(SIM_RAM) $(CHECK_SCRIPTS)/xprop_tb.sv,$(CHECK_BUILD)/xprop_netlist/sim.log); \
 	$(PYTHON) $(CHECK_SCRIPTS)/sim_result.py $(CHECK_BUILD)/xprop_netlist/sim.log XPROP --status $$?
 
-# scan shift through every chain of the stitched partition: chains traced in the netlist, then shifted
+# scan shift through every chain: chains traced in the stitched netlist, then shifted in simulation
+# $(call scan_check,TOP,NETLISTS,FOLDER)
+define scan_check
+	mkdir -p $3
+	$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py $(addprefix --netlist ,$2) --top $1 \
+		--parameters $3/scan_chains.svh --instance $3/scan_dut.svh | tee $3/chains.txt; exit $${PIPESTATUS[0]}
+	$(call simulate,scan_tb,$(sim_netlist) $(call sim_include,$3),$(CELL_MODELS) $(SIM_RAM) $2 \
+		$(CHECK_SCRIPTS)/scan_tb.sv,$3/sim.log); \
+	status=$$?; sed -n '/^chain length/,/^SCAN SHIFT/p' $3/sim.log; \
+	$(PYTHON) $(CHECK_SCRIPTS)/sim_result.py $3/sim.log "SCAN SHIFT" --status $$status
+endef
+
+newest = $(firstword $(wildcard $(foreach stage,$2,$1/$(stage).$3)))
 SCAN_BEAM_NETLIST ?= $(firstword $(wildcard $(BEAM_BUILD)/final.v) $(BEAM_BUILD)/6_place.v)
-SCAN_BEAM_BUILD := $(CHECK_BUILD)/scan_arp_beam
 
 check-scan-beam: $(SCAN_BEAM_NETLIST) $(CELL_MODELS) $(SIM_RAM) $(CHECK_SCRIPTS)/scan_tb.sv
-	mkdir -p $(SCAN_BEAM_BUILD)
-	$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py --netlist $(SCAN_BEAM_NETLIST) --top arp_beam \
-		--parameters $(SCAN_BEAM_BUILD)/scan_chains.svh --instance $(SCAN_BEAM_BUILD)/scan_dut.svh \
-		| tee $(SCAN_BEAM_BUILD)/chains.txt; exit $${PIPESTATUS[0]}
-	$(call simulate,scan_tb,$(sim_netlist) $(call sim_include,$(SCAN_BEAM_BUILD)),$(CELL_MODELS) \
-		$(SIM_RAM) $(SCAN_BEAM_NETLIST) $(CHECK_SCRIPTS)/scan_tb.sv,$(SCAN_BEAM_BUILD)/sim.log); \
-	status=$$?; sed -n '/^chain length/,/^SCAN SHIFT/p' $(SCAN_BEAM_BUILD)/sim.log; \
-	$(PYTHON) $(CHECK_SCRIPTS)/sim_result.py $(SCAN_BEAM_BUILD)/sim.log "SCAN SHIFT" --status $$status
+	$(call scan_check,arp_beam,$(SCAN_BEAM_NETLIST),$(CHECK_BUILD)/scan_arp_beam)
+
+# the top's stages write no netlist before the last, so one is written from the newest stitched DEF
+SCAN_TOP_DEF ?= $(call newest,$(TOP_BUILD),9_final 8_route 7_cts 6_place,def)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_BUILD)/final.v) $(CHECK_BUILD)/scan_arp_top/arp_top.v)
+
+$(CHECK_BUILD)/scan_arp_top/arp_top.v: $(SCAN_TOP_DEF) $(BEAM_LEF) $(CHECK_SCRIPTS)/def_netlist.tcl
+	@test -n "$(SCAN_TOP_DEF)" || { echo "no stitched DEF of arp_top in $(TOP_BUILD)"; false; }
+	mkdir -p $(@D)
+	NETLIST_LEFS="$(TOP_LEFS) $(BEAM_LEF)" NETLIST_DEF=$(SCAN_TOP_DEF) NETLIST_OUT=$@ \
+		openroad -no_init -exit -threads $(THREADS) $(CHECK_SCRIPTS)/def_netlist.tcl > $(@D)/netlist.log 2>&1 \
+		|| { tail -20 $(@D)/netlist.log; rm -f $@; false; }
+
+check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_BEAM_NETLIST) $(CELL_MODELS) $(SIM_RAM) $(CHECK_SCRIPTS)/scan_tb.sv
+	$(call scan_check,arp_top,$(SCAN_TOP_NETLIST) $(SCAN_BEAM_NETLIST),$(CHECK_BUILD)/scan_arp_top)
 
 # share of SLVT cells at each level and in total
-stage_file = $(firstword $(wildcard $(foreach stage,$2,$1/$(stage).def)) $1/synth.v)
-SLVT_BEAM ?= $(call stage_file,$(BEAM_BUILD),9_final 8_route 7_cts 6_place)
-SLVT_TOP ?= $(call stage_file,$(TOP_BUILD),9_final 8_route 7_cts 6_place)
+SLVT_BEAM ?= $(firstword $(call newest,$(BEAM_BUILD),9_final 8_route 7_cts 6_place,def) $(BEAM_BUILD)/synth.v)
+SLVT_TOP ?= $(firstword $(call newest,$(TOP_BUILD),9_final 8_route 7_cts 6_place,def) $(TOP_BUILD)/synth.v)
 SLVT_LIMIT ?= 25
 
 check-slvt-beam:
@@ -69,3 +84,24 @@ check-slvt-beam:
 check-slvt:
 	$(PYTHON) $(CHECK_SCRIPTS)/vt_share.py --limit $(SLVT_LIMIT) --macro $(SRAM) --level arp_beam=$(SLVT_BEAM) \
 		--level arp_top=$(SLVT_TOP) --top arp_top
+
+# clock skew over every register and memory clock pin; the flat timing session writes the report
+# by sourcing scripts/checks/clock_arrivals.tcl with clock_arrivals_file set to SKEW_REPORT
+SKEW_REPORT ?= $(CHECK_BUILD)/clock_arrivals.txt
+SKEW_LIMIT ?= 100
+SKEW_SCENES ?= ss ff
+
+check-skew:
+	$(PYTHON) $(CHECK_SCRIPTS)/clock_skew.py $(SKEW_REPORT) --limit $(SKEW_LIMIT) $(addprefix --scene ,$(SKEW_SCENES))
+
+# the partition's own part, from its newest DEF with a clock tree
+SKEW_BEAM_DEF ?= $(call newest,$(BEAM_BUILD),9_final 8_route 7_cts,def)
+
+check-skew-beam: $(CHECK_SCRIPTS)/beam_arrivals.tcl $(CHECK_SCRIPTS)/clock_arrivals.tcl
+	@test -n "$(SKEW_BEAM_DEF)" || { echo "no DEF of arp_beam with a clock tree in $(BEAM_BUILD)"; false; }
+	mkdir -p $(CHECK_BUILD)/skew_arp_beam
+	ARRIVALS_DEF=$(SKEW_BEAM_DEF) ARRIVALS_OUT=$(CHECK_BUILD)/skew_arp_beam/clock_arrivals.txt \
+		openroad -no_init -exit -threads $(THREADS) $(CHECK_SCRIPTS)/beam_arrivals.tcl \
+		> $(CHECK_BUILD)/skew_arp_beam/arrivals.log 2>&1 || { tail -20 $(CHECK_BUILD)/skew_arp_beam/arrivals.log; false; }
+	$(PYTHON) $(CHECK_SCRIPTS)/clock_skew.py $(CHECK_BUILD)/skew_arp_beam/clock_arrivals.txt --limit $(SKEW_LIMIT) \
+		$(addprefix --scene ,$(SKEW_SCENES))

@@ -12,7 +12,7 @@ TOKEN = re.compile(r"""
 """, re.VERBOSE)
 
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "wand", "wor",
-                "parameter", "localparam", "defparam", "specify", "timescale"}
+                "parameter", "localparam", "defparam", "specify"}
 
 
 class NetlistError(Exception):
@@ -79,9 +79,6 @@ class Module:
         msb, lsb = self.ranges[name]
         step = -1 if msb >= lsb else 1
         return [(name, i) for i in range(msb, lsb + step, step)]
-
-    def port_bits(self, name):
-        return self.bits(name)
 
 
 class Parser:

@@ -8,6 +8,7 @@ import netlist
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dxp|CKBUF)")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDCx)")
+OTHER_STATE = re.compile(r"^(DFF|DHL|DLL|ICG)")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 
 
@@ -267,7 +268,9 @@ def main():
 
     for name, level in levels.items():
         flops = len(level.design.scan_flops)
-        print(f"{name}: {flops} scan flops, {flops - len(level.orphans)} on chains")
+        others = sum(1 for master, instance, pins in level.module.instances if OTHER_STATE.match(master))
+        print(f"{name}: {flops} scan flops, {flops - len(level.orphans)} on chains, "
+              f"{others} other flops, latches and clock gates")
         print(f"{'chain':>5} {'length':>7} {'inverted':>8} {'output':>9}  segments")
         for chain in level.chains:
             segments = ", ".join(f"{label} {count}" for label, count in chain["segments"])

@@ -3,7 +3,8 @@ module xprop_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  parameter int RESET_PIPELINE = 2;
+  // registers from the stretched reset to a partition's rst_n pin
+  parameter int RESET_PIPELINE = 5;
   parameter int RESET_CYCLES = 20;
   parameter int ZERO_FILL = 256;
   parameter int IDLE_CYCLES = 300;
@@ -12,11 +13,13 @@ module xprop_tb;
   parameter int TAIL_CYCLES = 200;
   parameter int RELEASE_SLACK = 4;
 
-  // the design leaves reset after the synchronizer, the 16-cycle stretch and the pipeline
+  // a partition's rst_n rises this many cycles after the top's, behind the synchronizer and the stretch
   localparam int SYNC_STAGES = 2;
-  localparam int STRETCH = 16;
-  localparam int LEAVE_RESET = SYNC_STAGES + STRETCH + RESET_PIPELINE;
+  localparam int LEAVE_RESET = SYNC_STAGES + arp_pkg::RESET_STRETCH + RESET_PIPELINE;
   localparam int BEAMS = 8;
+  localparam int TOP_SIGNALS = 5;
+  localparam int BEAM_SIGNALS = 4;
+  localparam int SIGNALS = TOP_SIGNALS + BEAMS * BEAM_SIGNALS;
   localparam int PRINT_LIMIT = 20;
 
   logic clk = 1'b0;
@@ -63,8 +66,7 @@ module xprop_tb;
     .scan_out      (scan_out)
   );
 
-  // control outputs: {smp_credit, mom_valid, mom_last, mom_user[7:0]} at each partition
-  wire [13:0] top_control = {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tid, m_axis_tuser};
+  // control outputs of every partition, {smp_credit, mom_valid, mom_last, mom_user}, and its reset pin
   wire [10:0] beam_control [0:BEAMS-1];
   wire beam_reset [0:BEAMS-1];
   assign beam_control[0] = {dut.u_beam0.smp_credit, dut.u_beam0.mom_valid, dut.u_beam0.mom_last, dut.u_beam0.mom_user};
@@ -98,12 +100,13 @@ module xprop_tb;
   int failures = 0;
   int printed = 0;
   int checked_cycles = 0;
-  int known_from = -1;
   int check_from = -1;
   int beam_release [0:BEAMS-1];
   int moments = 0;
   int moment_lasts = 0;
-  string failed_names [$];
+  string signal_name [0:SIGNALS-1];
+  int unknown_cycles [0:SIGNALS-1];
+  int last_unknown [0:SIGNALS-1];
 
   task automatic fail(input string text);
     failures++;
@@ -113,45 +116,44 @@ module xprop_tb;
     end
   endtask
 
-  function automatic string top_bit_name(input int index);
-    string names [0:13] = '{"s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tid[2]", "m_axis_tid[1]",
-      "m_axis_tid[0]", "m_axis_tuser[7]", "m_axis_tuser[6]", "m_axis_tuser[5]", "m_axis_tuser[4]",
-      "m_axis_tuser[3]", "m_axis_tuser[2]", "m_axis_tuser[1]", "m_axis_tuser[0]"};
-    return names[13 - index];
+  function automatic bit [SIGNALS-1:0] unknown_signals();
+    bit [SIGNALS-1:0] unknown;
+    unknown[0] = $isunknown(s_axis_tready);
+    unknown[1] = $isunknown(m_axis_tvalid);
+    unknown[2] = $isunknown(m_axis_tlast);
+    unknown[3] = $isunknown(m_axis_tid);
+    unknown[4] = $isunknown(m_axis_tuser);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      unknown[TOP_SIGNALS + BEAM_SIGNALS * beam + 0] = $isunknown(beam_control[beam][10]);
+      unknown[TOP_SIGNALS + BEAM_SIGNALS * beam + 1] = $isunknown(beam_control[beam][9]);
+      unknown[TOP_SIGNALS + BEAM_SIGNALS * beam + 2] = $isunknown(beam_control[beam][8]);
+      unknown[TOP_SIGNALS + BEAM_SIGNALS * beam + 3] = $isunknown(beam_control[beam][7:0]);
+    end
+    return unknown;
   endfunction
 
-  function automatic string beam_bit_name(input int beam, input int index);
-    string names [0:10] = '{"smp_credit", "mom_valid", "mom_last", "mom_user[7]", "mom_user[6]", "mom_user[5]",
-      "mom_user[4]", "mom_user[3]", "mom_user[2]", "mom_user[1]", "mom_user[0]"};
-    return $sformatf("u_beam%0d.%s", beam, names[10 - index]);
-  endfunction
-
-  task automatic note_unknown(input string name);
-    foreach (failed_names[i])
-      if (failed_names[i] == name)
-        return;
-    failed_names.push_back(name);
-    fail($sformatf("%s is unknown", name));
-  endtask
-
-  function automatic bit all_known();
-    if ($isunknown(top_control))
-      return 1'b0;
+  initial begin
+    string beam_names [0:BEAM_SIGNALS-1] = '{"smp_credit", "mom_valid", "mom_last", "mom_user"};
+    signal_name[0] = "s_axis_tready";
+    signal_name[1] = "m_axis_tvalid";
+    signal_name[2] = "m_axis_tlast";
+    signal_name[3] = "m_axis_tid";
+    signal_name[4] = "m_axis_tuser";
     for (int beam = 0; beam < BEAMS; beam++)
-      if ($isunknown(beam_control[beam]))
-        return 1'b0;
-    return 1'b1;
-  endfunction
+      for (int index = 0; index < BEAM_SIGNALS; index++)
+        signal_name[TOP_SIGNALS + BEAM_SIGNALS * beam + index] = $sformatf("u_beam%0d.%s", beam, beam_names[index]);
+    for (int index = 0; index < SIGNALS; index++) begin
+      unknown_cycles[index] = 0;
+      last_unknown[index] = -1;
+    end
+    for (int beam = 0; beam < BEAMS; beam++)
+      beam_release[beam] = -1;
+  end
 
-  // every cycle from the end of reset: no control output unknown, no data unknown while valid
+  // every cycle from a partition's release: no control output unknown, no data unknown while valid
   bit checking = 1'b0;
   always @(negedge clk) begin
-    if (all_known()) begin
-      if (known_from < 0)
-        known_from = cycle;
-    end else begin
-      known_from = -1;
-    end
+    bit [SIGNALS-1:0] unknown;
 
     for (int beam = 0; beam < BEAMS; beam++)
       if (beam_release[beam] < 0 && beam_reset[beam] === 1'b1 && cycle >= RESET_CYCLES)
@@ -163,16 +165,20 @@ module xprop_tb;
 
     if (checking) begin
       checked_cycles++;
-      for (int i = 0; i < 14; i++)
-        if ($isunknown(top_control[i]))
-          note_unknown(top_bit_name(i));
-      for (int beam = 0; beam < BEAMS; beam++) begin
-        for (int i = 0; i < 11; i++)
-          if ($isunknown(beam_control[beam][i]))
-            note_unknown(beam_bit_name(beam, i));
+      unknown = unknown_signals();
+      for (int index = 0; index < SIGNALS; index++) begin
+        if (!unknown[index])
+          continue;
+        if (unknown_cycles[index] == 0) begin
+          failures++;
+          $display("ERROR cycle %0d: %s is unknown", cycle, signal_name[index]);
+        end
+        unknown_cycles[index]++;
+        last_unknown[index] = cycle;
+      end
+      for (int beam = 0; beam < BEAMS; beam++)
         if (beam_release[beam] >= 0 && beam_reset[beam] !== 1'b1)
           fail($sformatf("u_beam%0d.rst_n is %b after its release", beam, beam_reset[beam]));
-      end
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata))
         fail("m_axis_tdata unknown with m_axis_tvalid high");
 
@@ -225,8 +231,6 @@ module xprop_tb;
 
   initial begin
     int waited;
-    for (int beam = 0; beam < BEAMS; beam++)
-      beam_release[beam] = -1;
 
     wait (checking);
     $display("rst_n rose in cycle %0d, checks from cycle %0d", RESET_CYCLES, check_from);
@@ -259,13 +263,16 @@ module xprop_tb;
           RESET_CYCLES + LEAVE_RESET + RELEASE_SLACK));
 
     $display("u_beam0 left reset in cycle %0d, %0d expected", beam_release[0], RESET_CYCLES + LEAVE_RESET);
-    $display("control outputs known from cycle %0d to the end", known_from);
-    $display("cycles checked %0d, moment beats %0d, failures %0d", checked_cycles, moments, failures);
+    $display("cycles checked %0d, from cycle %0d, moment beats %0d", checked_cycles, check_from, moments);
+    for (int index = 0; index < SIGNALS; index++)
+      if (unknown_cycles[index] > 0)
+        $display("unknown %-20s in %4d cycles, the last in cycle %0d", signal_name[index], unknown_cycles[index],
+          last_unknown[index]);
     if (failures == 0 && checked_cycles > 0) begin
       $display("XPROP PASS");
     end else begin
       $display("XPROP FAIL");
-      $fatal(1, "unknown control outputs after reset");
+      $fatal(1, "%0d failures", failures);
     end
     $finish;
   end

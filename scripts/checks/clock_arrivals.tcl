@@ -1,0 +1,43 @@
+# source after the design, parasitics and constraints are loaded, with clock_arrivals_file set
+
+if {![info exists clock_arrivals_file]} {
+  error "clock_arrivals_file is not set"
+}
+if {![info exists clock_arrivals_memories]} {
+  set clock_arrivals_memories fakeram_*
+}
+
+# timing must be up to date before arrivals are read
+report_worst_slack -max -digits 1
+
+# sinks: register clock pins, then memory clock pins
+set sinks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+set registers [dict size $sinks]
+foreach cell [get_cells -hierarchical -filter "ref_name=~$clock_arrivals_memories"] {
+  foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+puts "clock arrivals: $registers register clock pins, [expr {[dict size $sinks] - $registers}] more memory clock pins"
+
+set out [open $clock_arrivals_file w]
+puts $out "unit [sta::unit_scale_suffix time]"
+puts $out "scene pin early late"
+set scenes [get_scenes]
+foreach scene_name $scenes {
+  dict for {name pin} $sinks {
+    sta::redirect_string_begin
+    report_arrival -scene $scene_name -digits 2 $pin
+    set report [sta::redirect_string_end]
+    if {[regexp {\(\S+ \^\) r +(-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
+      puts $out "$scene_name $name $early $late"
+    } else {
+      puts $out "$scene_name $name --- ---"
+    }
+  }
+}
+close $out
+puts "clock arrivals: written to $clock_arrivals_file for scenes $scenes"

@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+UNITS = {"1fs": 0.001, "1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "1ns": 1000.0}
+
+
+def level_of(pin):
+    # the first hierarchy level names the partition; the top's own registers have none
+    match = re.match(r"^(u_beam\d+)/", pin)
+    return match.group(1) if match else "top"
+
+
+def read(path):
+    scale = None
+    arrivals = {}
+    problems = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "unit" and len(words) == 2:
+                if words[1] not in UNITS:
+                    problems.append(f"line {number}: unknown unit {words[1]}")
+                scale = UNITS.get(words[1])
+                continue
+            if words == ["scene", "pin", "early", "late"]:
+                continue
+            if len(words) != 4:
+                problems.append(f"line {number}: not 'scene pin early late': {line.strip()}")
+                continue
+            scene, pin, early, late = words
+            try:
+                values = (float(early), float(late))
+            except ValueError:
+                problems.append(f"line {number}: no arrival at {pin} in scene {scene}")
+                continue
+            if pin in arrivals.setdefault(scene, {}):
+                problems.append(f"line {number}: {pin} twice in scene {scene}")
+            arrivals[scene][pin] = values
+    if scale is None:
+        problems.append("no unit line")
+    return scale, arrivals, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Clock skew over every register and memory clock pin of a flat design, in each scene, from "
+                    "a report of clock arrivals as scripts/checks/clock_arrivals.tcl writes it: a line 'unit 1ps', "
+                    "then one line 'SCENE PIN EARLY LATE' for each pin and scene (a header line 'scene pin early "
+                    "late' and lines starting with # are skipped). Skew is the spread of the late arrivals, and "
+                    "likewise of the early ones.",
+        usage="%(prog)s REPORT [--limit PS] [--scene NAME]... [--min-pins N]")
+    parser.add_argument("report")
+    parser.add_argument("--limit", type=float, default=100.0, help="largest skew in ps")
+    parser.add_argument("--scene", action="append", default=[], help="a scene that must be in the report")
+    parser.add_argument("--min-pins", type=int, default=1, help="fewest clock pins in each scene")
+    args = parser.parse_args()
+
+    try:
+        scale, arrivals, problems = read(args.report)
+    except OSError as error:
+        print(f"cannot read {args.report}: {error}")
+        print("SKEW FAIL")
+        return 1
+    failed = bool(problems)
+    for problem in problems[:20]:
+        print(problem)
+    if len(problems) > 20:
+        print(f"... {len(problems) - 20} more")
+    for scene in args.scene:
+        if scene not in arrivals:
+            print(f"scene {scene} is not in the report")
+            failed = True
+    if not arrivals:
+        print("no arrivals in the report")
+        failed = True
+    if scale is None:
+        scale = 1.0
+
+    print(f"{'scene':<8} {'edge':<6} {'pins':>7} {'min ps':>8} {'max ps':>8} {'skew ps':>8}  earliest / latest pin")
+    for scene, pins in arrivals.items():
+        if len(pins) < args.min_pins:
+            print(f"scene {scene}: {len(pins)} clock pins, at least {args.min_pins} expected")
+            failed = True
+        for column, edge in ((1, "late"), (0, "early")):
+            ordered = sorted(pins, key=lambda pin: pins[pin][column])
+            first, last = ordered[0], ordered[-1]
+            low, high = pins[first][column] * scale, pins[last][column] * scale
+            skew = high - low
+            print(f"{scene:<8} {edge:<6} {len(pins):>7} {low:8.1f} {high:8.1f} {skew:8.1f}  {first} / {last}")
+            if skew > args.limit:
+                print(f"scene {scene}: {edge} skew {skew:.1f} ps is over {args.limit:g} ps")
+                failed = True
+
+        # spread by level, so that a partition set apart from the top shows
+        levels = {}
+        for pin, values in pins.items():
+            levels.setdefault(level_of(pin), []).append(values[1] * scale)
+        if len(levels) > 1:
+            spread = ", ".join(f"{level} {min(values):.1f}..{max(values):.1f} ({len(values)})"
+                               for level, values in sorted(levels.items()))
+            print(f"{scene:<8} late arrivals by level: {spread}")
+
+    print(f"SKEW {'FAIL' if failed else 'PASS'} (limit {args.limit:g} ps)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
