@@ -33,9 +33,9 @@ foreach iterm $sinks {
     $iterm disconnect
 }
 
-# trunk from the south end up the spine's middle to the centre
+# trunk from the port up the spine's middle to the centre
 set steps [expr {int(ceil($centre / $trunk_step))}]
-set net $root
+set net [clock_buffer clock_trunk_0 $middle 1.0 $root]
 for {set step 1} {$step <= $steps} {incr step} {
     set net [clock_buffer clock_trunk_$step $middle [expr {$centre * $step / $steps}] $net]
 }

@@ -26,4 +26,5 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_design_area
 
 write_verilog $build/final.v
+write_spef $build/final.spef
 save_stage $stage
