@@ -1,0 +1,89 @@
+{
+  "top": "arp_top",
+  "files": [
+    "rtl/arp_pkg.sv",
+    "rtl/beam_schedule_m4_pkg.sv",
+    "rtl/beam_schedule_m5_pkg.sv",
+    "rtl/beam_schedule_m6_pkg.sv",
+    "rtl/fp_mul.sv",
+    "rtl/fp_add.sv",
+    "rtl/fp_rsqrt.sv",
+    "rtl/fp_from_int.sv",
+    "rtl/arp_sync.sv",
+    "rtl/arp_clock_gate.sv",
+    "rtl/arp_sram_256x128.sv",
+    "rtl/beam_cmac.sv",
+    "rtl/beam_regfile.sv",
+    "rtl/beam_sequencer.sv",
+    "rtl/beam_engine.sv",
+    "rtl/beam_ingress.sv",
+    "rtl/beam_config.sv",
+    "rtl/beam_state.sv",
+    "rtl/beam_egress.sv",
+    "rtl/beam_feedthrough.sv",
+    "rtl/arp_beam.sv",
+    "rtl/top_reset.sv",
+    "rtl/top_ingress.sv",
+    "rtl/top_merge.sv",
+    "rtl/top_feedthrough.sv",
+    "rtl/arp_top.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "arp_top_tb",
+    "files": [
+      "tb/arp_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=contiguous",
+      "+test=backpressure +seed=3",
+      "+test=config_change +seed=5",
+      "+test=reset_mid +seed=7",
+      "+test=reset_short +seed=11",
+      "+test=short_first +seed=13",
+      "+test=framing +seed=17",
+      "+test=one_gate +seed=19",
+      "+test=clutter +seed=23",
+      "+test=singular +seed=29"
+    ]
+  },
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/arp_top/func.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/specification.rst",
+  "model": "model/arp_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "arp_beam"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_gate_pulse_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
