@@ -59,7 +59,7 @@ port            dir  width  clock  reset value   description
 ``smp_user``    in   8      clk                  ``s_axis_tuser`` of the beat
 ``smp_last``    in   1      clk                  ``s_axis_tlast`` of the beat
 ``smp_credit``  out  1      clk    0             one-cycle pulse each time the FIFO frees an entry
-``mom_valid``   out  1      clk    0             a moment beat, sent only against a moment credit
+``mom_valid``   out  1      clk    0             one cycle for each moment beat, sent against a credit
 ``mom_data``    out  128    clk    not reset     moment beat, laid out as on ``m_axis_tdata``
 ``mom_user``    out  8      clk    not reset     laid out as on ``m_axis_tuser``
 ``mom_last``    out  1      clk    not reset     as ``m_axis_tlast``
@@ -113,24 +113,25 @@ index ``tuser[5:4]``  ``tdata`` bits    field
 ====================  ================  ==========================================================
 
 
-The second beat carries ``tlast``, but ``tlast`` is ignored on configuration beats, and they do
-not count as gates. Each beat is written on its own, so a beat of index 0 changes only the
-steering vector and a beat of index 1 only lambda and delta. Indices 2 and 3 are reserved, and
-the source must not send them.
+The second beat carries ``tlast``, but ``tlast`` and ``tuser[2:0]`` are ignored on configuration
+beats, and they do not count as gates. Each beat is written on its own, so a beat of index 0
+changes only the steering vector and a beat of index 1 only lambda and delta. Indices 2 and 3
+are reserved. A beat with either changes nothing, but like every configuration beat it takes a
+FIFO entry and a credit and waits for the contexts to empty.
 
 TUSER of samples
 ~~~~~~~~~~~~~~~~
 
-===  ========================
+===  ===========================
 bit  meaning
-===  ========================
+===  ===========================
 0    first pulse of the dwell
 1    last pulse of the dwell
 2    restart
 3    configuration beat
 5:4  configuration index
-7:6  reserved, 0
-===  ========================
+7:6  reserved, send 0, ignored
+===  ===========================
 
 
 The effect of bits 0 to 2 is given in section Dwell flags.
@@ -140,7 +141,9 @@ Moments
 -------
 
 A gate-pulse whose sample carries the last-pulse flag emits one moment beat on ``m_axis``, with
-the beam in ``tid``.
+the beam in ``tid``. ``m_axis`` leaves from a two-entry buffer whose ``tvalid`` is a register.
+Once ``m_axis_tvalid`` is high, it stays high with the beat unchanged until the beat is taken,
+except in reset.
 
 .. table:: Moment beat
 
@@ -271,10 +274,10 @@ for that partition in its merge stage. It sends a moment beat only against a cre
 Interleaving on s_axis
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top forwards beats in their order on ``s_axis`` and never reorders them. When the beat at
-the head of ``s_axis`` is for a beam without a credit, ``s_axis_tready`` stays low until that
-beam frees an entry, and the other beams wait too. A partition frees one entry each frame
-(64 cycles).
+The top holds up to two accepted beats in its input buffer and forwards the oldest as soon as
+its beam has a sample credit, one beat a cycle. It never reorders beats. When the oldest beat
+waits for a credit, the buffer fills, ``s_axis_tready`` falls, and every beam waits until that
+beam frees an entry. A partition frees one entry each frame (64 cycles).
 
 The sustained rate of one gate-pulse per 64 cycles in every partition is therefore reached only
 when the source interleaves the beams gate by gate, so that no beam is more than four beats
@@ -320,19 +323,24 @@ Reset
 -----
 
 A reset cancels every transfer from the cycle in which ``rst_n`` falls. Beats accepted on
-``s_axis`` and not yet emitted as moments, and moment beats not yet accepted on ``m_axis``, are
+``s_axis`` and not yet emitted as moments, and moment beats not yet taken on ``m_axis``, are
 lost, and ``m_axis_tvalid`` may fall without a transfer. The source must not rely on a beat
 offered while ``rst_n`` is low, and must resend it after the reset.
 
-The shortest ``rst_n`` pulse that is honoured is 16 cycles. With ``rst_n`` low for at least 16
-cycles, ``s_axis_tready`` and ``m_axis_tvalid`` are already low when ``rst_n`` rises.
+The shortest ``rst_n`` pulse that is honoured is 16 cycles. Counting the first rising edge of
+``clk`` at which ``rst_n`` is low as edge 1, the reset inputs of every register group fall after
+edge 9, and ``s_axis_tready`` and ``m_axis_tvalid`` are low after edge 10. With a pulse of 16
+cycles or more they are therefore low before ``rst_n`` rises.
 
-A beat offered in the first cycle after ``rst_n`` rises is held off with ``s_axis_tready`` low
-until the design leaves reset, and is then accepted and kept. ``s_axis_tready`` rises once the
-reset has ended in every part of the design.
+Counting the first edge at which ``rst_n`` is high again as edge 1, the reset inputs of every
+register group rise after edge 24, and ``s_axis_tready`` rises after edge 25. A beat offered in
+the first cycle after ``rst_n`` rises is held off until then, and is then accepted and kept.
+These counts follow from the two synchronizer stages, the 16-cycle stretch and the six reset
+pipeline stages. The top's smoke testbench measured 10 and 25 cycles on the RTL.
 
-During the 256 cycles of zero-fill after reset a partition admits no gate-pulse, but its FIFO
-takes up to four beats, so ``s_axis`` accepts up to four beats for every beam.
+After reset each partition takes 256 cycles to zero its state words and admits no gate-pulse
+until then. Its FIFO takes up to four beats meanwhile, so ``s_axis`` accepts up to four beats
+for every beam.
 
 Configuration is lost at every reset. lambda, delta and the steering vector are zero until a
 configuration packet for the beam is written, and the source must send a complete packet to

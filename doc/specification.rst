@@ -633,23 +633,24 @@ Reset
 -----
 
 ``rst_n`` is asynchronous and active low at the top. In ``top_reset`` it passes the two-flop
-synchronizer ``arp_sync``, a counter then holds reset asserted for 16 cycles after the
-synchronized ``rst_n`` rises, and pipelines of equal depth carry it to every top register group
-and to the ``rst_n`` port of every partition. Everything therefore leaves reset in the same
-cycle, and the top's credit counters start equal to the partitions' empty FIFOs.
+synchronizer ``arp_sync``, and a counter then holds reset asserted for 16 cycles after the
+synchronized ``rst_n`` rises. From there a trunk of registers runs up the spine with one
+register beside each position, and each position adds registers to make up the trunk above it.
+Every partition's ``rst_n`` pin is therefore five registers after the stretch, and the partition
+adds a register beside its pin. Every register group of the spine is six registers after the
+stretch. All of them see reset and leave it in the same cycle, and the top's credit counters
+start equal to the partitions' empty FIFOs.
 
-Inside the partitions ``rst_n`` is synchronous. Every flip-flop that is reset uses a
-synchronous reset, because ASAP7's scan flops have none, and only control state is reset.
-Datapath registers, FIFO data and the register file are not.
+Every flip-flop that is reset uses a synchronous reset, because ASAP7's scan flops have none,
+and only control state is reset. Datapath registers, FIFO data and the register file are not.
 
-The shortest ``rst_n`` pulse that is honoured is 16 cycles. A reset acts as soon as it reaches a
-register, and it takes the synchronizer and the pipeline some cycles to get there. During those
-cycles ``s_axis`` can still accept beats, which the reset then erases. With a pulse of 16
-cycles or more, the reset has reached every register before ``rst_n`` rises, so
-``s_axis_tready`` and ``m_axis_tvalid`` are low from then on, and no beat offered after the
-rise is lost. A shorter pulse could let the source see ``rst_n`` high, offer a beat, have it
-accepted and then lose it. The source must not rely on a beat offered while ``rst_n`` is low
-and must resend it.
+The shortest ``rst_n`` pulse that is honoured is 16 cycles. A reset acts only when it reaches a
+register, nine cycles after ``rst_n`` falls, and ``s_axis`` can accept beats in the meantime,
+which the reset then erases. With a pulse of 16 cycles or more, the reset has reached every
+register before ``rst_n`` rises, so ``s_axis_tready`` and ``m_axis_tvalid`` are low from then
+on, and no beat offered after the rise is lost. With a pulse of two cycles, the source could see
+``rst_n`` high, offer a beat, have it accepted and then lose it. The source must not rely on a
+beat offered while ``rst_n`` is low and must resend it.
 
 Configuration (lambda, delta and the steering vector) is control state and resets to zero. The
 source must send a complete configuration packet to every beam after every reset and before
@@ -660,7 +661,7 @@ parallel, which takes 256 cycles. Only then does it admit its first gate-pulse, 
 reads a stale word. Its sample FIFO may fill during the zero-fill, because the top's credits
 are already counted.
 
-The cycle-exact behaviour at the ports is given in *Primrose-ARP interface*, section Reset.
+The cycle counts at the ports are given in *Primrose-ARP interface*, section Reset.
 
 
 Power
@@ -795,18 +796,21 @@ Verification
 Reference model
 ~~~~~~~~~~~~~~~
 
-A Python model implements the fp24 operations with the integer formulas of section
-Arithmetic and the operation order of section Function of one partition. Its operations are
-checked against exact rational arithmetic, and its outputs against double precision over a
-sweep of clutter-to-noise ratio. Its generator writes the float unit vectors and the bench's
-stimulus and expected moment beats into tests/cases/.
+A Python model implements the fp24 operations with the integer formulas of section Arithmetic
+and the operation order of section Function of one partition, and the partition and the top at
+the level of beats. Its operations are checked against exact rational arithmetic, its
+gate-pulse function against double precision over the clutter-to-noise sweep, and its dwell,
+count, pivot and framing rules on short sequences. Its generators write the float unit vectors
+and the bench's stimulus and expected moment beats into tests/cases/.
 
-Unit tests
-~~~~~~~~~~
+Unit and engine tests
+~~~~~~~~~~~~~~~~~~~~~
 
-Each float unit is simulated against its vector file, which holds the edge cases (zeros,
-signs, cancellation, ties, rounding carries, saturation, flush to zero, every seed index, and
-p at and around the floor) and at least 24,000 random vectors.
+Each float unit is simulated against its vector file, which holds the edge cases (zeros, signs,
+cancellation, ties, rounding carries, saturation, flush to zero, every seed index, and p at and
+around the floor) and 24,000 random vectors. The engine testbench runs ``beam_engine`` with 4, 5
+and 6 multipliers against vectors from the model, and fails on a control table with swapped
+operand selects. The schedule generator checks its own tables (section Modulo schedule).
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -815,42 +819,30 @@ One self-checking testbench, written from this specification and *Primrose-ARP i
 someone other than the RTL's author, drives ``s_axis`` from the stimulus files and checks every
 ``m_axis`` beat against the expected beats of its beam, in order. The partition is tested where
 it stands in this bench, with ``u_beam0`` as the named instance. Every run also checks that
-``s_axis_tready`` and ``m_axis_tvalid`` are low in reset, that ``m_axis`` holds a beat that was
-not taken, and the feedthrough in every cycle. A run is chosen by its name:
+``s_axis_tready`` and ``m_axis_tvalid`` are low in reset and known after it, the stream rule on
+both streams, and the feedthrough in every cycle. The bench and its rules are described in
+*Top-level testbench*.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+=================  ====================================================================
+run                covers
+=================  ====================================================================
+``workload``       eight beams in gate-interleaved order, ``FIGURE gate_pulse_cycles``
+``contiguous``     pulses sent as contiguous runs
+``backpressure``   the workload with random gaps and random ``m_axis_tready``
+``config_change``  a configuration packet between pulses, behind gate-pulses in flight
+``reset_mid``      a reset of 17 to 48 cycles in mid-traffic, beat in the first cycle after
+``reset_load``     a reset with every beam busy and the merge backed up
+``reset_short``    a reset of exactly 16 cycles, then zero-fill over the words left before
+``short_first``    a first pulse of 180 gates after reset
+``framing``        overrun and framing flag, then pulses of one gate
+``clutter``        clutter at the edge of the supported range and above it
+``singular``       floored pivots, the pivot flag cleared between dwells, restart
+=================  ====================================================================
 
-   * - run
-     - stimulus and checks
-   * - ``workload``
-     - eight beams in gate-interleaved order, every pulse emitting. Prints
-       ``FIGURE gate_pulse_cycles`` against the goal of 64 and gives the activity for power
-   * - ``contiguous``
-     - each beam's pulse sent as a contiguous run, results correct
-   * - ``backpressure``
-     - the workload with random gaps on ``s_axis`` and ``m_axis_tready`` toggled at random
-   * - ``config_change``
-     - a configuration packet in mid-stream, behind gate-pulses in flight
-   * - ``reset_mid``
-     - a reset of 16 to 48 cycles in mid-traffic, then a second case from fresh state with a beat
-       offered in the first cycle after ``rst_n`` rises, configuration lost
-   * - ``reset_short``
-     - the same with the shortest honoured pulse of 16 cycles
-   * - ``short_first``
-     - a first pulse of fewer than 256 gates after reset, reading zero-filled words
-   * - ``framing``
-     - a pulse of more than 256 gates, framing flag set and cleared after emission
-   * - ``one_gate``
-     - repeated pulses of one gate, which meet on one gate
-   * - ``clutter``
-     - a case at the edge of the supported clutter-to-noise range
-   * - ``singular``
-     - pivots at the floor and the pivot flag
-
-The dwell flags, including the clearing of the pivot and framing flags between dwells, are
-exercised by the cases of these runs.
+All eleven runs passed with seed 1 on the RTL of commit 8f101d9, compiled by the simulator for
+this document. The ``workload`` run printed ``FIGURE gate_pulse_cycles 64``, which meets the
+goal of 64. A smoke testbench of the top checks the reset counts of *Primrose-ARP interface*,
+section Reset, the credits and the feedthrough latency.
 
 Further checks
 ~~~~~~~~~~~~~~
@@ -858,20 +850,20 @@ Further checks
 The testbench runs on the RTL and on the synthesized and routed netlists. Mutants of the RTL are
 run from the first landing whose testbench passes, and a surviving mutant gets a better test.
 Coverage is collected from RTL freeze on. Equivalence is proved between the RTL and each
-netlist. The project's own scripts cover a scan shift simulation through every chain, a short
-four-state simulation in which no control output is unknown after reset, flat timing across
-both levels with the 50 ps boundary check, skew and the SLVT share, and the floorplan and scan
-targets of the placed design.
+netlist. The project's own checks cover a four-state simulation of the top in which no control
+output is unknown after reset, on the RTL and on the synthesized partitions, a scan shift
+simulation through every chain at each level, the SLVT share of each level and in total, the
+clock skew across both levels, flat timing with the 50 ps boundary check, and the floorplan and
+scan targets of the placed design.
 
 
 Status
 ------
 
-The reference model, its accuracy sweep and bench cases, the schedule generator with its three
-packages, the float units, the engine (sequencer, register file and multiply-accumulate), the
-testbench, the constraints of both levels and the layout scripts exist. The other partition
-units, the wrappers and the top's RTL do not exist yet, so no bench run, synthesis or layout of
-the real design has been made. The layout scripts have run only on a stand-in netlist, and no
-figure of those runs is used here. Every size, track count, delay and margin of the floorplan,
-clocking and power sections is therefore a planned figure or an estimate. The accuracy table
-and the schedule table are measured from the model and the generator as committed.
+The RTL of both levels, the reference model with its cases, the schedule generator with its
+three packages, the testbenches, the constraints of both levels and the layout scripts exist.
+The eleven bench runs pass on the RTL (section Verification). No synthesis or layout of the
+real design has been recorded yet, so every size, track count, delay and margin of the
+floorplan, clocking and power sections is a planned figure or an estimate, and the partition's
+version 2 budgets do not exist. The accuracy and schedule tables are measured from the model and
+the generator as committed.
