@@ -85,9 +85,9 @@ check-slvt:
 	$(PYTHON) $(CHECK_SCRIPTS)/vt_share.py --limit $(SLVT_LIMIT) --macro $(SRAM) --level arp_beam=$(SLVT_BEAM) \
 		--level arp_top=$(SLVT_TOP) --top arp_top
 
-# clock skew over every register and memory clock pin; the flat timing session writes the report
-# by sourcing scripts/checks/clock_arrivals.tcl with clock_arrivals_file set to SKEW_REPORT
-SKEW_REPORT ?= $(CHECK_BUILD)/clock_arrivals.txt
+# clock skew over every register and memory clock pin; each corner's flat timing session writes its
+# report by sourcing scripts/checks/clock_arrivals.tcl
+SKEW_REPORT ?= $(TOP_BUILD)/flat/clock_arrivals_func_ss.txt $(TOP_BUILD)/flat/clock_arrivals_func_ff.txt
 SKEW_LIMIT ?= 100
 SKEW_SCENES ?= ss ff
 

@@ -1,4 +1,5 @@
-# source after the design, parasitics and constraints are loaded, with clock_arrivals_file set
+# source after the design, parasitics and constraints are loaded, with clock_arrivals_file set;
+# a session of one corner names it in clock_arrivals_scene
 
 if {![info exists clock_arrivals_file]} {
   error "clock_arrivals_file is not set"
@@ -27,17 +28,27 @@ set out [open $clock_arrivals_file w]
 puts $out "unit [sta::unit_scale_suffix time]"
 puts $out "scene pin early late"
 set scenes [get_scenes]
-foreach scene_name $scenes {
+if {[info exists clock_arrivals_scene] && [llength $scenes] != 1} {
+  error "clock_arrivals_scene names the only scene, but the session has [llength $scenes]"
+}
+set labels {}
+foreach scene $scenes {
+  if {[info exists clock_arrivals_scene]} {
+    set label $clock_arrivals_scene
+  } elseif {[catch {get_name $scene} label]} {
+    set label $scene
+  }
+  lappend labels $label
   dict for {name pin} $sinks {
     sta::redirect_string_begin
-    report_arrival -scene $scene_name -digits 2 $pin
+    report_arrival -scene $scene -digits 2 $pin
     set report [sta::redirect_string_end]
     if {[regexp {\(\S+ \^\) r +(-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
-      puts $out "$scene_name $name $early $late"
+      puts $out "$label $name $early $late"
     } else {
-      puts $out "$scene_name $name --- ---"
+      puts $out "$label $name --- ---"
     }
   }
 }
 close $out
-puts "clock arrivals: written to $clock_arrivals_file for scenes $scenes"
+puts "clock arrivals: written to $clock_arrivals_file for scenes $labels"

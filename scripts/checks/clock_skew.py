@@ -12,10 +12,9 @@ def level_of(pin):
     return match.group(1) if match else "top"
 
 
-def read(path):
+def read(path, arrivals, problems):
     scale = None
-    arrivals = {}
-    problems = []
+    seen = set()
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -23,48 +22,54 @@ def read(path):
                 continue
             if words[0] == "unit" and len(words) == 2:
                 if words[1] not in UNITS:
-                    problems.append(f"line {number}: unknown unit {words[1]}")
+                    problems.append(f"{path} line {number}: unknown unit {words[1]}")
                 scale = UNITS.get(words[1])
                 continue
             if words == ["scene", "pin", "early", "late"]:
                 continue
             if len(words) != 4:
-                problems.append(f"line {number}: not 'scene pin early late': {line.strip()}")
+                problems.append(f"{path} line {number}: not 'scene pin early late': {line.strip()}")
                 continue
             scene, pin, early, late = words
+            if scale is None:
+                problems.append(f"{path} line {number}: arrivals before the unit line")
+                scale = 1.0
+            if scene not in seen and scene in arrivals:
+                problems.append(f"{path} line {number}: scene {scene} is in another report too")
+            seen.add(scene)
             try:
                 values = (float(early), float(late))
             except ValueError:
-                problems.append(f"line {number}: no arrival at {pin} in scene {scene}")
+                problems.append(f"{path} line {number}: no arrival at {pin} in scene {scene}")
                 continue
             if pin in arrivals.setdefault(scene, {}):
-                problems.append(f"line {number}: {pin} twice in scene {scene}")
-            arrivals[scene][pin] = values
-    if scale is None:
-        problems.append("no unit line")
-    return scale, arrivals, problems
+                problems.append(f"{path} line {number}: {pin} twice in scene {scene}")
+            arrivals[scene][pin] = (values[0] * scale, values[1] * scale)
+    if not seen:
+        problems.append(f"{path}: no arrivals")
 
 
 def main():
     parser = argparse.ArgumentParser(
         description="Clock skew over every register and memory clock pin of a flat design, in each scene, from "
-                    "a report of clock arrivals as scripts/checks/clock_arrivals.tcl writes it: a line 'unit 1ps', "
+                    "reports of clock arrivals as scripts/checks/clock_arrivals.tcl writes them: a line 'unit 1ps', "
                     "then one line 'SCENE PIN EARLY LATE' for each pin and scene (a header line 'scene pin early "
                     "late' and lines starting with # are skipped). Skew is the spread of the late arrivals, and "
                     "likewise of the early ones.",
-        usage="%(prog)s REPORT [--limit PS] [--scene NAME]... [--min-pins N]")
-    parser.add_argument("report")
+        usage="%(prog)s REPORT... [--limit PS] [--scene NAME]... [--min-pins N]")
+    parser.add_argument("reports", nargs="+", metavar="REPORT", help="one report for each session")
     parser.add_argument("--limit", type=float, default=100.0, help="largest skew in ps")
     parser.add_argument("--scene", action="append", default=[], help="a scene that must be in the report")
     parser.add_argument("--min-pins", type=int, default=1, help="fewest clock pins in each scene")
     args = parser.parse_args()
 
-    try:
-        scale, arrivals, problems = read(args.report)
-    except OSError as error:
-        print(f"cannot read {args.report}: {error}")
-        print("SKEW FAIL")
-        return 1
+    arrivals = {}
+    problems = []
+    for path in args.reports:
+        try:
+            read(path, arrivals, problems)
+        except OSError as error:
+            problems.append(f"cannot read {path}: {error}")
     failed = bool(problems)
     for problem in problems[:20]:
         print(problem)
@@ -75,10 +80,8 @@ def main():
             print(f"scene {scene} is not in the report")
             failed = True
     if not arrivals:
-        print("no arrivals in the report")
+        print("no arrivals in the reports")
         failed = True
-    if scale is None:
-        scale = 1.0
 
     print(f"{'scene':<8} {'edge':<6} {'pins':>7} {'min ps':>8} {'max ps':>8} {'skew ps':>8}  earliest / latest pin")
     for scene, pins in arrivals.items():
@@ -88,7 +91,7 @@ def main():
         for column, edge in ((1, "late"), (0, "early")):
             ordered = sorted(pins, key=lambda pin: pins[pin][column])
             first, last = ordered[0], ordered[-1]
-            low, high = pins[first][column] * scale, pins[last][column] * scale
+            low, high = pins[first][column], pins[last][column]
             skew = high - low
             print(f"{scene:<8} {edge:<6} {len(pins):>7} {low:8.1f} {high:8.1f} {skew:8.1f}  {first} / {last}")
             if skew > args.limit:
@@ -98,7 +101,7 @@ def main():
         # spread by level, so that a partition set apart from the top shows
         levels = {}
         for pin, values in pins.items():
-            levels.setdefault(level_of(pin), []).append(values[1] * scale)
+            levels.setdefault(level_of(pin), []).append(values[1])
         if len(levels) > 1:
             spread = ", ".join(f"{level} {min(values):.1f}..{max(values):.1f} ({len(values)})"
                                for level, values in sorted(levels.items()))
