@@ -12,7 +12,8 @@ specification*.
 Views
 -----
 
-The Makefile builds the hand-off views of both levels from a clean checkout.
+The Makefile builds every view from a clean checkout. The partition is built first, because
+the top reads its views.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +22,21 @@ The Makefile builds the hand-off views of both levels from a clean checkout.
    * - view
      - content
    * - GDS
-     - ``arp_top`` with the eight partitions merged, and ``arp_beam`` alone
+     - ``arp_beam`` alone, and ``arp_top`` with the eight partitions merged
    * - LEF
-     - abstract of ``arp_top`` for the chip floorplan, and of ``arp_beam`` as the top uses it
+     - abstract of ``arp_beam`` as the top places it
    * - Liberty
-     - timing views of ``arp_beam`` at the slow and fast corners, as the top uses them, and of
-       ``arp_top``
+     - timing models of ``arp_beam`` at the slow, typical and fast corners, made from its
+       routed design
    * - netlist
      - the routed netlists of both levels, with stitched scan chains
    * - SPEF
-     - extracted parasitics of both levels
+     - extracted parasitics of both levels, as the flat timing run reads them
    * - SDC
-     - the constraint set of both levels in both modes
+     - the constraint sets in constraints/, by level and mode
 
-The timing views of the partition are made from its closing run. Where a view rests on an
-abstract or typical-only SRAM model, the timing it gives is an estimate.
-
+The SRAM model of the kit has a typical view only. Timing through the SRAMs at the slow and fast
+corners is therefore an estimate, and the constraints give the SRAMs' own delays a 10% derate.
 
 Constraints and budgets
 -----------------------
@@ -90,17 +90,19 @@ Pins
      - ``ft_in``
      - 512
 
-The pins at the ends of the spine are on M5 and M7, and the ``ft_in`` pins are on the die's
-west edge at the height of ``u_beam0``, the south-west partition. The chip should bring the
-beamformer's bus to the west edge and take it from the south end, where it leaves two register
-stages later.
+The pins at the ends of the spine are on M5 and M7, and ``clk`` is on M7 at the middle of the
+south end. The ``ft_in`` pins are on M6 on the die's west edge, each level with its pin on
+``u_beam0``, the south-west partition. The chip should bring the beamformer's bus to the west
+edge and take it from the south end, where it leaves two register stages later.
 
 
 Power
 -----
 
-The block's power mesh is on M8 and M9 over the whole die, and it is fed at regular points on
-the M9 straps, as a chip's grid feeds it. The block uses 1.75% of the supply in static IR drop
+The block's power mesh is on M8 and M9 over the whole die, with straps 1.6 um wide every
+10.8 um. It is designed to be fed from a bump array on a 32.4 um grid, VDD and VSS in a
+checkerboard, each bump feeding the M9 straps of its net under a 16 um pad, and the IR checks
+feed it at those points. The block uses 1.75% of the supply in static IR drop
 at the top and 0.75% in each partition. The chip's own grid must keep its drop to the feed
 points within what remains of its budget. Each SRAM is taken at 2 mW in the IR checks.
 
@@ -138,7 +140,8 @@ Rules for the source
 Open items
 ----------
 
-No view exists yet. The layout of either level has not been built, so every figure of the
-floorplan, the clock tree, the power grid and the budgets is planned. The partition's version 2
-budgets, the measured clutter-to-noise range and the measured insertion delay are not known
-yet.
+The RTL passes its bench runs, but no layout of the real design has been recorded yet. Every
+figure of the floorplan, the clock tree, the power grid and the budgets is therefore planned or
+estimated, and the partition's version 2 budgets, the measured insertion delay and the views
+themselves do not exist yet. No abstract or timing model of ``arp_top`` as a whole is built, so
+a chip floorplan would take its outline and pins from the top's DEF.

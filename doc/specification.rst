@@ -364,7 +364,7 @@ are placed as one cluster.
    ``MULTIPLIERS``                               4             5              6
    ============================================  ============  =============  =============
    II (cycles)                                   64            52             43
-   length, read to write-back (cycles)           107           111            107
+   write-back, cycles after the read             107           111            107
    write-back (``WRITE_FRAME``, ``WRITE_SLOT``)  1, 43         2, 7           2, 21
    contexts                                      2             3              3
    registers of 24 bits                          127           158            169
@@ -393,7 +393,7 @@ Egress
 
 The moment beat of an emitting gate-pulse is formed at its write-back from the stored R0, R1 and
 y_prev and the new flags and count. An egress slot is reserved at admission and held until the
-beat leaves the partition, 110 cycles at 4 multipliers. The egress FIFO therefore has one entry
+beat leaves the partition, at least 110 cycles at 4 multipliers. The egress FIFO therefore has one entry
 more than there are contexts, 3 entries at 4 multipliers. With only as many entries as contexts,
 emitting gate-pulses at 5 multipliers would be admitted in two of every three frames, 78 cycles
 a gate-pulse.
