@@ -25,16 +25,14 @@ rows N1 to N3 from the second.
      - The pivot floor is 2^-13 of the pivot's own loaded diagonal term. The specification
        states the clutter-to-noise range that the format resolves and how delta is set. The
        number format is kept
-     - the model's double-precision comparison over a clutter-to-noise sweep, and the bench's
-       high-clutter run
+     - the model's accuracy sweep (supported range 0 to 40 dB), and the bench run ``clutter``
    * - R2
      - A source sends beam 0's 256 gates as one packet. The fifth beat stalls until beam 0
        frees a credit once a frame, and beams 1 to 7 receive nothing for 16,384 cycles
      - high
      - The source must interleave beams gate by gate, no beam more than four beats ahead, and
        a contiguous pulse is documented as served at one beat per frame
-     - the bench's sustained workload in interleaved order (the throughput figure) and its run
-       in contiguous order for correctness
+     - the bench runs ``workload`` (``FIGURE gate_pulse_cycles``) and ``contiguous``
    * - R3
      - With a separate reset register at each position, the credit counter of ``u_beam0``
        left reset one edge before the partition and counted a credit still in the spine,
@@ -44,8 +42,9 @@ rows N1 to N3 from the second.
      - high
      - The synchronized reset is stretched and reaches every register group through pipelines
        of equal depth, so everything leaves reset in the same cycle
-     - the bench's runs of reset in mid-traffic and of the shortest pulse, each with a beat
-       offered in the first cycle after reset, checking that no beat is lost or duplicated
+     - the bench runs ``reset_mid``, ``reset_load`` and ``reset_short``, each with a beat
+       offered in the first cycle after reset, and the top's smoke testbench, which checks the
+       equal release of every partition and every credit
    * - R4
      - An egress slot is held for about 107 cycles from admission. With two slots at
        ``MULTIPLIERS`` = 5 (II 52), emitting gate-pulses are admitted in frames 0, 1, 3, 4 and so
@@ -53,8 +52,8 @@ rows N1 to N3 from the second.
      - high at 5 or 6 multipliers
      - The egress FIFO has one entry more than there are contexts, and the schedule generator
        checks the schedule length plus the send time against depth times II
-     - the generator's check for 4, 5 and 6 multipliers, and the workload run with every
-       pulse emitting
+     - the generator's egress check for 4, 5 and 6 multipliers, and the bench runs
+       ``workload`` and ``backpressure`` with every pulse emitting
    * - R5
      - After a reset, a first pulse of 180 gates followed by a full pulse left gates 180 to 255
        reading stale words, unknown in four-state simulation. A stale exponent near the top of
@@ -62,22 +61,23 @@ rows N1 to N3 from the second.
      - medium
      - Every partition writes zero to all 256 state words after every reset before it admits a
        gate-pulse
-     - the bench's run with a short first pulse after reset, and the four-state simulation
-       after reset
+     - the bench runs ``short_first`` and ``reset_short``, and the four-state simulation after
+       reset
    * - R6
      - The moment beat's data is full, and the pivot flag, a framing flag and a 7-bit count
        need 9 bits of TUSER and of spare state, where 8 exist
      - medium
      - The count saturates at 63, so TUSER and the spare state bits hold the count, the
        framing flag and the pivot flag
-     - the bench's framing-error and dwell-count checks
+     - the bench runs ``framing`` and ``workload``, which check the flags and the count in
+       every moment beat
    * - R7
      - M6 and M8 both run horizontally. With rows every 121 um and stock M6 straps every
        5.4 um, a regular M8 mesh lies over same-net M6 straps in at most two of the four rows,
        so the others get no via and fail the grid check
      - medium
      - Vertical M7 straps over every partition land on its M6 straps and join the mesh
-     - the first power-grid and IR run of the top
+     - the grid check after the top's power grid stage, and the IR check of the top
    * - R8
      - With both streams and the feedthrough at the south end, 673 pins met 520 M5 slots at the
        pin placer's default spacing in a 50 um spine
@@ -85,7 +85,7 @@ rows N1 to N3 from the second.
      - ``m_axis`` moves to the north end beside ``s_axis`` (284 pins), the south end keeps 531,
        and pins at both ends use M5 and M7 at a set spacing with the spine's straps kept off
        those tracks
-     - the floorplan check of pin sides and the first top placement
+     - the top's floorplan check of pin sides and layers, and the top's placement
    * - R9
      - About 800 nets cross the east SRAM pair on M6 (512 feedthrough, 256 state nets of the
        west pair, about 30 control) against 795 to 835 free tracks with stock straps and the
@@ -94,8 +94,8 @@ rows N1 to N3 from the second.
      - The SRAM column is centred with 13.5 um bands, the M6 straps over the SRAMs are at
        least 12 um apart with M5 carrying their supply, and the west pair's state nets route
        through the bands
-     - the floorplan check's count of crossing nets, and the partition's global-route
-       congestion map
+     - the partition's floorplan check of the nets that cross the SRAM column, and the
+       congestion summed over the SRAM column after routing
    * - R10
      - With the top's registers balanced to the partitions' insertion delay of 450 to 500 ps,
        the 590 ps output delay of ``ft_out`` appeared to miss by 60 to 150 ps
@@ -111,7 +111,8 @@ rows N1 to N3 from the second.
      - high
      - The shortest honoured pulse is 16 cycles, long enough that ``s_axis_tready`` and
        ``m_axis_tvalid`` are low before ``rst_n`` rises
-     - the bench's shortest-pulse run with a beat offered in the first cycle after reset
+     - the bench run ``reset_short`` and the top's smoke testbench, which checks that
+       ``s_axis_tready`` is low before a 16-cycle pulse ends
    * - N2
      - The values of lambda, delta and the steering vector after a reset were not defined, so
        the outputs of the first pulses after a reset were not defined either
@@ -119,13 +120,13 @@ rows N1 to N3 from the second.
      - Configuration is lost at every reset and resets to zero, and a complete configuration
        packet is required before each beam's first sample after reset. Samples without one
        give the model's outputs for the zero values
-     - the bench's reset run, which checks the outputs before and after the new configuration
-       packet
+     - the model's test of zero configuration, and the bench runs ``reset_mid`` and
+       ``reset_short``, whose second segment starts from zero configuration
    * - N3
      - The pivot and framing flags were sticky but were not cleared between dwells, so a flag
        set in one dwell was reported in every later dwell of the gate
      - medium
      - Both flags are among the fields taken as zero on a dwell's first pulse, and both are
        cleared in the write-back after the moment beat is emitted
-     - the bench's dwell-flag and framing-error runs, which check the flags in the following
-       dwell
+     - the bench runs ``singular`` and ``framing``, which check that the flags are clear in
+       the dwell that follows

@@ -46,8 +46,8 @@ Ports of arp_beam
 -----------------
 
 The partition has the parameter ``MULTIPLIERS``, which is 4 and is never overridden by the top.
-Every port is on the spine edge except ``ft_in``, which is on the outer edge. Every input and
-output is registered beside the pin in the top.
+Every port is on the spine edge except ``ft_in``, which is on the outer edge. Every stream,
+credit and reset signal is registered beside the pin in the spine.
 
 ==============  ===  =====  =====  ============  ==================================================
 port            dir  width  clock  reset value   description
