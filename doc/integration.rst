@@ -73,27 +73,13 @@ how version 2 was set.
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 40 25
-
-   * - place
-     - ports
-     - pins
-   * - north end of the spine
-     - ``s_axis_*``, ``m_axis_*``
-     - 284
-   * - south end of the spine
-     - ``ft_out``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 531
-   * - west edge beside ``u_beam0``
-     - ``ft_in``
-     - 512
-
-The pins at the ends of the spine are on M5 and M7, and ``clk`` is on M7 at the middle of the
-south end. The ``ft_in`` pins are on M6 on the die's west edge, each level with its pin on
-``u_beam0``, the south-west partition. The chip should bring the beamformer's bus to the west
-edge and take it from the south end, where it leaves two register stages later.
+The streams ``s_axis`` and ``m_axis`` have their pins at the north end of the spine, and
+``ft_out``, ``clk``, ``rst_n`` and the scan ports at its south end, on M5 and M7. ``clk`` is on
+M7 at the middle of the south end. The ``ft_in`` pins are on M6 on the die's west edge, each
+level with its pin on ``u_beam0``, the south-west partition. The chip should therefore bring the
+beamformer's bus to the west edge and take it from the south end, where it leaves two register
+stages later. The pin counts and layers are derived in *Primrose-ARP specification*, section
+Top.
 
 
 Power
@@ -111,30 +97,28 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the south end of the spine. There is one clock and one reset, so a reset of
-``arp_top`` resets the whole block.
-
-``rst_n`` may be asserted and released at any time, but must stay low for at least 16 cycles of
-``clk`` to be honoured. Every beat offered while ``rst_n`` is low may be lost, and the source
-must resend it. A beat offered in the first cycle after ``rst_n`` rises is held off and then
-accepted.
-
-Configuration is lost at every reset. After every reset the source must send a complete
-configuration packet (steering vector, lambda and delta) to each beam before that beam's first
-sample.
+``arp_top`` resets the whole block. ``rst_n`` may be asserted and released at any time, but a
+pulse shorter than the shortest honoured pulse of *Primrose-ARP interface*, section Reset, must
+not be used. Every beat offered while ``rst_n`` is low may be lost and must be resent, and
+configuration is lost at every reset.
 
 
-Rules for the source
---------------------
+Rules for the source and sink
+-----------------------------
 
-- Each beam's pulse is one packet of its ``tdest`` with one sample beat per gate, at most 256
-  gates, and ``tlast`` on its last gate.
-- Beams must be interleaved gate by gate, so that no beam is more than four beats ahead of its
-  partition's intake. A beam sent as one contiguous pulse is served at one beat per frame, which
-  is correct but slow.
-- delta is set to twenty times the noise power over 1 - lambda, as *Primrose-ARP specification*,
-  section Clutter-to-noise range and diagonal loading, describes.
-- The sink of ``m_axis`` must sort moment beats by ``tid``, because the order across beams is
-  free. Within a beam the order is kept.
+The source and the sink of the streams must keep these rules, which *Primrose-ARP interface*
+specifies in full:
+
+- each beam's pulse is one packet of its ``tdest``, one sample beat per gate (section Samples and
+  configuration),
+- after every reset, a complete configuration packet goes to each beam before its first sample
+  (section Reset),
+- beams are interleaved gate by gate, because a beam sent as one contiguous pulse is served at one
+  beat per frame (section Interleaving on s_axis),
+- delta is set against the noise power and lambda as *Primrose-ARP specification*, section
+  Clutter-to-noise range and diagonal loading, describes,
+- the sink sorts moment beats by ``tid``, because the order across beams is free while the order
+  within a beam is kept (section Where requests meet).
 
 
 Open items

@@ -719,26 +719,9 @@ Port budgets
 ------------
 
 One constraint set serves all eight partition instances in every context: both orientations,
-four positions along the spine, and the feedthrough live or tied off. The top's port budgets
-are those of the requirements.
-
-.. table:: Top budgets, functional mode
-
-   ======================================  ===========  ============
-   ports                                   input delay  output delay
-   ======================================  ===========  ============
-   ``s_axis_*`` in, ``s_axis_tready`` out  530 ps       530 ps
-   ``m_axis_tready`` in, ``m_axis_*`` out  470 ps       470 ps
-   ``ft_in``                               650 ps
-   ``ft_out``                                           590 ps
-   ``scan_in``, ``scan_out``               588 ps       588 ps
-   ======================================  ===========  ============
-
-
-The requirements give one figure for each stream, which is also applied to the stream's ready
-signal as the outside logic's share of the cycle on that interface. The scan ports are given
-half a cycle. ``rst_n`` is asynchronous, and its wire to the synchronizer is bounded to one
-cycle.
+four positions along the spine, and the feedthrough live or tied off. The top's own port budgets
+are those of the requirements, applied to each stream's ready signal too, and are listed in
+*Primrose-ARP integration notes*, section Constraints and budgets.
 
 Partition budgets, version 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
