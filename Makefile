@@ -110,7 +110,7 @@ views-beam: $(BEAM_VIEWS)
 # layout pictures from the DEF of any stage: make image-beam IMAGE_STAGE=6_place
 IMAGE_STAGE ?= 9_final
 image-beam: $(BEAM_BUILD)/$(IMAGE_STAGE).odb
-	IMAGE_LEFS="$(BEAM_LEFS)" IMAGE_DEF=$(BEAM_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$(realpath $(BEAM_BUILD))/$(IMAGE_STAGE).png \
+	IMAGE_LEFS="$(BEAM_LEFS)" IMAGE_DEF=$(BEAM_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$$(realpath $(BEAM_BUILD))/$(IMAGE_STAGE).png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(BEAM_BUILD)/image.log 2>&1 \
 		|| { tail -20 $(BEAM_BUILD)/image.log; false; }
 
@@ -198,7 +198,7 @@ beam-abstract-top:
 	STAGE_IN=$(BEAM_BUILD)/5_grid.odb ABSTRACT_LEF=$(BEAM_ABSTRACT) \
 		$(call layout,flow/arp_top/abstract.tcl,$(TOP_BUILD)/beam_abstract.log)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top floorplan-check-top ci-top-early beam-abstract-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top floorplan-check-top ci-top-early beam-abstract-top flat-top gds-top
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/4_pins.odb
 place-top: $(TOP_BUILD)/6_place.odb
@@ -208,6 +208,38 @@ final-top: $(TOP_BUILD)/9_final.odb
 
 floorplan-check-top: $(TOP_BUILD)/4_pins.odb
 	openroad -exit -no_init -threads $(THREADS) scripts/floorplan_check_top.tcl
+
+# GDS of the top with the partition's own drawn in
+TOP_GDS_CELLS := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_short,$(vt))_220121a.gds)
+$(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.odb scripts/def_to_gds.py
+	@test -f $(BEAM_BUILD)/9_final.gds || { echo "no $(BEAM_BUILD)/9_final.gds yet"; false; }
+	cd $(TOP_BUILD) && klayout -zz -r $(CURDIR)/scripts/def_to_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(TOP_LEFS) $(abspath $(BEAM_LEF))" -rd gds="$(TOP_GDS_CELLS) $(abspath $(BEAM_BUILD)/9_final.gds)" \
+		-rd design=9_final.def -rd out=9_final.gds > gds.log 2>&1 || { tail -20 gds.log; false; }
+gds-top: $(TOP_BUILD)/9_final.gds
+
+# flat timing across both levels, and each instance's boundary against the partition alone; it reads
+# both levels' final databases as they stand and never starts the partition's build
+FLAT_DIR := $(TOP_BUILD)/flat
+FLAT_LEFS := $(sort $(TOP_LEFS) $(BEAM_LEFS))
+flat-top: $(TOP_BUILD)/9_final.odb
+	@test -f $(BEAM_BUILD)/9_final.odb || { echo "no $(BEAM_BUILD)/9_final.odb yet"; false; }
+	mkdir -p $(FLAT_DIR)
+	STAGE_IN=$(BEAM_BUILD)/9_final.odb SPEF=$(FLAT_DIR)/arp_beam.spef \
+		$(call layout,scripts/flat_extract.tcl,$(FLAT_DIR)/extract.log)
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+		libs="$(sort $(TOP_SS_LIBS) $(BEAM_SS_LIBS))"; [ $$corner = ff ] && libs="$(sort $(TOP_FF_LIBS) $(BEAM_FF_LIBS))"; \
+		for level in beam top; do \
+			FLAT_LEVEL=$$level FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(FLAT_DIR) FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$$libs" \
+				BEAM_NETLIST=$(BEAM_BUILD)/final.v BEAM_SPEF=$(FLAT_DIR)/arp_beam.spef \
+				TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
+				$(LAYOUT) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log 2>&1; \
+			code=$$?; \
+			grep -q "^flat timing" $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log || { tail -20 $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log; exit 1; }; \
+		done; \
+		grep "^flat timing\|^  worse" $(FLAT_DIR)/top_$${mode}_$${corner}.log | head -40; \
+		[ $$code -eq 0 ] || status=1; \
+	done; done; exit $$status
 
 # what the early sign-off run reads at the top: the netlist, and the partition's stand-in abstract
 # where its views are not written, as in CI
