@@ -91,8 +91,13 @@ SKEW_REPORT ?= $(TOP_BUILD)/flat/clock_arrivals_func_ss.txt $(TOP_BUILD)/flat/cl
 SKEW_LIMIT ?= 100
 SKEW_SCENES ?= ss ff
 
+# the feedthrough flops of u_beam1 to u_beam7 sit behind a clock gate whose enable is tied low, so
+# they have no clock in the functional mode
+SKEW_UNCLOCKED := u_beam[1-7]/u_feedthrough.*
+
 check-skew:
-	$(PYTHON) $(CHECK_SCRIPTS)/clock_skew.py $(SKEW_REPORT) --limit $(SKEW_LIMIT) $(addprefix --scene ,$(SKEW_SCENES))
+	$(PYTHON) $(CHECK_SCRIPTS)/clock_skew.py $(SKEW_REPORT) --limit $(SKEW_LIMIT) $(addprefix --scene ,$(SKEW_SCENES)) \
+		$(addprefix --unclocked ,$(SKEW_UNCLOCKED))
 
 # the partition's own part, from its newest DEF with a clock tree
 SKEW_BEAM_DEF ?= $(call newest,$(BEAM_BUILD),9_final 8_route 7_cts,def)

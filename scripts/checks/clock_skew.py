@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -12,7 +13,7 @@ def level_of(pin):
     return match.group(1) if match else "top"
 
 
-def read(path, arrivals, problems):
+def read(path, arrivals, unclocked, problems):
     scale = None
     seen = set()
     with open(path) as handle:
@@ -37,10 +38,13 @@ def read(path, arrivals, problems):
             if scene not in seen and scene in arrivals:
                 problems.append(f"{path} line {number}: scene {scene} is in another report too")
             seen.add(scene)
+            if early == late == "---":
+                unclocked.setdefault(scene, []).append(pin)
+                continue
             try:
                 values = (float(early), float(late))
             except ValueError:
-                problems.append(f"{path} line {number}: no arrival at {pin} in scene {scene}")
+                problems.append(f"{path} line {number}: arrivals {early} {late} at {pin}")
                 continue
             if pin in arrivals.setdefault(scene, {}):
                 problems.append(f"{path} line {number}: {pin} twice in scene {scene}")
@@ -56,20 +60,31 @@ def main():
                     "then one line 'SCENE PIN EARLY LATE' for each pin and scene (a header line 'scene pin early "
                     "late' and lines starting with # are skipped). Skew is the spread of the late arrivals, and "
                     "likewise of the early ones.",
-        usage="%(prog)s REPORT... [--limit PS] [--scene NAME]... [--min-pins N]")
+        usage="%(prog)s REPORT... [--limit PS] [--scene NAME]... [--min-pins N] [--unclocked PATTERN]...")
     parser.add_argument("reports", nargs="+", metavar="REPORT", help="one report for each session")
     parser.add_argument("--limit", type=float, default=100.0, help="largest skew in ps")
     parser.add_argument("--scene", action="append", default=[], help="a scene that must be in the report")
     parser.add_argument("--min-pins", type=int, default=1, help="fewest clock pins in each scene")
+    parser.add_argument("--unclocked", action="append", default=[],
+                        help="pins (glob) whose clock is held off in this mode, so they may have no arrival")
     args = parser.parse_args()
 
     arrivals = {}
+    unclocked = {}
     problems = []
     for path in args.reports:
         try:
-            read(path, arrivals, problems)
+            read(path, arrivals, unclocked, problems)
         except OSError as error:
             problems.append(f"cannot read {path}: {error}")
+    for scene, pins in unclocked.items():
+        allowed = [pin for pin in pins if any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.unclocked)]
+        others = [pin for pin in pins if pin not in set(allowed)]
+        if allowed:
+            print(f"scene {scene}: {len(allowed)} clock pins with no clock in this mode, as allowed "
+                  f"({' '.join(args.unclocked)})")
+        for pin in others:
+            problems.append(f"scene {scene}: no clock arrival at {pin}")
     failed = bool(problems)
     for problem in problems[:20]:
         print(problem)
