@@ -52,10 +52,10 @@ set_input_delay {*}$outside -min 0 [get_ports ft_in*]
 set_output_delay {*}$outside -max 590 [get_ports ft_out*]
 set_output_delay {*}$outside -min 0 [get_ports ft_out*]
 
-# scan ports carry no function in this mode and keep half a cycle outside
-set_input_delay {*}$outside -max 588 [get_ports scan_in*]
+# scan ports carry no function in this mode and keep the share of a register beside the pin
+set_input_delay {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 588 [get_ports scan_out*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset

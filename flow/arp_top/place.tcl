@@ -2,6 +2,26 @@ source flow/arp_top/setup.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# until the tree is built the top's registers take the partition's own insertion delay from its slow
+# view, as the tree will give them, so that paths at the partitions' pins are timed as they will be
+set insertion 0.0
+if {$::env(BEAM_LIB_SS) ne ""} {
+    set view [read [open $::env(BEAM_LIB_SS)]]
+    set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $view]
+    if {[llength $paths] != 4} {
+        error "no clock tree paths in the partition's slow view"
+    }
+    set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2}]
+}
+set registers {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+        lappend registers $pin
+    }
+}
+set_clock_latency $insertion $registers
+puts [format "placement: %d registers of the top at %.1f ps of insertion" [llength $registers] $insertion]
+
 # global placement of the spine's and strips' cells
 global_placement -timing_driven -density $place_density
 save_stage 6_1_global
