@@ -21,6 +21,16 @@ if {$height_bound} {
   set core_height $least_height
 }
 set rows [expr {int(ceil($core_height / $row_height))}]
+
+# the fewest rows more or less that centre the sram column on its placement grid
+foreach more {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+  set bottom [expr {$core_margin + (($rows + $more) * $row_height - $sram_height) / 2}]
+  set column_offset [expr {abs($bottom - round($bottom / $macro_y_grid) * $macro_y_grid)}]
+  if {$column_offset < 0.14} {
+    break
+  }
+}
+set rows [expr {$rows + $more}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
@@ -43,6 +53,7 @@ puts $record [format "height_bound_by_srams %d" $height_bound]
 puts $record [format "core_um %.3f x %.3f" $core_width $core_height]
 puts $record [format "die_um %.3f x %.3f" $die_width $die_height]
 puts $record [format "rows %d sites %d" $rows $sites]
+puts $record [format "sram_column_offset_um %.3f" $column_offset]
 close $record
 puts [exec cat $build/outline.txt]
 
