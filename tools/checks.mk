@@ -6,9 +6,6 @@ CHECK_TIMEOUT_S ?= 1800
 # $(call simulate,TOP,OPTIONS,FILES,LOG): the log gets everything, the exit status is the simulator's
 simulate = timeout $(CHECK_TIMEOUT_S) $(SIMULATOR) sim --top $1 $2 $3 > $4 2>&1
 
-# $(call sim_parameters,NAME=VALUE ...)
-sim_parameters = $(addprefix -G ,$1)
-
 # $(call sim_include,FOLDER)
 sim_include = +incdir+$1
 
