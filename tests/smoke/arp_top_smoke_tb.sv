@@ -93,15 +93,25 @@ module arp_top_smoke_tb;
     end
   end
 
-  // m_axis sink: random ready, beats held while not taken, gates in order for each beam
+  // m_axis sink: random, stalled or steady ready, beats held while not taken, gates in order for
+  // each beam, and the beams of the first beats after a stall
+  localparam int SINK_RANDOM = 0;
+  localparam int SINK_STALL = 1;
+  localparam int SINK_READY = 2;
+  localparam int RELEASE_BEATS = 4;
+
+  int           sink_mode = SINK_RANDOM;
+  int           pulse_gates = GATES;
   logic         held_valid = 1'b0;
   logic [139:0] held_beat;
   int           next_gate [BEAMS];
   int           moments [BEAMS];
   int           moment_total = 0;
+  int           release_count = 0;
+  logic [2:0]   release_tid [RELEASE_BEATS];
 
   always @(posedge clk) begin
-    m_axis_tready <= ($urandom % 4) != 0;
+    m_axis_tready <= sink_mode == SINK_READY || (sink_mode == SINK_RANDOM && ($urandom % 4) != 0);
     if (rst_n && scan_out !== 8'd0)
       fail("scan_out is not tied low");
     if (rst_n && held_valid && {m_axis_tvalid, m_axis_tid, m_axis_tlast, m_axis_tuser, m_axis_tdata} !== {1'b1, held_beat})
@@ -112,28 +122,33 @@ module arp_top_smoke_tb;
       if (m_axis_tdata[7:0] != 8'(next_gate[m_axis_tid]))
         fail($sformatf("beam %0d: moment of gate %0d, expected gate %0d", m_axis_tid, m_axis_tdata[7:0],
                        next_gate[m_axis_tid]));
-      if (m_axis_tlast !== (m_axis_tdata[7:0] == 8'(GATES - 1)))
+      if (m_axis_tlast !== (m_axis_tdata[7:0] == 8'(pulse_gates - 1)))
         fail($sformatf("beam %0d gate %0d: tlast %b", m_axis_tid, m_axis_tdata[7:0], m_axis_tlast));
       if (m_axis_tuser[7:2] != 6'd1)
         fail($sformatf("beam %0d gate %0d: pulse count %0d", m_axis_tid, m_axis_tdata[7:0], m_axis_tuser[7:2]));
-      next_gate[m_axis_tid] <= next_gate[m_axis_tid] + 1;
+      next_gate[m_axis_tid] <= m_axis_tlast ? 0 : next_gate[m_axis_tid] + 1;
       moments[m_axis_tid] <= moments[m_axis_tid] + 1;
       moment_total <= moment_total + 1;
+      if (sink_mode == SINK_READY && release_count < RELEASE_BEATS) begin
+        release_tid[release_count] <= m_axis_tid;
+        release_count <= release_count + 1;
+      end
     end
   end
 
-  // s_axis source
+  // s_axis source and reset, driven and sampled at the falling edge, clear of the design's edge,
+  // each task starting and ending at a falling edge
   task automatic send(input logic [2:0] dest, input logic [7:0] user, input logic last, input logic [127:0] data);
-    s_axis_tvalid <= 1'b1;
-    s_axis_tdest <= dest;
-    s_axis_tuser <= user;
-    s_axis_tlast <= last;
-    s_axis_tdata <= data;
-    @(posedge clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdest = dest;
+    s_axis_tuser = user;
+    s_axis_tlast = last;
+    s_axis_tdata = data;
     while (s_axis_tready !== 1'b1)
-      @(posedge clk);
-    s_axis_tvalid <= 1'b0;
-    s_axis_tdata <= {$urandom, $urandom, $urandom, $urandom};
+      @(negedge clk);
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = {$urandom, $urandom, $urandom, $urandom};
   endtask
 
   function automatic logic [127:0] sample(input int beam, input int gate);
@@ -143,21 +158,21 @@ module arp_top_smoke_tb;
     return value;
   endfunction
 
-  // cycles from a change of rst_n to s_axis_tready
+  // the cycle, counted from a change of rst_n, in which s_axis_tready follows it
   task automatic reset_pulse(input int low_cycles, output int assert_cycles, output int release_cycles);
     assert_cycles = -1;
     release_cycles = -1;
-    rst_n <= 1'b0;
+    rst_n = 1'b0;
     for (int count = 1; count <= low_cycles; count++) begin
-      @(posedge clk);
       if (assert_cycles < 0 && s_axis_tready === 1'b0 && m_axis_tvalid === 1'b0)
         assert_cycles = count;
+      @(negedge clk);
     end
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     for (int count = 1; count <= 200 && release_cycles < 0; count++) begin
-      @(posedge clk);
       if (s_axis_tready === 1'b1)
         release_cycles = count;
+      @(negedge clk);
     end
   endtask
 
@@ -173,14 +188,14 @@ module arp_top_smoke_tb;
     end
 
     // power-up reset
-    repeat (24) @(posedge clk);
-    rst_n <= 1'b1;
-    wait (s_axis_tready === 1'b1);
-    @(posedge clk);
+    repeat (24) @(negedge clk);
+    rst_n = 1'b1;
+    while (s_axis_tready !== 1'b1)
+      @(negedge clk);
 
     // shortest reset, with the ready and valid checked at its end
     reset_pulse(SHORTEST_RESET, assert_cycles, release_cycles);
-    $display("reset: s_axis_tready low after %0d cycles of rst_n low, high %0d cycles after rst_n rises",
+    $display("reset: s_axis_tready low in cycle %0d of rst_n low, high in cycle %0d after rst_n rises",
              assert_cycles, release_cycles);
     if (assert_cycles < 0 || assert_cycles >= SHORTEST_RESET)
       fail($sformatf("s_axis_tready low only after %0d cycles of rst_n low", assert_cycles));
@@ -196,10 +211,27 @@ module arp_top_smoke_tb;
       for (int beam = 0; beam < BEAMS; beam++)
         send(3'(beam), 8'h03, gate == GATES - 1, sample(beam, gate));
 
-    // every moment out, every credit back
     while (moment_total < BEAMS * GATES && cycle < WATCHDOG)
-      @(posedge clk);
-    repeat (50) @(posedge clk);
+      @(negedge clk);
+
+    // With m_axis stalled every merge buffer fills. The beats of the top position alone would
+    // fill the first four after the release, so round robin must put a lower beam among them.
+    sink_mode = SINK_STALL;
+    pulse_gates = 2;
+    for (int gate = 0; gate < pulse_gates; gate++)
+      for (int beam = 0; beam < BEAMS; beam++)
+        send(3'(beam), 8'h03, gate == pulse_gates - 1, sample(beam, gate + GATES));
+    repeat (600) @(negedge clk);
+    sink_mode = SINK_READY;
+    while (moment_total < BEAMS * (GATES + pulse_gates) && cycle < WATCHDOG)
+      @(negedge clk);
+    $display("first beams after the stall: %0d %0d %0d %0d", release_tid[0], release_tid[1], release_tid[2],
+             release_tid[3]);
+    if (release_tid[0] % 4 == 3 && release_tid[1] % 4 == 3 && release_tid[2] % 4 == 3 && release_tid[3] % 4 == 3)
+      fail("the merge served only the top position after the stall");
+
+    // every moment out, every credit back
+    repeat (50) @(negedge clk);
 
     credit_total = 0;
     for (int beam = 0; beam < BEAMS; beam++)
@@ -211,8 +243,8 @@ module arp_top_smoke_tb;
     if (credit_total != 4 * BEAMS || fifo_total != 0)
       fail($sformatf("after the run: %0d sample credits in the top, %0d FIFO entries held", credit_total, fifo_total));
     for (int beam = 0; beam < BEAMS; beam++)
-      if (moments[beam] != GATES)
-        fail($sformatf("beam %0d: %0d moment beats, expected %0d", beam, moments[beam], GATES));
+      if (moments[beam] != GATES + pulse_gates)
+        fail($sformatf("beam %0d: %0d moment beats, expected %0d", beam, moments[beam], GATES + pulse_gates));
     if (m_axis_tvalid !== 1'b0)
       fail("m_axis_tvalid still high after the run");
 
