@@ -41,7 +41,8 @@ set_load 3 [concat $samples_out $moments_out $feedthrough_out $scan_out]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# a spine register beside the pin
+# a spine register beside the pin; ft_enable is a tie at the top and is timed like the
+# others, since a clock gate held enabled by case analysis passes no edge in the timer
 set_input_delay {*}$outside -max 200 [concat $samples_in $moments_in $control_in]
 set_input_delay {*}$outside -min 20 [concat $samples_in $moments_in $control_in]
 set_output_delay {*}$outside -max 200 [concat $samples_out $moments_out $feedthrough_out]
