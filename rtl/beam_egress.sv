@@ -97,9 +97,19 @@ module beam_egress #(
     end
   end
 
+  // last and user are reset with valid so that every control output is known after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mom_last <= 1'b0;
+      mom_user <= '0;
+    end else if (send) begin
+      {mom_last, mom_user} <= entry[0][WIDTH-1 -: arp_pkg::USER_BITS + 1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (send)
-      {mom_last, mom_user, mom_data} <= entry[0];
+      mom_data <= entry[0][arp_pkg::DATA_BITS-1:0];
   end
 
   always_ff @(posedge clk) begin
