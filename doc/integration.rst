@@ -56,12 +56,15 @@ ports                                   input delay  output delay
 ``m_axis_tready`` in, ``m_axis_*`` out  470 ps       470 ps
 ``ft_in``                               650 ps
 ``ft_out``                                           590 ps
-``scan_in``, ``scan_out``               588 ps       588 ps
+``scan_in``, ``scan_out``, functional    200 ps       200 ps
+``scan_in``, ``scan_out``, scan shift    5,000 ps     5,000 ps
 ======================================  ===========  ============
 
 
-The outside driver is taken as ``BUFx2_ASAP7_75t_R`` and the outside load as 5 fF on every
-port. ``rst_n`` is asynchronous, and its wire inside the block to the synchronizer is bounded to
+The stream and feedthrough budgets hold in both modes. In functional mode the scan ports carry
+no function and get the share of a register beside the pin, and in scan shift half the 10 ns
+cycle. The outside driver is taken as ``BUFx2_ASAP7_75t_R`` and the outside load as 5 fF on
+every port. ``rst_n`` is asynchronous, and its wire inside the block to the synchronizer is bounded to
 one cycle.
 
 The partition has one constraint set for all eight instances, both orientations, all four

@@ -61,8 +61,8 @@ port            dir  width  clock  reset value   description
 ``smp_credit``  out  1      clk    0             one-cycle pulse each time the FIFO frees an entry
 ``mom_valid``   out  1      clk    0             one cycle for each moment beat, sent against a credit
 ``mom_data``    out  128    clk    not reset     moment beat, laid out as on ``m_axis_tdata``
-``mom_user``    out  8      clk    not reset     laid out as on ``m_axis_tuser``
-``mom_last``    out  1      clk    not reset     as ``m_axis_tlast``
+``mom_user``    out  8      clk    0             laid out as on ``m_axis_tuser``
+``mom_last``    out  1      clk    0             as ``m_axis_tlast``
 ``mom_credit``  in   1      clk                  one-cycle pulse when the top forwards a beat of it
 ``ft_in``       in   512    clk                  feedthrough bus, on the outer edge
 ``ft_enable``   in   1      clk                  1 for ``u_beam0``, 0 for the others

@@ -816,8 +816,8 @@ run                covers
 ``reset_mid``      a reset of 17 to 48 cycles in mid-traffic, beat in the first cycle after
 ``reset_load``     a reset with every beam busy and the merge backed up
 ``reset_short``    a reset of exactly 16 cycles, then zero-fill over the words left before
-``short_first``    a first pulse of 180 gates after reset
-``framing``        overrun and framing flag, then pulses of one gate
+``short_first``    a first pulse of 180 gates after reset, twice across a reset
+``framing``        overrun and framing flag, a reset in overrun, then pulses of one gate
 ``clutter``        clutter at the edge of the supported range and above it
 ``singular``       floored pivots, the pivot flag cleared between dwells, restart
 =================  ====================================================================
