@@ -178,9 +178,10 @@ is reached near c = 21 x 2^13, about 52 dB. Rounding degrades the output well be
 
 The supported clutter-to-noise range is 0 to 40 dB. It is the range in which the 99th
 percentile of the output error stays below 0.1 of the rms output and no pivot is floored. The
-figures below come from the model's accuracy sweep (``model/accuracy.py`` with its defaults:
-lambda = 1 - 2^-7, delta as above, noise of 8 LSB rms, one echo off the look direction, the
-last 256 of 512 pulses on 8 gates), which compares the model with double precision.
+figures below come from the model's accuracy sweep (``model/accuracy.py``), which compares the
+model with double precision. It runs with its defaults, which are lambda = 1 - 2^-7, delta as
+above, noise of 8 LSB rms and one echo off the look direction, and measures the last 256 of 512
+pulses on 8 gates.
 
 .. table:: Accuracy against double precision
 
@@ -238,8 +239,9 @@ The reference model writes the order below once, as one function that calls only
 ``add``, ``sub`` and ``rsqrt_floor``. The schedule generator traces that same function to build
 its dataflow graph, so the model and the hardware cannot differ in order.
 
-The inputs are fp24 values, already masked by the dwell flags: the 21 state floats, the sample
-x (converted with SHIFT 0), the steering vector s (converted with SHIFT 15), lambda and delta.
+The inputs are fp24 values, already masked by the dwell flags. They are the 21 state floats, the
+sample x (converted with SHIFT 0), the steering vector s (converted with SHIFT 15), lambda and
+delta.
 Each complex helper below is a fixed sequence of real operations, and a complex tree sums each
 component separately.
 
@@ -448,11 +450,13 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition is a rectangle of about 1.5 to 1 whose short edges are the outer edge and the
-spine edge. The floorplan computes its core from the synthesized netlist: the area of cells and
+spine edge. The floorplan computes its core from the synthesized netlist. The area of cells and
 SRAMs over the starting utilization of 52% gives the core area, the aspect ratio of 1.5 gives
 the height, and both are rounded up to whole rows (0.27 um) and sites (0.054 um). The height
-is never less than the SRAM height plus two bands of 13 um, 110 um. A margin of 1.08 um on
-every side gives the die. The estimate below uses the planned cell count.
+is never less than the SRAM height plus two bands of 13 um, 110 um. The row count then moves by
+up to eight rows, the fewest that let the centred SRAM column sit within 0.14 um of its 2.16 um
+placement grid, and the width follows from the area. A margin of 1.08 um on every side gives
+the die. The estimate below uses the planned cell count.
 
 =======================================================  ============  ========
 quantity                                                 figure        basis
@@ -718,8 +722,8 @@ out of the chains.
 Port budgets
 ------------
 
-One constraint set serves all eight partition instances in every context: both orientations,
-four positions along the spine, and the feedthrough live or tied off. The top's own port budgets
+One constraint set serves all eight partition instances in every context, which means both
+orientations, four positions along the spine, and the feedthrough live or tied off. The top's own port budgets
 are those of the requirements, applied to each stream's ready signal too, and are listed in
 *Primrose-ARP integration notes*, section Constraints and budgets.
 
