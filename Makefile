@@ -237,7 +237,8 @@ flat-top: $(TOP_BUILD)/9_final.odb
 			code=$$?; \
 			grep -q "^flat timing" $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log || { tail -20 $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log; exit 1; }; \
 		done; \
-		grep "^flat timing\|^  worse" $(FLAT_DIR)/top_$${mode}_$${corner}.log | head -40; \
+		grep "^flat timing" $(FLAT_DIR)/top_$${mode}_$${corner}.log; \
+		grep "^  worse" $(FLAT_DIR)/top_$${mode}_$${corner}.log | head -5; \
 		[ $$code -eq 0 ] || status=1; \
 	done; done; exit $$status
 

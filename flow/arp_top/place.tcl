@@ -24,6 +24,93 @@ puts [format "placement: %d registers of the top at %.1f ps of insertion" [lleng
 
 # global placement of the spine's and strips' cells
 global_placement -timing_driven -density $place_density
+
+# the top's registers at the pins of each partition pair stand in the spine beside that pair, as its
+# budgets assume; a register may reach a pin through inverters and buffers of the netlist
+proc is_register {inst} {
+    string match SDFH* [[$inst getMaster] getName]
+}
+proc is_repeater {inst} {
+    regexp {^(INV|BUF)x} [[$inst getMaster] getName]
+}
+proc registers_at {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth > 3} {
+        return {}
+    }
+    set found {}
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$other eq $iterm || [[$inst getMaster] isBlock]} continue
+        if {[$iterm isInputSignal] == [$other isInputSignal]} continue
+        if {[is_register $inst]} {
+            lappend found $inst
+        } elseif {[is_repeater $inst]} {
+            foreach next [$inst getITerms] {
+                if {[$next getSigType] eq "SIGNAL" && [$next isInputSignal] != [$other isInputSignal]} {
+                    lappend found {*}[registers_at $next [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+# the spine then holds four bands, one beside each partition pair and split at the channels' middles;
+# every spine cell keeps the band where it was placed, and the registers at a pair's pins join its band
+set spine_low [expr {[lindex [bounds u_beam0] 2] + $beam_halo}]
+set spine_high [expr {[lindex [bounds u_beam4] 0] - $beam_halo}]
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set edges [list 0.0]
+foreach position {1 2 3} {
+    lappend edges [expr {([lindex [bounds u_beam[expr {$position - 1}]] 3] + [lindex [bounds u_beam$position] 1]) / 2}]
+}
+lappend edges $die_top
+set groups {}
+foreach position {0 1 2 3} {
+    set region [odb::dbRegion_create $block position$position]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($spine_low * $dbu)}] [expr {round([lindex $edges $position] * $dbu)}] \
+        [expr {round($spine_high * $dbu)}] [expr {round([lindex $edges [expr {$position + 1}]] * $dbu)}]
+    lappend groups [odb::dbGroup_create $region position$position]
+}
+set pinned 0
+foreach position {0 1 2 3} {
+    foreach beam [list u_beam$position u_beam[expr {$position + 4}]] {
+        foreach iterm [[$block findInst $beam] getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || [string match scan_* [[$iterm getMTerm] getName]]} continue
+            foreach inst [registers_at $iterm 0] {
+                if {[$inst getGroup] eq "NULL"} {
+                    [lindex $groups $position] addInst $inst
+                    incr pinned
+                }
+            }
+        }
+    }
+}
+set banded 0
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    if {$x < $spine_low || $x > $spine_high} continue
+    set position 0
+    while {$position < 3 && $y >= [lindex $edges [expr {$position + 1}]]} {
+        incr position
+    }
+    [lindex $groups $position] addInst $inst
+    incr banded
+}
+puts "placement: $pinned registers at partition pins and $banded other cells in the spine's four bands"
+global_placement -timing_driven -incremental -density $place_density
+
+# the bands go once the cells stand in them, so that the buffers of later steps, which join no
+# group, may still go into the spine
+foreach group $groups {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 save_stage 6_1_global
 
 # chains by location, ties beside their loads, a buffer at every port

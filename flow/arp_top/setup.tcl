@@ -24,6 +24,7 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
     read_db $::env(STAGE_IN)
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # constraints, with scan_en left free for hold repair on the chains
 set ::scan_en_free 1

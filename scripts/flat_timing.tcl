@@ -1,0 +1,156 @@
+set level $::env(FLAT_LEVEL)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set out $::env(FLAT_DIR)
+set instances {u_beam0 u_beam1 u_beam2 u_beam3 u_beam4 u_beam5 u_beam6 u_beam7}
+set margin 50.0
+
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e9}
+}
+proc slack {pin side} {
+    set value [get_property $pin slack_$side]
+    expr {[finite $value] ? $value : "INF"}
+}
+
+# inputs
+set inputs [list $::env(BEAM_NETLIST) $::env(BEAM_SPEF)]
+if {$level eq "top"} {
+    lappend inputs $::env(TOP_NETLIST) $::env(TOP_SPEF) $out/beam_${mode}_$corner.txt
+}
+foreach file $inputs {
+    if {![file exists $file]} {
+        error "flat timing: $file is missing"
+    }
+}
+foreach lef $::env(FLAT_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+
+# the partition alone under its own constraints, or the top with every instance of it
+set ::clock_tree_built 1
+read_verilog $::env(BEAM_NETLIST)
+if {$level eq "beam"} {
+    link_design arp_beam
+    read_spef $::env(BEAM_SPEF)
+    read_sdc constraints/arp_beam/$mode.sdc
+} else {
+    read_verilog $::env(TOP_NETLIST)
+    link_design -hier arp_top
+    read_spef $::env(TOP_SPEF)
+    foreach instance $instances {
+        read_spef -path $instance $::env(BEAM_SPEF)
+    }
+    read_sdc constraints/arp_top/$mode.sdc
+}
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+report_checks -path_delay min -digits 1 -fields {fanout cap slew}
+
+# boundary slack at the partition's own ports
+if {$level eq "beam"} {
+    set table [open $out/beam_${mode}_$corner.txt w]
+    foreach port [get_ports *] {
+        set name [get_name $port]
+        if {$name eq "clk"} continue
+        puts $table "$name [slack $port max] [slack $port min]"
+    }
+    close $table
+    puts "flat timing: boundary slack of [llength [get_ports *]] ports of arp_beam written"
+    exit 0
+}
+
+# clock arrival at every register of both levels, midway between early and late
+set arrivals [dict create]
+set registers 0
+set early 1e9
+set late -1e9
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+    set low [get_property $pin arrival_min_rise]
+    set high [get_property $pin arrival_max_rise]
+    if {![finite $low] || ![finite $high]} continue
+    set arrival [expr {($low + $high) / 2}]
+    set group [expr {[string match u_beam* [get_full_name $pin]] ? "partitions" : "top"}]
+    dict lappend arrivals $group $arrival
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+    incr registers
+}
+dict for {group values} $arrivals {
+    puts [format "flat timing: %s registers %d, clock arrival %.1f to %.1f ps, mean %.1f ps" $group [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+if {$registers == 0} {
+    error "flat timing: no register has a clock arrival"
+}
+set spread [expr {$late - $early}]
+puts [format "flat timing: skew over both levels %.1f ps at %d registers (target 100)" $spread $registers]
+
+# threshold flavours over both levels
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [get_cells -hierarchical *] {
+    set master [get_property $inst ref_name]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+        dict incr counts $flavour
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "flat timing: %d cells, SLVT %.1f%% (at most 25), LVT %.1f%%" $cells \
+    [expr {100.0 * [dict get $counts SL] / $cells}] [expr {100.0 * [dict get $counts L] / $cells}]]
+
+# every instance's boundary against the partition alone
+set reference [dict create]
+set table [open $out/beam_${mode}_$corner.txt]
+while {[gets $table line] >= 0} {
+    lassign $line name setup hold
+    dict set reference $name [list $setup $hold]
+}
+close $table
+set worse 0
+set compared 0
+foreach instance $instances {
+    set worst_setup INF
+    set worst_hold INF
+    dict for {name alone} $reference {
+        set pin [get_pins -quiet $instance/$name]
+        if {$pin eq ""} {
+            error "flat timing: $instance has no pin $name"
+        }
+        foreach side {max min} own $alone label {setup hold} {
+            set flat [slack $pin $side]
+            if {$flat eq "INF" || $own eq "INF"} continue
+            incr compared
+            if {$flat < $own - $margin} {
+                puts [format "  worse %s/%s %s: %.1f ps flat, %.1f ps alone" $instance $name $label $flat $own]
+                incr worse
+            }
+            if {$label eq "setup" && ($worst_setup eq "INF" || $flat < $worst_setup)} {
+                set worst_setup $flat
+            }
+            if {$label eq "hold" && ($worst_hold eq "INF" || $flat < $worst_hold)} {
+                set worst_hold $flat
+            }
+        }
+    }
+    puts "flat timing: $instance boundary worst setup $worst_setup ps, hold $worst_hold ps"
+}
+if {$compared == 0} {
+    error "flat timing: no boundary path was compared"
+}
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "flat timing %s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, skew %.1f ps, %d of %d boundary slacks over %.0f ps worse" \
+    $mode $corner [sta::time_sta_ui $setup] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui $hold] $spread $worse $compared $margin]
+exit [expr {$worse > 0 || $setup < 0 || $hold < 0 || $spread > 100}]
