@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_buffer -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew $clock_max_skew
 
-# each sram on the register leaf whose driver is nearest its clock pin
+# each sram on the register leaf whose driver is nearest its clock pin and has room for one more load
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -36,6 +36,7 @@ foreach {pin root} $sram_clocks {
   set best ""
   set best_distance 1e30
   foreach {net place} $leaves {
+    if {[llength [$net getITerms]] > $clock_leaf_fanout} continue
     lassign $place found_leaf leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {

@@ -7,7 +7,8 @@ global_placement -timing_driven -density $place_density
 # chains by location
 source flow/arp_beam/stitch.tcl
 
-# buffer trees, scan_en among them, slew and capacitance
+# a buffer at every port, then buffer trees, scan_en among them, slew and capacitance
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 puts "scan_en fanout after repair: [llength [[[$block findBTerm scan_en] getNet] getITerms]]"

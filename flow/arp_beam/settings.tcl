@@ -39,6 +39,7 @@ set scan_skip_pattern {*arp_sync*}
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
+set clock_leaf_fanout 32
 
 # routing
 set signal_layers M2-M6
