@@ -198,7 +198,7 @@ beam-abstract-top:
 	STAGE_IN=$(BEAM_BUILD)/5_grid.odb ABSTRACT_LEF=$(BEAM_ABSTRACT) \
 		$(call layout,flow/arp_top/abstract.tcl,$(TOP_BUILD)/beam_abstract.log)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top floorplan-check-top ci-top-early beam-abstract-top flat-top gds-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top floorplan-check-top place-check-top ci-top-early beam-abstract-top flat-top gds-top
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/4_pins.odb
 place-top: $(TOP_BUILD)/6_place.odb
@@ -208,6 +208,10 @@ final-top: $(TOP_BUILD)/9_final.odb
 
 floorplan-check-top: $(TOP_BUILD)/4_pins.odb
 	openroad -exit -no_init -threads $(THREADS) scripts/floorplan_check_top.tcl
+
+# the same on the placed top, with its scan chains
+place-check-top: $(TOP_BUILD)/6_place.odb
+	CHECK_DEF=$(TOP_BUILD)/6_place.def CHECK_CHAINS=1 openroad -exit -no_init -threads $(THREADS) scripts/floorplan_check_top.tcl
 
 # GDS of the top with the partition's own drawn in
 TOP_GDS_CELLS := $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_short,$(vt))_220121a.gds)

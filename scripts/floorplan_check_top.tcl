@@ -171,5 +171,66 @@ check [expr {$top_supply == $level(M9)}] layers "supply wires up to M$top_supply
 check [expr {$level($signal_top) <= $level(M7) && $level($clock_top) <= $level(M7)}] layers \
     "signals routed on $signal_layers and clocks on $clock_layers, at most M7"
 
+# scan chains of a placed top: port, the top's own flops, then every partition in position order
+proc scan_hops {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && $depth < 64} {
+            lappend found {*}[scan_hops [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SI"
+            || ([[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]])} {
+            lappend found $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops 0
+        set ok 0
+        while {$net ne "NULL"} {
+            set hops [scan_hops $net 0]
+            set hop [lindex $hops 0]
+            if {[llength $hops] != 1 || [string match *dbBTerm* $hop]} {
+                break
+            }
+            if {[[$hop getInst] getName] eq "u_beam0"} {
+                set ok 1
+                break
+            }
+            if {[string match $scan_skip_pattern [[$hop getInst] getName]]} {
+                puts "      [[$hop getInst] getName] is a synchronizer in chain $chain"
+                break
+            }
+            incr flops
+            set net [[[$hop getInst] findITerm QN] getNet]
+        }
+        foreach position {0 1 2 3 4 5 6} {
+            set net [[[$block findInst u_beam$position] findITerm "scan_out\[$chain\]"] getNet]
+            set want "u_beam[expr {$position + 1}]/scan_in\[$chain\]"
+            set hops [scan_hops $net 0]
+            if {[llength $hops] != 1 || [string match *dbBTerm* [lindex $hops 0]] || [[lindex $hops 0] getName] ne $want} {
+                puts "      u_beam$position/scan_out\[$chain\] reaches [lmap hop $hops { $hop getName }], not $want"
+                set ok 0
+            }
+        }
+        set hops [scan_hops [[[$block findInst u_beam7] findITerm "scan_out\[$chain\]"] getNet] 0]
+        if {[llength $hops] != 1 || ![string match *dbBTerm* [lindex $hops 0]] || [[lindex $hops 0] getName] ne "scan_out\[$chain\]"} {
+            puts "      u_beam7/scan_out\[$chain\] reaches [lmap hop $hops { $hop getName }], not the port"
+            set ok 0
+        }
+        check [expr {$ok && $flops > 0}] chains "chain $chain: scan_in\[$chain\], $flops flops of the top, u_beam0 to u_beam7, scan_out\[$chain\]"
+    }
+}
+
 puts "floorplan check: $failures failed"
 exit [expr {$failures > 0}]

@@ -119,7 +119,8 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 buffer_ports -inputs -outputs
 
-# the live feedthrough, which runs straight into u_beam0, gets its input buffers in the west strip
+# the live feedthrough runs straight into u_beam0, so its input buffers stand in the west strip; the
+# port buffering gives them once the partition has a timing view, and this loop before that
 set buffered 0
 foreach bterm [$block getBTerms] {
     if {![string match ft_in* [$bterm getName]]} continue
