@@ -66,6 +66,8 @@ report_clock_latency -digits 1
 # timing repair behind the tree
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
+# setup repair can leave a driver one load over the fanout limit
+repair_design
 gather_into_fences $block
 detailed_placement
 check_placement -verbose

@@ -14,6 +14,8 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+# setup repair can leave a driver one load over the fanout limit
+repair_design
 gather_into_fences $block
 detailed_placement
 check_placement -verbose
