@@ -584,8 +584,11 @@ row pitch of the partitions              123 um               estimate
 
 The spine is the top's placement region and is not a channel, and the rows of the top's cells
 stop at the partitions' sides. Every signal between the top and a partition is registered in
-the spine beside that partition's pins, so long spine wires run only between top registers.
-``top_feedthrough`` sits beside the spine edge of ``u_beam0``. The 6 um strips outside the outer
+the spine beside that partition's pins, so long spine wires run only between top registers. For
+placement the spine is split into four bands, one beside each row of partitions, divided at the
+middles of the channels. Each register at a partition's pins is held in its row's band, and
+every other cell keeps the band where global placement put it. The bands are removed afterwards,
+so that later buffers may go anywhere in the spine. ``top_feedthrough`` sits beside the spine edge of ``u_beam0``. The 6 um strips outside the outer
 edges hold the tie cells of the seven unused ``ft_in`` inputs and the input buffers of the live
 one.
 
@@ -610,15 +613,19 @@ second track they offer 875 slots, less the strap tracks. The south end is then 
 Clocking
 --------
 
-``clk`` enters at the middle of the spine's south end and runs up the spine to its centre. From
-there an H-tree of equal branches reaches eight taps, one at the middle of each partition's spine
-edge, where the partition's ``clk`` pin is. The middle of the spine is kept free of supply straps
-on M5 and M7 for this trunk. The top's own registers hang on the same taps and are balanced to
-the partitions' insertion delay as their timing views give it.
+``clk`` enters at the middle of the spine's south end. A trunk of ``BUFx12`` buffers, at most
+62 um apart, runs up the middle of the spine to the centre between the second and third rows of
+partitions. The middle of the spine is kept free of supply straps on M5 and M7 for it. From the
+centre an H-tree of equal branches reaches a buffer halfway between each pair of rows, then a
+buffer at the height of each row's ``clk`` pins, and then two taps, 3 um inside the spine's
+edges, one for each partition of the row. Each partition hangs on its own tap, and each of the
+top's registers on the nearest tap. Below the taps the tree builder balances the top's registers
+against the partitions' insertion delay, as their timing views give it, with a skew bound of
+40 ps.
 
 Each partition builds its own tree from its ``clk`` pin with a skew bound of 40 ps. The SRAMs
 are taken off the tree while it is built, so that it balances the registers alone, and each
-SRAM clock pin then joins the register leaf whose driver is nearest to it. The plan estimates the
+SRAM clock pin then joins the nearest register leaf that has room for one more load. The plan estimates the
 insertion delay from the top's ``clk`` pin to a register at 450 to 500 ps.
 
 The skew limit of 100 ps holds across both levels. The partition's tree takes up to 40 ps of
