@@ -1,4 +1,4 @@
-include = "signoff/arp_top.limits.toml"
+include = ["signoff/arp_top.limits.toml", "signoff/arp_top.power.toml"]
 design = "designs/arp_top.json"
 
 [files]
@@ -13,7 +13,7 @@ name = "fakeram_256x128"
 name = "arp_beam"
 lef = "build/arp_beam/views/arp_beam.lef"
 gds = "build/arp_beam/9_final.gds"
-lib = { slow = "build/arp_beam/views/arp_beam_SS.lib", typical = "build/arp_beam/views/arp_beam_TT.lib", fast = "build/arp_beam/views/arp_beam_FF.lib" }
+lib = { slow = "build/arp_beam/views/arp_beam_ss.lib", typical = "build/arp_beam/views/arp_beam_tt.lib", fast = "build/arp_beam/views/arp_beam_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -22,6 +22,31 @@ sdc = ["constraints/arp_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/arp_top/shift.sdc"]
+
+# scan ports keep a register's share of the cycle in functional mode, where they carry no function
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# clock, reset and scan enable: the outside driver and load only
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# shift mode at 100 MHz: every port keeps at least the functional budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
 
 [[crossing]]
 scheme = "synchroniser"
@@ -34,3 +59,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+[[rebuilt]]
+committed = "signoff/arp_top.power.toml"
+built = "build/arp_top/power_sources.toml"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops stay out of the scan chains, so shift mode keeps the same two-flop structure"

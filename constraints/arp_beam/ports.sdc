@@ -31,14 +31,16 @@ set scan_out [get_ports {scan_out[*]}]
 # the partition's timing views leave the drivers out, because the model would count the
 # clock driver into every arc and the top gives each port its own driver
 if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
     [concat $samples_in $moments_in $control_in $feedthrough_in $scan_in]
 }
 set_load 3 [concat $samples_out $moments_out $feedthrough_out $scan_out]
 
 # budgets v1, from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+if {[info commands at_mean_arrival] eq ""} {
+  source $::env(SIGNOFF_HOME)/sdc.tcl
+}
 set outside [at_mean_arrival clk]
 
 # a spine register beside the pin; ft_enable is a tie at the top and is timed like the
