@@ -249,3 +249,36 @@ flat-top: $(TOP_BUILD)/9_final.odb
 # what the early sign-off run reads at the top: the netlist, and the partition's stand-in abstract
 # where its views are not written, as in CI
 ci-top-early: $(TOP_BUILD)/synth.v $(if $(wildcard $(BEAM_VIEW_DIR)/arp_beam.lef),,beam-abstract-top)
+
+# continuous integration: the functional sign-off checks of both levels, the partition through
+# global placement with its equivalence and floorplan checks, the early sign-off runs of both
+# levels, and the project's own model, schedule, unit and reset checks
+CI_CORES ?= 8
+UNIT_BENCHES := fp_mul fp_add fp_rsqrt fp_from_int
+
+ci: ci-model ci-units ci-function ci-beam ci-early check-xprop
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/model tests/engine/test_schedule.py
+	$(PYTHON) gen/schedule.py --check
+
+ci-units:
+	@mkdir -p build/units; for unit in $(UNIT_BENCHES); do \
+		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CI_CORES) -f tests/units/$$unit.f \
+			--top-module $${unit}_tb -Mdir build/units/ci_$$unit -o $${unit}_tb > build/units/ci_$$unit.log 2>&1 \
+			|| { tail -20 build/units/ci_$$unit.log; exit 1; }; \
+		build/units/ci_$$unit/$${unit}_tb | tail -1; \
+		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+ci-function:
+	signoff run signoff/arp_beam.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_beam
+	signoff run signoff/arp_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_top
+
+ci-early: $(BEAM_BUILD)/6_place.odb ci-top-early
+	signoff run signoff/arp_beam.toml --early $(BEAM_BUILD)/6_place.def -j $(CI_CORES) --out build/signoff/ci_beam_early
+	signoff run signoff/arp_top.toml --early $(TOP_BUILD)/synth.v -j $(CI_CORES) --out build/signoff/ci_top_early
+
+.PHONY: ci ci-model ci-units ci-function ci-early
+
+include scripts/checks/checks.mk
