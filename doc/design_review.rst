@@ -120,8 +120,8 @@ rows N1 to N3 from the second.
      - Configuration is lost at every reset and resets to zero, and a complete configuration
        packet is required before each beam's first sample after reset. Samples without one
        give the model's outputs for the zero values
-     - the model's test of zero configuration, and the bench runs ``reset_mid`` and
-       ``reset_short``, whose second segment starts from zero configuration
+     - the bench run ``config_change``, whose cases put a reset between the two beats of a
+       packet and then send samples on the zero configuration
    * - N3
      - The pivot and framing flags were sticky but were not cleared between dwells, so a flag
        set in one dwell was reported in every later dwell of the gate

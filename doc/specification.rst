@@ -823,18 +823,22 @@ run                covers
 ``workload``       eight beams in gate-interleaved order, ``FIGURE gate_pulse_cycles``
 ``contiguous``     pulses sent as contiguous runs
 ``backpressure``   the workload with random gaps and random ``m_axis_tready``
-``config_change``  a configuration packet between pulses, behind gate-pulses in flight
+``config_change``  configuration between pulses, every steering bit, reserved indices,
+                   a reset between the two beats of a packet, samples on zero configuration
 ``reset_mid``      a reset of 17 to 48 cycles in mid-traffic, beat in the first cycle after
 ``reset_load``     a reset with every beam busy and the merge backed up
 ``reset_short``    a reset of exactly 16 cycles, then zero-fill over the words left before
 ``short_first``    a first pulse of 180 gates after reset, twice across a reset
-``framing``        overrun and framing flag, a reset in overrun, then pulses of one gate
+``framing``        overrun and framing flag, then pulses of one gate
+``one_gate``       pulses of one gate alone, then every steering bit
 ``clutter``        clutter at the edge of the supported range and above it
-``singular``       floored pivots, the pivot flag cleared between dwells, restart
+``singular``       floored pivots, the pivot flag cleared between dwells, restart, a flag
+                   from an early pivot alone
+``overrun_reset``  a reset while a beam is in overrun
 =================  ====================================================================
 
-All eleven runs passed with seed 1 on the RTL of commit 8f101d9, compiled by the simulator for
-this document. The ``workload`` run printed ``FIGURE gate_pulse_cycles 64``, which meets the
+All thirteen runs passed with seed 1 on the RTL and testbench of commit 396492d, compiled by
+the simulator for this document. The ``workload`` run printed ``FIGURE gate_pulse_cycles 64``, which meets the
 goal of 64. A smoke testbench of the top checks the reset counts of *Primrose-ARP interface*,
 section Reset, the credits and the feedthrough latency.
 
