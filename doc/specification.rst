@@ -860,7 +860,7 @@ Status
 
 The RTL of both levels, the reference model with its cases, the schedule generator with its
 three packages, the testbenches, the constraints of both levels and the layout scripts exist.
-The eleven bench runs pass on the RTL (section Verification). No synthesis or layout of the
+The bench runs pass on the RTL (section Verification). No synthesis or layout of the
 real design has been recorded yet, so every size, track count, delay and margin of the
 floorplan, clocking and power sections is a planned figure or an estimate, and the partition's
 version 2 budgets do not exist. The accuracy and schedule tables are measured from the model and
