@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $clock_buffer -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
 
 # each sram on the register leaf whose driver is nearest its clock pin and has room for one more load
 set leaves {}

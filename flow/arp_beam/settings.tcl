@@ -40,6 +40,8 @@ set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 40
 set clock_leaf_fanout 32
+# aim well under the 60 ps that sign-off allows at the clock pins, since routing adds to it
+set clock_max_sink_slew 40
 
 # routing
 set signal_layers M2-M6
