@@ -26,19 +26,19 @@ feedthrough bus through one partition to the spine's south end. Everything runs 
      - requirement
    * - gate-pulse interval of one partition
      - 64 cycles, 13.3 million gate-pulses a second
-     - planned, measured by the bench figure ``gate_pulse_cycles``
+     - bench figure ``gate_pulse_cycles``, section Verification
    * - cells
-     - 27,000 a partition, 12,000 in the top, 228,000 in all
-     - estimate
+     - 36,645 a partition, 14,294 in the top, 307,454 in all
+     - synthesis, section Sizes (plan 228,000)
    * - SRAMs
      - four ``fakeram_256x128`` a partition, 32 in all
      -
    * - partition die
-     - about 168 x 113 um
-     - estimate, derived in section Floorplan
+     - 180.85 x 118.80 um
+     - floorplan of the synthesis in section Sizes
    * - top die
-     - about 398 x 494 um
-     - estimate, derived in section Floorplan
+     - 423.79 x 517.59 um
+     - derived from the partition's die, section Floorplan
 
 The ports, beat layouts, flags and state word are specified in *Primrose-ARP interface*. This
 document specifies the function, the arithmetic and the implementation.
@@ -404,43 +404,29 @@ a gate-pulse.
 Sizes
 -----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
+The sizes below come from synthesis of commit 2652087 at the slow corner with RVT and LVT cells,
+run for this document with the project's make targets, and from the floorplan stage that
+follows it. The plan's estimates are given beside them.
 
-   * - item
-     - figure
-     - basis
-   * - cells in one partition
-     - 27,000
-     - estimate
-   * - flip-flops in one partition
-     - about 6,400
-     - estimate from the parts below
-   * - register file and operand registers
-     - 3,480 flip-flops
-     - 127 registers and 18 operand registers of 24 bits, from the generator
-   * - state read and write registers
-     - 1,024 flip-flops
-     - two 512-bit words
-   * - feedthrough station
-     - 512 flip-flops
-     -
-   * - SRAMs in one partition
-     - 4 x ``fakeram_256x128`` (16.72 x 84 um)
-     - one 512-bit state word per gate
-   * - cells in the top
-     - 12,000
-     - estimate
-   * - cells in all
-     - 228,000
-     - 8 x 27,000 + 12,000
-   * - SRAMs in all
-     - 32
-     -
+.. table:: Sizes at synthesis
 
-The sign-off limits on cell count are twice the estimates, 54,000 for the partition and
-24,000 for the top's own cells.
+   ===================================  =========  =======  =======================
+   item                                 synthesis  plan     note
+   ===================================  =========  =======  =======================
+   cells in one partition               36,645     27,000   sign-off limit 54,000
+   flip-flops in one partition          8,290      6,000
+   cells of the top's own logic         14,294     12,000   sign-off limit 24,000
+   flip-flops of the top                6,516
+   cells in all                         307,454    228,000  8 partitions and the top
+   SRAMs in all                         32         32       ``fakeram_256x128``
+   SLVT cells                           0%                  limit 25%
+   LVT cells in one partition           10.8%
+   ===================================  =========  =======  =======================
+
+The partition is 36% larger than the plan's estimate. ``MULTIPLIERS`` is already at its smallest
+allowed value, so it stays at 4. Of the partition's flip-flops, 3,480 are the register file and
+operand registers of the schedule (127 and 18 registers of 24 bits), 1,024 the state read and
+write words and 512 the feedthrough station.
 
 
 Floorplan
@@ -456,20 +442,24 @@ the height, and both are rounded up to whole rows (0.27 um) and sites (0.054 um)
 is never less than the SRAM height plus two bands of 13 um, 110 um. The row count then moves by
 up to eight rows, the fewest that let the centred SRAM column sit within 0.14 um of its 2.16 um
 placement grid, and the width follows from the area. A margin of 1.08 um on every side gives
-the die. The estimate below uses the planned cell count.
+the die.
 
-=======================================================  ============  ========
-quantity                                                 figure        basis
-=======================================================  ============  ========
-scan flip-flops, about 6,000 at 0.365 um^2 (``SDFHx1``)  2,190 um^2    estimate
-other cells, about 21,000 at 0.085 um^2 on average       1,785 um^2    estimate
-cell area                                                3,975 um^2    estimate
-SRAM area, 4 x 16.72 x 84 um                             5,618 um^2    kit view
-core at 52%                                              18,450 um^2   derived
-core at 1.5 to 1                                         166 x 111 um  derived
-die with the 1.08 um margin                              168 x 113 um  derived
-=======================================================  ============  ========
+.. table:: Outline of the partition from the synthesis above
 
+   ==============================================  ===================
+   quantity                                        figure
+   ==============================================  ===================
+   cell area of the synthesized netlist            5,217 um^2
+   SRAM area, 4 x 16.72 x 84 um                    5,618 um^2
+   core area at 52%                                20,836 um^2
+   height at 1.5 to 1                              117.9 um
+   rows after centring the SRAM column             432 (116.64 um)
+   core                                            178.69 x 116.64 um
+   die with the 1.08 um margin                     180.85 x 118.80 um
+   ==============================================  ===================
+
+The flow swaps every flip-flop for a scan flip-flop after the floorplan, which adds about
+0.07 um^2 each, so the utilization of the placed partition is about 55%.
 
 The copies ``u_beam0`` to ``u_beam3`` are placed R0 from south to north on the west side of the
 spine, and ``u_beam4`` to ``u_beam7`` are placed MY on the east side. In R0 the outer edge is
@@ -482,24 +472,23 @@ From west to east the partition holds:
 
 - a fenced strip 6 um wide along the outer edge that holds the 512 feedthrough flip-flops and
   nothing else, so that they sit by ``ft_in``,
-- two facing SRAM pairs. Each pair is one SRAM placed MY, a 12 um channel that holds the pair's
+- two facing SRAM pairs. Each pair is one SRAM placed MY, a 12 um channel fenced for the pair's
   state registers, and one SRAM placed R0, so that both SRAMs' pins face the channel. The west
   pair holds bits 0 to 255 of the state word and the east pair bits 256 to 511,
 - the datapath cluster of register file and float units against the spine edge, with
   ``beam_ingress`` and ``beam_egress`` by the pins.
 
-Every SRAM has a 1 um halo. With the estimated core, the SRAM column runs from about 7 um to
-about 102 um from the outer edge, which leaves about 64 um of the 166 um width for the datapath
-cluster.
+Every SRAM has a 1 um halo. The SRAM column runs from about 7 um to about 102 um from the
+core's outer edge, which leaves about 77 um of the 178.7 um width for the datapath cluster.
 
 The SRAMs are 16.72 um wide and 84 um tall, have their pins on one long edge on M4, and block
-M1 to M4. The SRAM column is centred in the height, which leaves a band of (111 - 84) / 2, about
-13.5 um, above and below it for cells and wiring.
+M1 to M4. The SRAM column is centred in the height, which leaves a band of (116.64 - 84) / 2,
+about 16.3 um, above and below it for cells and wiring.
 
 The west pair's state words move as 128-bit beats, one SRAM a cycle, so the pair needs one
 128-bit read bus and one 128-bit write bus (256 nets) to the datapath. These nets route through
-the two bands on M2 and M4, not over the east pair. Each band offers 281 M4 tracks (pitch
-48 nm), or 211 after the router's 25% derate, for about 140 nets.
+the two bands on M2 and M4, not over the east pair. Each band offers 340 M4 tracks (pitch
+48 nm), or 255 after the router's 25% derate, for about 140 nets.
 
 Tracks over the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -526,7 +515,8 @@ use of the derated free tracks                                      59%     deri
 With the kit's stock M6 straps every 5.4 um and the west pair's state nets also crossing on
 M6, about 800 nets would meet about 844 derated free tracks. That margin is too small, so the
 strap spacing and the band routing above are required. The floorplan check counts the nets that
-cross the SRAM column against the free tracks of the placed design.
+cross the east pair in the placed design against its free M6 tracks after the derate, and holds
+the placed utilization within 52% to 64%.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -560,8 +550,8 @@ of the spine edge. The sample ports lie north of it and the moment ports south o
      - M4
      - at least 3 tracks
 
-At a spacing of 3 M4 tracks (0.144 um) the 113 um spine edge offers about 780 slots for its
-298 pins on M4, 38%.
+At a spacing of 3 M4 tracks (0.144 um) the 118.8 um spine edge offers 825 slots for its 298
+pins on M4, 36%.
 
 Top
 ~~~
@@ -571,15 +561,18 @@ west column of partitions, the 50 um spine, the east column and another 6 um str
 to north it holds a 6 um margin, four rows of partitions with 10 um channels between them, and
 a 6 um margin. Positions are rounded up to the site and to a 0.192 um grid.
 
-=======================================  ===================  ========
-quantity                                 figure               basis
-=======================================  ===================  ========
-die width, 6 + 168 + 50 + 168 + 6 um     398 um               estimate
-die height, 6 + 4 x 113 + 3 x 10 + 6 um  494 um               estimate
-spine width                              50 um
-channel between partitions on one side   10 um (limit 12 um)
-row pitch of the partitions              123 um               estimate
-=======================================  ===================  ========
+===========================================  ===================
+quantity                                     figure
+===========================================  ===================
+die width, 6 + 180.85 + 50 + 180.85 + 6 um   423.79 um
+die height, 6 + 4 x 118.8 + 3 x 10 + 6 um    517.59 um
+spine width                                  50 um
+channel between partitions on one side       10 um (limit 12 um)
+row pitch of the partitions                  128.83 um
+===========================================  ===================
+
+The figures follow from the partition's die of section Partition outline, with the rounding
+above.
 
 
 The spine is the top's placement region and is not a channel, and the rows of the top's cells
@@ -588,7 +581,9 @@ the spine beside that partition's pins, so long spine wires run only between top
 placement the spine is split into four bands, one beside each row of partitions, divided at the
 middles of the channels. Each register at a partition's pins is held in its row's band, and
 every other cell keeps the band where global placement put it. The bands are removed afterwards,
-so that later buffers may go anywhere in the spine. ``top_feedthrough`` sits beside the spine edge of ``u_beam0``. The 6 um strips outside the outer
+so that later buffers may go anywhere in the spine.
+
+``top_feedthrough`` sits beside the spine edge of ``u_beam0``. The 6 um strips outside the outer
 edges hold the tie cells of the seven unused ``ft_in`` inputs and the input buffers of the live
 one.
 
@@ -714,16 +709,18 @@ Each SRAM is taken at 2 mW in both checks.
 Scan
 ----
 
-Each partition has eight chains of about 750 flip-flops. The flow swaps the flip-flops to
-``SDFHx1`` after the floorplan and stitches the chains by location after a first global
-placement. Chain k of the top enters at ``scan_in[k]``, passes the top's own flip-flops of that
-chain, then chain k of ``u_beam0`` to ``u_beam7`` in position order, and leaves at
-``scan_out[k]``. In the RTL the scan outputs are tied low, and ``u_beam(n).scan_in`` is
-connected to ``u_beam(n-1).scan_out``.
+The flow swaps every flip-flop for ``SDFHx1`` after the floorplan and stitches eight chains by
+location after a first global placement, at each level. The synchronizer flip-flops stay out of
+the chains. With the flip-flop counts of section Sizes, a partition's chain holds about 1,040
+flip-flops and the top's own part of a chain about 810. Chain k of the top enters at
+``scan_in[k]``, passes the top's own flip-flops of that chain, then chain k of ``u_beam0`` to
+``u_beam7`` in position order, and leaves at ``scan_out[k]``, about 9,100 flip-flops in all, or
+91 us a load at 100 MHz. The top's chains run in lanes along the spine from the south end, so
+that each port reaches its chain's first flip-flop by a short wire. In the RTL the scan outputs
+are tied low, and ``u_beam(n).scan_in`` is connected to ``u_beam(n-1).scan_out``.
 
 Scan shift runs at 100 MHz with ``scan_en`` at 1. Clock gates take ``scan_en`` on their test
-enable, SRAM enables are held off while ``scan_en`` is 1, and the synchronizer flip-flops stay
-out of the chains.
+enable, and SRAM enables are held off while ``scan_en`` is 1.
 
 
 Port budgets
