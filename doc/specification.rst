@@ -857,8 +857,9 @@ Status
 
 The RTL of both levels, the reference model with its cases, the schedule generator with its
 three packages, the testbenches, the constraints of both levels and the layout scripts exist.
-The bench runs pass on the RTL (section Verification). No synthesis or layout of the
-real design has been recorded yet, so every size, track count, delay and margin of the
-floorplan, clocking and power sections is a planned figure or an estimate, and the partition's
-version 2 budgets do not exist. The accuracy and schedule tables are measured from the model and
-the generator as committed.
+The bench runs pass on the RTL (section Verification). Synthesis of both levels and the
+partition's floorplan stage were run for this document (sections Sizes and Floorplan), and the
+partition is 36% larger than the plan's estimate. No placement, clock tree, routing, IR or
+sign-off result is recorded yet, so the track counts, insertion delay, skew and margins of the
+floorplan, clocking and power sections are planned figures or estimates, and the partition's
+version 2 budgets do not exist.
