@@ -127,8 +127,8 @@ specifies in full:
 Open items
 ----------
 
-The RTL passes its bench runs, but no layout of the real design has been recorded yet. Every
-figure of the floorplan, the clock tree, the power grid and the budgets is therefore planned or
-estimated, and the partition's version 2 budgets, the measured insertion delay and the views
-themselves do not exist yet. No abstract or timing model of ``arp_top`` as a whole is built, so
-a chip floorplan would take its outline and pins from the top's DEF.
+The RTL passes its bench runs, and both levels have been synthesized, but no routed layout or
+sign-off result is recorded yet. The views therefore do not exist, and the partition's version
+2 budgets, the measured insertion delay and the IR drop are not known. No abstract or timing
+model of ``arp_top`` as a whole is built, so a chip floorplan would take its outline and pins
+from the top's DEF.
