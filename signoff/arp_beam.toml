@@ -44,3 +44,8 @@ input_ns = [0.01, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
+
+[[allow]]
+what = "unread_input"
+names = ["smp_user[6]", "smp_user[7]"]
+reason = "TUSER bits 7 and 6 of a sample beat are reserved and carry no function"
