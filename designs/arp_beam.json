@@ -60,9 +60,10 @@
       "+test=reset_short +seed=11",
       "+test=short_first +seed=13",
       "+test=framing +seed=17",
-      "+test=one_gate +seed=19",
       "+test=clutter +seed=23",
-      "+test=singular +seed=29"
+      "+test=singular +seed=29",
+      "+test=reset_load +seed=33",
+      "+test=overrun_reset +seed=37"
     ]
   },
   "flow": {
