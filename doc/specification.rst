@@ -767,7 +767,7 @@ wire to the pin, 30 ps of skew between the two levels' port registers and a marg
 top's port buffers. The ``ft_in`` figure leaves about 400 ps inside the partition after the
 beamformer's 650 ps and about 126 ps for the spine's input buffer and its wire. ``ft_enable`` is
 not held by case analysis, because the timer would then leave the 512 feedthrough registers
-untimed. Inputs are driven by ``BUFx2``, the clock by ``BUFx4``, and every output drives 3 fF.
+untimed. Every input, the clock included, is driven by ``BUFx2``, and every output drives 3 fF.
 The SRAMs have a typical view only, so their delays take a 10% derate against 5% for other cells
 and nets.
 
