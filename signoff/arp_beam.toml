@@ -40,7 +40,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.01, 4.0]
+input_ns = [0.02, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
