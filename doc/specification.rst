@@ -28,7 +28,7 @@ feedthrough bus through one partition to the spine's south end. Everything runs 
      - 64 cycles, 13.3 million gate-pulses a second
      - bench figure ``gate_pulse_cycles``, section Verification
    * - cells
-     - 36,645 a partition, 14,294 in the top, 307,454 in all
+     - 36,645 a partition, 14,304 in the top, 307,464 in all
      - synthesis, section Sizes (plan 228,000)
    * - SRAMs
      - four ``fakeram_256x128`` a partition, 32 in all
@@ -404,27 +404,28 @@ a gate-pulse.
 Sizes
 -----
 
-The sizes below come from synthesis of commit 2652087 at the slow corner with RVT and LVT cells,
-run for this document with the project's make targets, and from the floorplan stage that
-follows it. The plan's estimates are given beside them.
+The partition was synthesized at full size with ``MULTIPLIERS`` at 4, on the SS libraries with
+RVT and LVT cells. The figures are those of the run record *First synthesis and the multiplier
+count*.
 
 .. table:: Sizes at synthesis
 
-   ===================================  =========  =======  =======================
-   item                                 synthesis  plan     note
-   ===================================  =========  =======  =======================
-   cells in one partition               36,645     27,000   sign-off limit 54,000
-   flip-flops in one partition          8,290      6,000
-   cells of the top's own logic         14,294     12,000   sign-off limit 24,000
-   flip-flops of the top                6,516
-   cells in all                         307,454    228,000  8 partitions and the top
-   SRAMs in all                         32         32       ``fakeram_256x128``
-   SLVT cells                           0%                  limit 25%
-   LVT cells in one partition           10.8%
-   ===================================  =========  =======  =======================
+   ===================================  ================  =======  ========================
+   item                                 synthesis         plan     note
+   ===================================  ================  =======  ========================
+   cells in one partition               36,645            27,000   sign-off limit 54,000
+   flip-flops in one partition          8,290             6,000
+   cells of the top's own logic         14,304            12,000   sign-off limit 24,000
+   cells in all                         307,464           228,000  8 partitions and the top
+   SRAMs in all                         32                32       ``fakeram_256x128``
+   RVT, LVT and SLVT cells              89.2%, 10.8%, 0%           SLVT limit 25%
+   ===================================  ================  =======  ========================
 
-The partition is 36% larger than the plan's estimate. ``MULTIPLIERS`` is already at its smallest
-allowed value, so it stays at 4. Of the partition's flip-flops, 3,480 are the register file and
+The partition is 36% larger than the plan's estimate. The excess lies in the register file,
+which keeps a copy of a value for each operand port that reads it so that every read
+multiplexer stays within 16 inputs, and in an inverter beside most flip-flops, whose only kit
+cell has an inverted output. Every larger multiplier count makes the engine larger still, so
+``MULTIPLIERS`` stays at 4. Of the partition's flip-flops, 3,480 are the register file and
 operand registers of the schedule (127 and 18 registers of 24 bits), 1,024 the state read and
 write words and 512 the feedthrough station.
 
@@ -442,24 +443,26 @@ the height, and both are rounded up to whole rows (0.27 um) and sites (0.054 um)
 is never less than the SRAM height plus two bands of 13 um, 110 um. The row count then moves by
 up to eight rows, the fewest that let the centred SRAM column sit within 0.14 um of its 2.16 um
 placement grid, and the width follows from the area. A margin of 1.08 um on every side gives
-the die.
+the die. The figures are those of the run record *Partition placement, clock tree and
+routing*.
 
-.. table:: Outline of the partition from the synthesis above
+.. table:: Outline of the partition
 
    ==============================================  ===================
    quantity                                        figure
    ==============================================  ===================
    cell area of the synthesized netlist            5,217 um^2
    SRAM area, 4 x 16.72 x 84 um                    5,618 um^2
-   core area at 52%                                20,836 um^2
-   height at 1.5 to 1                              117.9 um
-   rows after centring the SRAM column             432 (116.64 um)
+   core area at 52%                                20,837 um^2
+   rows at 1.5 to 1                                437
+   rows that put the SRAM column on its grid       432 (116.64 um)
    core                                            178.69 x 116.64 um
    die with the 1.08 um margin                     180.85 x 118.80 um
+   utilization of the routed partition             60%
    ==============================================  ===================
 
-The flow swaps every flip-flop for a scan flip-flop after the floorplan, which adds about
-0.07 um^2 each, so the utilization of the placed partition is about 55%.
+The flow swaps every flip-flop for a scan flip-flop after the floorplan and adds port buffers
+and repair, so the utilization grows from 52% to 58% at placement and 60% when routed.
 
 The copies ``u_beam0`` to ``u_beam3`` are placed R0 from south to north on the west side of the
 spine, and ``u_beam4`` to ``u_beam7`` are placed MY on the east side. In R0 the outer edge is
@@ -482,8 +485,8 @@ Every SRAM has a 1 um halo. The SRAM column runs from about 7 um to about 102 um
 core's outer edge, which leaves about 77 um of the 178.7 um width for the datapath cluster.
 
 The SRAMs are 16.72 um wide and 84 um tall, have their pins on one long edge on M4, and block
-M1 to M4. The SRAM column is centred in the height, which leaves a band of (116.64 - 84) / 2,
-about 16.3 um, above and below it for cells and wiring.
+M1 to M4. The SRAM column is centred in the height, 0.12 um off centre on its grid, which
+leaves bands of 16.2 and 16.4 um below and above it for cells and wiring.
 
 The west pair's state words move as 128-bit beats, one SRAM a cycle, so the pair needs one
 128-bit read bus and one 128-bit write bus (256 nets) to the datapath. These nets route through
@@ -506,17 +509,22 @@ M6 tracks over 84 um at a pitch of 64 nm                            1,312   kit
 tracks in the keep-outs of 7 straps (12.5 each)                     88      12 um strap spacing
 free tracks                                                         1,224   derived
 tracks spanned by the feedthrough (512 bits at every second track)  1,023   derived
-free tracks after the router's 25% derate                           918     derived
-nets that cross the column (512 feedthrough, about 30 control)      542     estimate
-use of the derated free tracks                                      59%     derived
+usable M6 tracks over the east pair, counted in the placed design   952     floorplan check
+nets that cross the east pair in the placed design                  706     floorplan check
 ==================================================================  ======  ===================
 
+The plan counted about 540 crossing nets. The placed design has 706, because the port buffers
+and repair buffers of crossing nets count with them, which leaves 26% of the usable tracks
+free. With the kit's stock M6 straps every 5.4 um and the west pair's state nets also crossing
+on M6, the column would have been oversubscribed, so the strap spacing and the band routing
+above are required.
 
-With the kit's stock M6 straps every 5.4 um and the west pair's state nets also crossing on
-M6, about 800 nets would meet about 844 derated free tracks. That margin is too small, so the
-strap spacing and the band routing above are required. The floorplan check counts the nets that
-cross the east pair in the placed design against its free M6 tracks after the derate, and holds
-the placed utilization within 52% to 64%.
+Global routing of the partition ended with 1,165 gcell edges over their derated capacity, 834
+of them over the east SRAM pair, with the tightest spot at 114% in that pair's channel.
+Detailed routing then converged to no violations. The margin over the SRAM column is therefore
+thin. The floorplan check holds the crossing nets within the usable tracks and the placed
+utilization within 52% to 64%, and a script sums the router's congestion over the column after
+routing.
 
 Partition pins
 ~~~~~~~~~~~~~~
