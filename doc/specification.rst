@@ -626,10 +626,13 @@ top's registers on the nearest tap. Below the taps the tree builder balances the
 against the partitions' insertion delay, as their timing views give it, with a skew bound of
 40 ps.
 
-Each partition builds its own tree from its ``clk`` pin with a skew bound of 40 ps. The SRAMs
-are taken off the tree while it is built, so that it balances the registers alone, and each
-SRAM clock pin then joins the nearest register leaf that has room for one more load. The plan estimates the
-insertion delay from the top's ``clk`` pin to a register at 450 to 500 ps.
+Each partition builds its own tree from its ``clk`` pin with a skew bound of 40 ps and a slew
+bound of 40 ps at the registers. The SRAMs are taken off the tree while it is built, so that it
+balances the registers alone, and each SRAM clock pin then joins the nearest register leaf that
+has room for one more load. The routed partition has an insertion delay of 317 ps at SS, 225 ps
+at TT and 172 ps at FF, 41.2 ps of skew, 30.1 ps of skew at its port registers and 50.3 ps of
+clock slew (run record *Partition placement, clock tree and routing*). The plan estimated 450 to
+500 ps from the top's ``clk`` pin to a register.
 
 The skew limit of 100 ps holds across both levels. The partition's tree takes up to 40 ps of
 it, and the top's tree, from the taps to the partitions' pins and to the top's own registers,
@@ -719,8 +722,9 @@ Scan
 
 The flow swaps every flip-flop for ``SDFHx1`` after the floorplan and stitches eight chains by
 location after a first global placement, at each level. The synchronizer flip-flops stay out of
-the chains. With the flip-flop counts of section Sizes, a partition's chain holds about 1,040
-flip-flops and the top's own part of a chain about 810. Chain k of the top enters at
+the chains. With the 8,290 flip-flops of section Sizes a partition's chain holds about 1,040
+flip-flops. A synthesis of the top at commit 2652087, run for this document, has 6,516
+flip-flops, so the top's own part of a chain holds about 810. Chain k of the top enters at
 ``scan_in[k]``, passes the top's own flip-flops of that chain, then chain k of ``u_beam0`` to
 ``u_beam7`` in position order, and leaves at ``scan_out[k]``, about 9,100 flip-flops in all, or
 91 us a load at 100 MHz. The top's chains run in lanes along the spine from the south end, so
