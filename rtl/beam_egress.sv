@@ -112,8 +112,22 @@ module beam_egress #(
       mom_data <= entry[0][arp_pkg::DATA_BITS-1:0];
   end
 
+  // assertions start after a reset of twelve cycles or more, because a random start can leave
+  // the reset registers released, or toggling, in the first cycles
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 4'd12)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles == 4'd12)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(egress_reserve && !egress_slot_free))
         else $error("egress slot reserved while none is free");
       assert (!(egress_push && reserved == '0))

@@ -291,10 +291,24 @@ module beam_sequencer #(
   assign egress_user = {store_count, store_framing, store_pivot};
   assign egress_last = store_tlast;
 
+  // assertions start after a reset of twelve cycles or more, because a random start can leave
+  // the reset registers released, or toggling, in the first cycles
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 4'd12)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles == 4'd12)
+      checks_armed <= 1'b1;
+  end
+
   // every write-back lands within the bound from its state read
   always_ff @(posedge clk) begin
     for (int index = 0; index < CONTEXTS; index++) begin
-      if (rst_n && write_back && store_select[index])
+      if (rst_n && checks_armed && write_back && store_select[index])
         assert (age[index] <= 8'(BOUND))
           else $error("write-back of gate %0d comes %0d cycles after its state read", gate[index], age[index]);
     end

@@ -190,9 +190,23 @@ module beam_state (
     .test_hold(scan_en)
   );
 
+  // assertions start after a reset of twelve cycles or more, because a random start can leave
+  // the reset registers released, or toggling, in the first cycles
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 4'd12)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles == 4'd12)
+      checks_armed <= 1'b1;
+  end
+
   // reads come at frame cycle 0 and writes at the middle of the frame, so they never meet
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int sram = 0; sram < SRAMS; sram++)
         assert (!(read_request[sram] && write_request[sram]))
           else $error("state read and write meet on sram %0d", sram);

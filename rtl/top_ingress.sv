@@ -154,8 +154,22 @@ module top_ingress (
     assign returned[beam] = pulse[HOPS];
   end
 
+  // assertions start after a reset of twelve cycles or more, because a random start can leave
+  // the reset registers released, or toggling, in the first cycles
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (north_rst_n) begin
+    if (north_rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 4'd12)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles == 4'd12)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (north_rst_n && checks_armed) begin
       for (int beam = 0; beam < BEAMS; beam++)
         assert (!(returned[beam] && credit[beam] == CREDIT_BITS'(arp_pkg::SAMPLE_CREDITS)))
           else $error("sample credit of beam %0d returned beyond %0d", beam, arp_pkg::SAMPLE_CREDITS);

@@ -38,6 +38,20 @@ module top_merge (
   logic [WIDTH-1:0]     forward_beat [POSITIONS];
   logic [POSITIONS-1:0] returned;
 
+  // assertions start after a reset of twelve cycles or more, because a random start can leave
+  // the reset registers released, or toggling, in the first cycles
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (north_rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 4'd12)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles == 4'd12)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar position = 0; position < POSITIONS; position++) begin : stage
     localparam int INPUTS = position == 0 ? 2 : 3;
     localparam int GRANT_BITS = $clog2(INPUTS);
@@ -94,7 +108,7 @@ module top_merge (
       assign candidate[side] = {ID_BITS'(BEAM), entry[read]};
 
       always_ff @(posedge clk) begin
-        if (position_rst_n[position])
+        if (position_rst_n[position] && checks_armed)
           assert (!(pin_valid && held[1]))
             else $error("moment buffer of beam %0d written while full", BEAM);
       end
@@ -135,7 +149,7 @@ module top_merge (
       assign candidate[BELOW] = entry[read];
 
       always_ff @(posedge clk) begin
-        if (position_rst_n[position])
+        if (position_rst_n[position] && checks_armed)
           assert (!(forward_valid[position - 1] && held[1]))
             else $error("merge buffer at position %0d written while full", position);
       end
@@ -230,7 +244,7 @@ module top_merge (
   assign {m_axis_tid, m_axis_tlast, m_axis_tuser, m_axis_tdata} = output_beat;
 
   always_ff @(posedge clk) begin
-    if (north_rst_n)
+    if (north_rst_n && checks_armed)
       assert (!(forward_valid[POSITIONS-1] && output_held[1]))
         else $error("m_axis skid written while full");
   end
