@@ -747,50 +747,41 @@ Partition budgets, version 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Version 1 assumes the floorplan of this specification, in which a spine register beside the pin
-launches every partition input but ``ft_in`` and captures every output. The derivation is kept
-with the constraints (*Port budgets of arp_beam, version 1*). Figures count from the mean clock
-arrival at the partition's registers, at the slow corner.
+launches every partition input but ``ft_in`` and captures every output. Such a neighbour leaves
+200 ps outside the partition for its clock to output or setup, the wire to the pin, 30 ps of
+skew between the two levels' port registers and a margin for the top's port buffers. ``ft_in``
+gets 776 ps, which leaves about 400 ps inside the partition after the beamformer's 650 ps and
+about 126 ps for the spine's input buffer and its wire. In scan shift the scan ports get 40% of
+the 10 ns period. Every input, the clock included, is driven by ``BUFx2``, and every output
+drives 3 fF. ``ft_enable`` is not held by case analysis, because the timer would then leave the
+512 feedthrough registers untimed. The SRAMs have a typical view only, so their delays take a
+10% derate against 5% for other cells and nets. The derivation and every figure are kept with
+the constraints in *Port budgets of arp_beam*, section Version 1.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+Rebudget and version 2
+~~~~~~~~~~~~~~~~~~~~~~
 
-   * - ports
-     - input delay, max and min
-     - output delay, max and min
-   * - ``smp_*``, ``mom_credit``, ``rst_n``, ``ft_enable``
-     - 200 ps, 20 ps
-     -
-   * - ``smp_credit``, ``mom_*``, ``ft_out``
-     -
-     - 200 ps, -10 ps
-   * - ``ft_in``
-     - 776 ps, 10 ps
-     -
-   * - ``scan_in``, ``scan_out`` in functional mode
-     - 200 ps, 20 ps
-     - 200 ps, -10 ps
-   * - ``scan_in``, ``scan_out`` in scan shift
-     - 4,000 ps
-     - 4,000 ps
+After the first assembly, flat timing with extracted parasitics across both levels is read at
+every pin of every instance, as the arrival time at an input or the required time at an output,
+relative to the mean clock arrival at that instance's own registers. The latest of the eight
+instances at SS gives the delay that a maximum figure must cover, and the earliest arrival or
+the latest hold requirement at SS and FF gives the minimum figure. Where version 1 falls short,
+version 2 adds about 10 ps to a maximum and about 5 ps to a minimum, rounded to 5 ps. Where
+version 1 already covers the flat timing, its figure is kept. The partition then closes again
+against version 2.
 
-The 200 ps of a registered neighbour hold the spine register's clock to output or setup, the
-wire to the pin, 30 ps of skew between the two levels' port registers and a margin for the
-top's port buffers. The ``ft_in`` figure leaves about 400 ps inside the partition after the
-beamformer's 650 ps and about 126 ps for the spine's input buffer and its wire. ``ft_enable`` is
-not held by case analysis, because the timer would then leave the 512 feedthrough registers
-untimed. Every input, the clock included, is driven by ``BUFx2``, and every output drives 3 fF.
-The SRAMs have a typical view only, so their delays take a 10% derate against 5% for other cells
-and nets.
+The first flat timing showed that the spine's broadcast registers and wires deliver several
+inputs far later than version 1 assumed. Version 2 therefore raises the maximum input delay of
+``smp_data`` to 550 ps, ``rst_n`` to 530 ps, ``mom_credit`` to 430 ps, ``smp_user`` to 340 ps,
+``smp_last`` to 290 ps and ``smp_valid`` to 265 ps, ``ft_in`` to 800 ps, and the functional
+scan ports to 750 ps in and 660 ps out. Minimum output delays of ``mom_data``, ``mom_user``,
+``mom_last`` and ``ft_out`` move to between -40 and -55 ps. The evidence for each port is in
+*Port budgets of arp_beam*, section Version 2.
 
-Rebudget
-~~~~~~~~
-
-After the first assembly, flat timing with extracted parasitics across both levels gives, for
-every partition port, the delay outside the partition in each of the eight instances. The worst
-of the eight sets the port's version 2 budget, and the partition closes again against it. Both
-versions are kept. In the final flat run, no boundary path in any instance may be more than
-50 ps worse than at partition level.
+Both versions are kept in constraints/. The layout, the timing views and the sign-off
+configuration read version 2, and version 1 is read when the Tcl variable ``port_budgets`` is 1.
+In the final flat run no boundary path in any instance may be more than 50 ps worse than at
+partition level.
 
 
 Verification
