@@ -127,8 +127,9 @@ specifies in full:
 Open items
 ----------
 
-The RTL passes its bench runs, and both levels have been synthesized, but no routed layout or
-sign-off result is recorded yet. The views therefore do not exist, and the partition's version
-2 budgets, the measured insertion delay and the IR drop are not known. No abstract or timing
-model of ``arp_top`` as a whole is built, so a chip floorplan would take its outline and pins
-from the top's DEF.
+Both levels have been routed to GDS, and the partition's timing views exist, but the final flat
+run against the partition's version 2 budgets is not recorded, and the 50 ps boundary target was
+missed by 1,227 paths with version 1 (*Primrose-ARP specification*, section Status). The IR drop
+of both levels and the insertion delay across both levels are not recorded yet. No abstract or
+timing model of ``arp_top`` as a whole is built, so a chip floorplan would take its outline and
+pins from the top's DEF.

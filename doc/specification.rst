@@ -860,9 +860,21 @@ Status
 
 The RTL of both levels, the reference model with its cases, the schedule generator with its
 three packages, the testbenches, the constraints of both levels and the layout scripts exist.
-The bench runs pass on the RTL (section Verification). Synthesis of both levels and the
-partition's floorplan stage were run for this document (sections Sizes and Floorplan), and the
-partition is 36% larger than the plan's estimate. No placement, clock tree, routing, IR or
-sign-off result is recorded yet, so the track counts, insertion delay, skew and margins of the
-floorplan, clocking and power sections are planned figures or estimates, and the partition's
-version 2 budgets do not exist.
+The bench runs pass on the RTL (section Verification).
+
+.. table:: Layout runs in the table of runs (*Runs*)
+
+   ==========================  ========  ==========  ============  ===========
+   run                         commit    setup (SS)  hold (FF)     DRC
+   ==========================  ========  ==========  ============  ===========
+   partition final             2652087   +40.7 ps    +8.2 ps       0
+   top final                   6f1d806   +46.5 ps    +12.9 ps      0
+   flat timing, budgets v1     6f1d806   +38.1 ps    +1.6 ps
+   partition sign-off          2b0f10c   +53.9 ps    +8.2 ps       0
+   ==========================  ========  ==========  ============  ===========
+
+In the flat run with budgets version 1, 1,227 boundary paths were more than 50 ps worse than at
+partition level, so that target is not met yet. The version 2 budgets exist, but the partition's
+closure against them and the final flat run are not recorded. Neither is the IR drop of either
+level, nor the skew and insertion delay across both levels, so those figures in the sections
+Clocking and Power remain planned.
