@@ -91,7 +91,7 @@ rows N1 to N3 from the second.
        west pair, about 30 control) against 795 to 835 free tracks with stock straps and the
        router's derate
      - medium
-     - The SRAM column is centred with 13.5 um bands, the M6 straps over the SRAMs are at
+     - The SRAM column is centred with bands of at least 13 um, the M6 straps over the SRAMs are at
        least 12 um apart with M5 carrying their supply, and the west pair's state nets route
        through the bands
      - the partition's floorplan check of the nets that cross the SRAM column, and the

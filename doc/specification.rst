@@ -634,9 +634,9 @@ at TT and 172 ps at FF, 41.2 ps of skew, 30.1 ps of skew at its port registers a
 clock slew (run record *Partition placement, clock tree and routing*). The plan estimated 450 to
 500 ps from the top's ``clk`` pin to a register.
 
-The skew limit of 100 ps holds across both levels. The partition's tree takes up to 40 ps of
-it, and the top's tree, from the taps to the partitions' pins and to the top's own registers,
-the rest. The project's flat script measures the total.
+The skew limit of 100 ps holds across both levels. Each level's tree is built for 40 ps, and
+the routed partition measured 41.2 ps, which leaves the top about 59 ps between its taps and
+against its own registers. The project's flat script measures the total.
 
 Port budgets count from the mean clock arrival at the registers. The insertion delay therefore
 cancels from every budget as long as the port registers sit within the clock check's window of
