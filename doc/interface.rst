@@ -337,7 +337,7 @@ register group rise after edge 24, and ``s_axis_tready`` rises after edge 25. A 
 the first cycle after ``rst_n`` rises is held off until then, and is then accepted and kept.
 These counts follow from the two synchronizer stages, the 16-cycle stretch and the six reset
 pipeline stages. The top's smoke testbench, which counts the cycle in which ``rst_n`` changes
-as cycle 1, sees ``s_axis_tready`` low in cycle 11 and high again in cycle 26 (commit ba4b184).
+as cycle 1, sees ``s_axis_tready`` low in cycle 11 and high again in cycle 26 on commit ba4b184.
 
 After reset each partition takes 256 cycles to zero its state words and admits no gate-pulse
 until then. Its FIFO takes up to four beats meanwhile, so ``s_axis`` accepts up to four beats

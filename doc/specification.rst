@@ -837,7 +837,7 @@ run                covers
 ``overrun_reset``  a reset while a beam is in overrun
 =================  ====================================================================
 
-All thirteen runs passed with seed 1 on the RTL and testbench of commit 396492d, compiled by
+All thirteen runs passed with seed 1 on the RTL and testbench of commit ba4b184, compiled by
 the simulator for this document. The ``workload`` run printed ``FIGURE gate_pulse_cycles 64``, which meets the
 goal of 64. A smoke testbench of the top checks the reset counts of *Primrose-ARP interface*,
 section Reset, the credits and the feedthrough latency.
