@@ -242,7 +242,7 @@ its dataflow graph, so the model and the hardware cannot differ in order.
 The inputs are fp24 values, already masked by the dwell flags. They are the 21 state floats, the
 sample x (converted with SHIFT 0), the steering vector s (converted with SHIFT 15), lambda and
 delta.
-Each complex helper below is a fixed sequence of real operations, and a complex tree sums each
+Each complex function below is a fixed sequence of real operations, and a complex tree sums each
 component separately.
 
 ::
