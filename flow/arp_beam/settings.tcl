@@ -23,12 +23,13 @@ set spine_pin_step 3
 # grid
 set rail_pitch 0.54
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 12.0
 set m6_offset 6.0
 set m6_strap_keepout 0.4
+set m6_outer_spacing 4.0
 
 # placement
 set place_density 0.62
