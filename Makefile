@@ -282,3 +282,17 @@ ci-early: $(BEAM_BUILD)/6_place.odb ci-top-early
 .PHONY: ci ci-model ci-units ci-function ci-early
 
 include scripts/checks/checks.mk
+
+# sign-off of both levels from whatever is built, after rebuilding every stage whose inputs changed;
+# a level that fails does not stop the other or the project's own checks, and the target fails at the end
+SIGNOFF_CORES ?= 6
+
+signoff: final-beam gds-beam views-beam final-top gds-top
+	@status=0; \
+	signoff run signoff/arp_beam.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/arp_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) flat-top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+.PHONY: signoff

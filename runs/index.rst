@@ -1,0 +1,108 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV for
+setup and at FF for hold, in ps. Area is the standard-cell area without fill. The commit is the
+one whose committed files the run was made from. Records of the runs follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - 0d4460c
+     - arp_beam
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 36,645 cells
+     - :doc:`01-first-synthesis`
+   * - first placement
+     - 2652087
+     - arp_beam
+     - placement
+     - 0.0
+     - 0
+     - -3.1
+     - 0.094 (placer)
+     - n/a
+     - 58% utilization
+     - :doc:`02-partition-closure`
+   * - partition final
+     - 2652087
+     - arp_beam
+     - GDS, views
+     - +40.7
+     - 0
+     - +8.2
+     - 1,165 edges (global), 0 after detailed route
+     - 0
+     - 12,555
+     - :doc:`02-partition-closure`
+   * - bench in sign-off build
+     - 46bdc84
+     - both
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 of 11 runs failed
+     - :doc:`03-bench-random-streams`
+   * - top final
+     - 6f1d806
+     - arp_top
+     - GDS
+     - +46.5
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 14,304 cells
+     - :doc:`04-top-assembly`
+   * - flat, budgets v1
+     - 6f1d806
+     - both
+     - flat timing
+     - +38.1
+     - 0
+     - +1.6
+     - n/a
+     - n/a
+     - 1,227 boundary paths worse by over 50 ps
+     - :doc:`05-flat-timing-rebudget`
+   * - partition sign-off
+     - 2b0f10c
+     - arp_beam
+     - whole sign-off
+     - +53.9
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - see record
+     - :doc:`06-partition-signoff`
+
+.. toctree::
+   :hidden:
+
+   01-first-synthesis
+   02-partition-closure
+   03-bench-random-streams
+   04-top-assembly
+   05-flat-timing-rebudget
+   06-partition-signoff
