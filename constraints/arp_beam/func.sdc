@@ -11,10 +11,6 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-source [file join [file dirname [info script]] ports.sdc]
+set scan_shift 0
 
-# scan ports carry no function in this mode and keep the spine budget
-set_input_delay {*}$outside -max 200 $scan_in
-set_input_delay {*}$outside -min 20 $scan_in
-set_output_delay {*}$outside -max 200 $scan_out
-set_output_delay {*}$outside -min -10 $scan_out
+source [file join [file dirname [info script]] ports.sdc]

@@ -37,19 +37,11 @@ if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
 }
 set_load 3 [concat $samples_out $moments_out $feedthrough_out $scan_out]
 
-# budgets v1, from the mean clock arrival at the registers
+# budgets from the mean clock arrival at the registers: version 2, or the one that
+# port_budgets names
 if {[info commands at_mean_arrival] eq ""} {
   source $::env(SIGNOFF_HOME)/sdc.tcl
 }
 set outside [at_mean_arrival clk]
-
-# a spine register beside the pin; ft_enable is a tie at the top and is timed like the
-# others, since a clock gate held enabled by case analysis passes no edge in the timer
-set_input_delay {*}$outside -max 200 [concat $samples_in $moments_in $control_in]
-set_input_delay {*}$outside -min 20 [concat $samples_in $moments_in $control_in]
-set_output_delay {*}$outside -max 200 [concat $samples_out $moments_out $feedthrough_out]
-set_output_delay {*}$outside -min -10 [concat $samples_out $moments_out $feedthrough_out]
-
-# the beamformer's bus, after the outside delay and the spine's input buffer
-set_input_delay {*}$outside -max 776 $feedthrough_in
-set_input_delay {*}$outside -min 10 $feedthrough_in
+set budget_version [expr {[info exists ::port_budgets] ? $::port_budgets : 2}]
+source [file join [file dirname [info script]] budgets_v$budget_version.sdc]
