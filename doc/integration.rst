@@ -127,9 +127,9 @@ specifies in full:
 Open items
 ----------
 
-Both levels have been routed to GDS, and the partition's timing views exist, but the final flat
-run against the partition's version 2 budgets is not recorded, and the 50 ps boundary target was
-missed by 1,227 paths with version 1 (*Primrose-ARP specification*, section Status). The IR drop
-of both levels and the insertion delay across both levels are not recorded yet. No abstract or
-timing model of ``arp_top`` as a whole is built, so a chip floorplan would take its outline and
-pins from the top's DEF.
+Both levels have been routed to GDS, and the partition's timing views exist. With the
+partition's version 2 budgets the flat run meets the 50 ps boundary target, but its hold slack
+at FF reaches -3.3 ps (*Primrose-ARP specification*, section Status). The IR drop of the top and
+the insertion delay across both levels are not recorded yet. No abstract or timing model of
+``arp_top`` as a whole is built, so a chip floorplan would take its outline and pins from the
+top's DEF.

@@ -684,9 +684,13 @@ The cycle counts at the ports are given in *Primrose-ARP interface*, section Res
 Power
 -----
 
-The partition has M1 and M2 rails under the cell rows, M5 straps 0.12 um wide every 5.4 um, and
-M6 straps 0.288 um wide that alternate between VDD and VSS every 12 um. Its supply pins are the
-M6 straps. The SRAMs' supply pins on M4 are reached by the M5 straps.
+The partition has M1 and M2 rails under the cell rows, M5 straps 0.12 um wide every 2.7 um, and
+M6 straps 0.288 um wide that alternate between VDD and VSS. Over the SRAM column the M6 straps
+stand 12 um apart, to leave tracks for the feedthrough, and everywhere else (bands, feedthrough
+strip and datapath) 4 um apart. Its supply pins are the M6 straps. The SRAMs' supply pins on M4
+are reached by the M5 straps. With this grid the estimated static drop of the partition at the
+sign-off workload is 0.6% on VDD and 0.4% on VSS (commit 47b734a), against about 1.8% with M5
+straps every 5.4 um and M6 straps 12 um apart everywhere.
 
 The top has rails and straps in the spine and strips, and a mesh on M8 and M9 over the die with
 straps 1.6 um wide every 10.8 um. Because M6 and M8 are both horizontal, a regular M8 mesh
@@ -874,7 +878,10 @@ The bench runs pass on the RTL (section Verification).
    ==========================  ========  ==========  ============  ===========
 
 In the flat run with budgets version 1, 1,227 boundary paths were more than 50 ps worse than at
-partition level, so that target is not met yet. The version 2 budgets exist, but the partition's
-closure against them and the final flat run are not recorded. Neither is the IR drop of either
-level, nor the skew and insertion delay across both levels, so those figures in the sections
-Clocking and Power remain planned.
+partition level. With the version 2 budgets and the partition closed again against them (commit
+b82c09b), no boundary path is more than 50 ps worse in either mode at SS or FF, flat setup slack
+in functional mode is +47.1 to +51.7 ps at SS, flat hold slack is -3.3 to +8.0 ps at FF, and
+the partition's sign-off stays met at +18.5 ps setup and +7.5 ps hold. The negative flat hold
+slack is a miss that is still open. The IR drop of the top and the skew and insertion delay
+across both levels are not recorded, so those figures in the sections Clocking and Power remain
+planned.
