@@ -267,7 +267,7 @@ ci-units:
 		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CI_CORES) -f tests/units/$$unit.f \
 			--top-module $${unit}_tb -Mdir build/units/ci_$$unit -o $${unit}_tb > build/units/ci_$$unit.log 2>&1 \
 			|| { tail -20 build/units/ci_$$unit.log; exit 1; }; \
-		build/units/ci_$$unit/$${unit}_tb | tail -1; \
+		build/units/ci_$$unit/$${unit}_tb | grep "passed, "; \
 		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
