@@ -148,6 +148,13 @@ if {$compared == 0} {
     error "flat timing: no boundary path was compared"
 }
 
+# clock arrivals at every register and memory clock pin, for the skew check across both levels
+if {$level eq "top" && $mode eq "func"} {
+    set clock_arrivals_file $out/clock_arrivals_${mode}_$corner.txt
+    set clock_arrivals_scene $corner
+    source scripts/checks/clock_arrivals.tcl
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "flat timing %s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, skew %.1f ps, %d of %d boundary slacks over %.0f ps worse" \
