@@ -127,9 +127,10 @@ specifies in full:
 Open items
 ----------
 
-Both levels have been routed to GDS, and the partition's timing views exist. With the
-partition's version 2 budgets the flat run meets the 50 ps boundary target, but its hold slack
-at FF reaches -3.3 ps (*Primrose-ARP specification*, section Status). The IR drop of the top and
-the insertion delay across both levels are not recorded yet. No abstract or timing model of
-``arp_top`` as a whole is built, so a chip floorplan would take its outline and pins from the
-top's DEF.
+Both levels have been routed to GDS and run through the whole sign-off command, and the
+partition's timing views exist. With the partition's version 2 budgets the flat run meets the
+50 ps boundary target and holds +3.1 ps of hold slack at FF. The open sign-off items are listed,
+with their figures, in the sign-off's pending list (``signoff/pending``). The partition's power
+and IR figures are estimates, because the SRAMs are taken at 2 mW each and their timing views
+are typical only. No abstract or timing model of ``arp_top`` as a whole is built, so a chip
+floorplan would take its outline and pins from the top's DEF.

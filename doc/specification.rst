@@ -862,26 +862,16 @@ scan targets of the placed design.
 Status
 ------
 
-The RTL of both levels, the reference model with its cases, the schedule generator with its
-three packages, the testbenches, the constraints of both levels and the layout scripts exist.
-The bench runs pass on the RTL (section Verification).
+The RTL is frozen at commit 1fb3acc. Later changes touch constraints, layout scripts, tests and
+documents only, and a change of the RTL from here on is an ECO with its own sign-off
+configuration.
 
-.. table:: Layout runs in the table of runs (*Runs*)
-
-   ==========================  ========  ==========  ============  ===========
-   run                         commit    setup (SS)  hold (FF)     DRC
-   ==========================  ========  ==========  ============  ===========
-   partition final             2652087   +40.7 ps    +8.2 ps       0
-   top final                   6f1d806   +46.5 ps    +12.9 ps      0
-   flat timing, budgets v1     6f1d806   +38.1 ps    +1.6 ps
-   partition sign-off          2b0f10c   +53.9 ps    +8.2 ps       0
-   ==========================  ========  ==========  ============  ===========
-
-In the flat run with budgets version 1, 1,227 boundary paths were more than 50 ps worse than at
-partition level. With the version 2 budgets and the partition closed again against them (commit
-b82c09b), no boundary path is more than 50 ps worse in either mode at SS or FF, flat setup slack
-in functional mode is +47.1 to +51.7 ps at SS, flat hold slack is -3.3 to +8.0 ps at FF, and
-the partition's sign-off stays met at +18.5 ps setup and +7.5 ps hold. The negative flat hold
-slack is a miss that is still open. The IR drop of the top and the skew and insertion delay
-across both levels are not recorded, so those figures in the sections Clocking and Power remain
-planned.
+Both levels were built from this RTL to GDS at full size and run through the whole sign-off
+command in both modes (runs ``beam_final`` and ``top_final`` in *Runs*, on the layout of
+commit 0d8ff61's files with the partition's budgets version 2). The partition passed every
+check but the record of its figures, with +3.2 ps setup slack at SS, +6.9 ps hold slack at FF,
+0.52% static drop on VDD and 0.35% on VSS, and 39.5 mW at the workload. Flat timing across both
+levels met setup (+40.3 ps at SS) and hold (+3.1 ps at FF) in functional mode, with no boundary
+path more than 50 ps worse than at partition level and 67.7 ps of skew over both levels. The
+items still open are listed in the sign-off's pending list and in *Primrose-ARP integration
+notes*.

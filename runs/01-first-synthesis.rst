@@ -4,15 +4,15 @@ First synthesis and the multiplier count
 The partition was synthesized at full size from commit 0d4460c's flow with the full RTL, with
 ``MULTIPLIERS`` at its planned value of 4, on the SS libraries with RVT and LVT cells.
 
-============================  ==========  ===========
-figure                        planned     measured
-============================  ==========  ===========
-cells of ``arp_beam``         27,000      36,645
-flip-flops                    about 6,000 8,290
-SRAMs                         4           4
-RVT / LVT / SLVT share        at most 25% 89.2% / 10.8% / 0%
-cells of the top's own logic  12,000      14,304
-============================  ==========  ===========
+============================  ============  ==============================
+figure                        planned       measured
+============================  ============  ==============================
+cells of ``arp_beam``         27,000        36,645
+flip-flops                    about 6,000   8,290
+SRAMs                         4             4
+RVT / LVT / SLVT share        SLVT <= 25%   89.2% / 10.8% / 0%
+cells of the top's own logic  12,000        14,304
+============================  ============  ==============================
 
 The engine alone (sequencer, register file, multiply-accumulate and reciprocal square root)
 synthesized to 26,612 cells at 4 multipliers, 31,255 at 5 and 36,626 at 6, in scratch runs of

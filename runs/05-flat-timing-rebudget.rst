@@ -27,16 +27,16 @@ at SS, with about 10 ps of margin, and the hold requirements at the outputs from
 at FF. The constraints keep both versions, and *Port budgets of arp_beam* gives each figure
 with its evidence.
 
-=========================================  ===========  ===========
-figure                                     v1           v2
-=========================================  ===========  ===========
-partition sign-off setup (SS)              +53.9        +18.5
-partition sign-off hold (FF)               +8.2         +7.5
-top sign-off setup (SS)                    +46.5        +69.7
-flat func setup, SS                        +47.1        +51.7
-flat func hold, FF                         -3.3         +8.0
-largest boundary gap (flat less partition)  336         30
-=========================================  ===========  ===========
+===========================================  ===========  ===========
+figure                                       v1           v2
+===========================================  ===========  ===========
+partition sign-off setup (SS)                +53.9        +18.5
+partition sign-off hold (FF)                 +8.2         +7.5
+top sign-off setup (SS)                      +46.5        +69.7
+flat func setup, SS                          +47.1        +51.7
+flat func hold, FF                           -3.3         +8.0
+largest boundary gap (flat less partition)   336          30
+===========================================  ===========  ===========
 
 The partition's setup margin falls because ``ft_in``, its critical input, now arrives 24 ps
 later. Open: two top builds against nearly the same partition moved the ``smp_data`` arrival

@@ -85,17 +85,50 @@ one whose committed files the run was made from. Records of the runs follow the 
      - n/a
      - 1,227 boundary paths worse by over 50 ps
      - :doc:`05-flat-timing-rebudget`
-   * - partition sign-off
+   * - partition sign-off, beam_full
      - 2b0f10c
      - arp_beam
-     - whole sign-off
+     - whole sign-off, 4 checks failed
      - +53.9
      - 0
      - +8.2
      - n/a
      - 0
-     - see record
+     - 6,830
      - :doc:`06-partition-signoff`
+   * - partition sign-off, beam_final
+     - 0d8ff61
+     - arp_beam
+     - whole sign-off, record open
+     - +3.2
+     - 0
+     - +6.9
+     - n/a
+     - 0
+     - 6,808
+     - :doc:`06-partition-signoff`
+   * - top sign-off, top_final
+     - 0d8ff61
+     - arp_top
+     - whole sign-off, DRC and mutants unfinished
+     - +51.5
+     - 0
+     - +10.9
+     - n/a
+     - 0
+     - 14,304 cells
+     - :doc:`07-top-signoff`
+   * - flat, budgets v2, final layout
+     - 0d8ff61
+     - both
+     - flat timing
+     - +40.3
+     - 0
+     - +3.1
+     - n/a
+     - n/a
+     - 0 boundary paths worse by over 50 ps
+     - :doc:`05-flat-timing-rebudget`
 
 .. toctree::
    :hidden:
@@ -106,3 +139,4 @@ one whose committed files the run was made from. Records of the runs follow the 
    04-top-assembly
    05-flat-timing-rebudget
    06-partition-signoff
+   07-top-signoff
