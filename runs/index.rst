@@ -4,6 +4,8 @@ Runs
 One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV for
 setup and at FF for hold, in ps. Area is the standard-cell area without fill. The commit is the
 one whose committed files the run was made from. Records of the runs follow the table.
+``signoff.csv`` holds the figures that the sign-off's record check compares; run
+``beam_record`` wrote the partition's row with ``--record`` on the layout of ``beam_final``.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ listed in [signoff/pending](signoff/pending) with their figures, and in the inte
 
 | level | run | result |
 |---|---|---|
-| `arp_beam` | `beam_final`, whole, both modes, all corners | 28 checks passed; `record` failed because `runs/signoff.csv` had no row yet |
+| `arp_beam` | `beam_final`, whole, both modes, all corners | 28 checks passed; `record` failed because `runs/signoff.csv` had no row yet. Run `beam_record` (placement, size, bench, slack, routing, power and IR on the same layout, all passed) then wrote the row with `--record`; no whole run has been made since |
 | `arp_top` | `top_final`, whole, both modes, all corners | 24 checks passed, including timing, gate-level simulation, power, IR, routing and LVS; `equiv` and `rtl` failed on `u_beam0`'s scan inputs, which the top's own chains now drive (the functional comparison holds them since, and `equiv` then passed in run `top_equiv`); DRC, mutants, `levels` and `record` had not finished when this state was landed |
 | both | `make flat-top` | setup and hold met in both modes, no boundary path more than 50 ps worse |
 | both | `make checks` | four-state reset check on RTL and netlist, scan shift through all 16 chain sets (the top's chains of 9,102 to 9,111 flops), SLVT 0%, skew 67.7 ps: all pass |
