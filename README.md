@@ -11,6 +11,9 @@ moments onto another, and carries the beamformer's 512-bit feedthrough bus.
 
 ![arp_beam, routed](doc/images/arp_beam.png)
 
+The routed partition above has its SRAM column (two facing pairs) west of the datapath; the
+assembled top with its eight partitions and the spine is in [doc/images/arp_top.png](doc/images/arp_top.png).
+
 The specification, the interface, the integration notes and the design review table are in
 [doc/](doc/index.rst). The runs that decided something are recorded in [runs/](runs/index.rst).
 
