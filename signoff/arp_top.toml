@@ -1,5 +1,7 @@
 include = ["signoff/arp_top.limits.toml", "signoff/arp_top.power.toml"]
 design = "designs/arp_top.json"
+# the top's DRC of the 219,350 um2 die runs past the default time-outs
+patience = 4
 
 [files]
 synth = "build/arp_top/synth.v"
