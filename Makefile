@@ -284,15 +284,26 @@ ci-early: $(BEAM_BUILD)/6_place.odb ci-top-early
 include scripts/checks/checks.mk
 
 # sign-off of both levels from whatever is built, after rebuilding every stage whose inputs changed;
+# the partition's run goes beside the top's build, since the top's levels check needs its verdict first;
 # a level that fails does not stop the other or the project's own checks, and the target fails at the end
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_STATUS := build/signoff/status
 
-signoff: final-beam gds-beam views-beam final-top gds-top
+signoff:
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/*
 	@status=0; \
-	signoff run signoff/arp_beam.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/arp_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -j2 signoff-beam signoff-top-build || status=1; \
+	signoff run signoff/arp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) flat-top || status=1; \
 	$(MAKE) checks || status=1; \
+	test -f $(SIGNOFF_STATUS)/arp_beam.pass || status=1; \
 	exit $$status
 
-.PHONY: signoff
+signoff-beam: final-beam gds-beam views-beam
+	signoff run signoff/arp_beam.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) && touch $(SIGNOFF_STATUS)/arp_beam.pass || true
+
+signoff-top-build: final-beam gds-beam views-beam
+	$(MAKE) final-top gds-top
+
+.PHONY: signoff signoff-beam signoff-top-build
