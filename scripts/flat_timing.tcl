@@ -10,7 +10,10 @@ proc finite {value} {
 }
 proc slack {pin side} {
     set value [get_property $pin slack_$side]
-    expr {[finite $value] ? $value : "INF"}
+    if {[finite $value]} {
+        return $value
+    }
+    return INF
 }
 
 # inputs
@@ -128,7 +131,7 @@ foreach instance $instances {
         }
         foreach side {max min} own $alone label {setup hold} {
             set flat [slack $pin $side]
-            if {$flat eq "INF" || $own eq "INF"} continue
+            if {![finite $flat] || ![finite $own]} continue
             incr compared
             if {$flat < $own - $margin} {
                 puts [format "  worse %s/%s %s: %.1f ps flat, %.1f ps alone" $instance $name $label $flat $own]
