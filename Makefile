@@ -223,28 +223,38 @@ $(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.odb scripts/def_to_gds.py
 gds-top: $(TOP_BUILD)/9_final.gds
 
 # flat timing across both levels, and each instance's boundary against the partition alone; it reads
-# both levels' final databases as they stand and never starts the partition's build
+# both levels' final databases as they stand and never starts the partition's build. The worst
+# paths, boundary summaries and skew go to FLAT_DIR
 FLAT_DIR := $(TOP_BUILD)/flat
 FLAT_LEFS := $(sort $(TOP_LEFS) $(BEAM_LEFS))
+flat_libs = $(sort $(call corner_libs,$1,$(TOP_VT)) $(call corner_libs,$1,$(BEAM_VT)))
+flat_session = FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$$libs" \
+	BEAM_NETLIST=$(BEAM_BUILD)/final.v BEAM_SPEF=$(FLAT_DIR)/arp_beam.spef \
+	TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
+	$(LAYOUT) -threads $(THREADS) -no_init -exit $1 > $2 2>&1
+flat_corner_libs = case $$corner in ss) libs="$(call flat_libs,SS)";; ff) libs="$(call flat_libs,FF)";; esac
+
 flat-top: $(TOP_BUILD)/9_final.odb
 	@test -f $(BEAM_BUILD)/9_final.odb || { echo "no $(BEAM_BUILD)/9_final.odb yet"; false; }
 	mkdir -p $(FLAT_DIR)
 	STAGE_IN=$(BEAM_BUILD)/9_final.odb SPEF=$(FLAT_DIR)/arp_beam.spef \
 		$(call layout,scripts/flat_extract.tcl,$(FLAT_DIR)/extract.log)
 	@status=0; for mode in func shift; do for corner in ss ff; do \
-		libs="$(sort $(TOP_SS_LIBS) $(BEAM_SS_LIBS))"; [ $$corner = ff ] && libs="$(sort $(TOP_FF_LIBS) $(BEAM_FF_LIBS))"; \
+		$(flat_corner_libs); \
 		for level in beam top; do \
-			FLAT_LEVEL=$$level FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(FLAT_DIR) FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$$libs" \
-				BEAM_NETLIST=$(BEAM_BUILD)/final.v BEAM_SPEF=$(FLAT_DIR)/arp_beam.spef \
-				TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
-				$(LAYOUT) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log 2>&1; \
+			FLAT_LEVEL=$$level FLAT_MODE=$$mode $(call flat_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$${level}_$${mode}_$${corner}.log); \
 			code=$$?; \
-			grep -q "^flat timing" $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log || { tail -20 $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log; exit 1; }; \
+			grep -q "^flat timing $$mode $$corner:" $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log || { tail -20 $(FLAT_DIR)/$${level}_$${mode}_$${corner}.log; exit 1; }; \
 		done; \
 		grep "^flat timing" $(FLAT_DIR)/top_$${mode}_$${corner}.log; \
 		grep "^  worse" $(FLAT_DIR)/top_$${mode}_$${corner}.log | head -5; \
 		[ $$code -eq 0 ] || status=1; \
-	done; done; exit $$status
+		unclocked=; [ $$mode = func ] && unclocked="$(addprefix --unclocked ,$(SKEW_UNCLOCKED))"; \
+		$(PYTHON) scripts/checks/clock_skew.py $(FLAT_DIR)/clock_arrivals_$${mode}_$${corner}.txt --limit $(SKEW_LIMIT) \
+			--scene $$corner $$unclocked > $(FLAT_DIR)/skew_$${mode}_$${corner}.txt || status=1; \
+		tail -1 $(FLAT_DIR)/skew_$${mode}_$${corner}.txt; \
+	done; done; \
+	exit $$status
 
 # what the early sign-off run reads at the top: the netlist, and the partition's stand-in abstract
 # where its views are not written, as in CI

@@ -1,7 +1,7 @@
 set level $::env(FLAT_LEVEL)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set out $::env(FLAT_DIR)
+set reports $::env(FLAT_DIR)
 set instances {u_beam0 u_beam1 u_beam2 u_beam3 u_beam4 u_beam5 u_beam6 u_beam7}
 set margin 50.0
 
@@ -16,40 +16,10 @@ proc slack {pin side} {
     return INF
 }
 
-# inputs
-set inputs [list $::env(BEAM_NETLIST) $::env(BEAM_SPEF)]
-if {$level eq "top"} {
-    lappend inputs $::env(TOP_NETLIST) $::env(TOP_SPEF) $out/beam_${mode}_$corner.txt
+if {$level eq "top" && ![file exists $reports/beam_${mode}_$corner.txt]} {
+    error "flat timing: $reports/beam_${mode}_$corner.txt is missing"
 }
-foreach file $inputs {
-    if {![file exists $file]} {
-        error "flat timing: $file is missing"
-    }
-}
-foreach lef $::env(FLAT_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(FLAT_LIBS) {
-    read_liberty $lib
-}
-
-# the partition alone under its own constraints, or the top with every instance of it
-set ::clock_tree_built 1
-read_verilog $::env(BEAM_NETLIST)
-if {$level eq "beam"} {
-    link_design arp_beam
-    read_spef $::env(BEAM_SPEF)
-    read_sdc constraints/arp_beam/$mode.sdc
-} else {
-    read_verilog $::env(TOP_NETLIST)
-    link_design -hier arp_top
-    read_spef $::env(TOP_SPEF)
-    foreach instance $instances {
-        read_spef -path $instance $::env(BEAM_SPEF)
-    }
-    read_sdc constraints/arp_top/$mode.sdc
-}
-set_propagated_clock [all_clocks]
+source scripts/flat_load.tcl
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -61,14 +31,14 @@ report_checks -path_delay min -digits 1 -fields {fanout cap slew}
 
 # boundary slack at the partition's own ports
 if {$level eq "beam"} {
-    set table [open $out/beam_${mode}_$corner.txt w]
+    set table [open $reports/beam_${mode}_$corner.txt w]
     foreach port [get_ports *] {
         set name [get_name $port]
         if {$name eq "clk"} continue
         puts $table "$name [slack $port max] [slack $port min]"
     }
     close $table
-    puts "flat timing: boundary slack of [llength [get_ports *]] ports of arp_beam written"
+    puts "flat timing $mode $corner: boundary slack of [llength [get_ports *]] ports of arp_beam written"
     exit 0
 }
 
@@ -113,17 +83,23 @@ puts [format "flat timing: %d cells, SLVT %.1f%% (at most 25), LVT %.1f%%" $cell
 
 # every instance's boundary against the partition alone
 set reference [dict create]
-set table [open $out/beam_${mode}_$corner.txt]
+set table [open $reports/beam_${mode}_$corner.txt]
 while {[gets $table line] >= 0} {
     lassign $line name setup hold
     dict set reference $name [list $setup $hold]
 }
 close $table
+set summary [open $reports/boundary_${mode}_$corner.txt w]
+puts $summary "instance compared worse difference pin worst_setup worst_hold"
 set worse 0
 set compared 0
 foreach instance $instances {
     set worst_setup INF
     set worst_hold INF
+    set own_compared 0
+    set own_worse 0
+    set difference ""
+    set difference_pin ""
     dict for {name alone} $reference {
         set pin [get_pins -quiet $instance/$name]
         if {$pin eq ""} {
@@ -132,10 +108,14 @@ foreach instance $instances {
         foreach side {max min} own $alone label {setup hold} {
             set flat [slack $pin $side]
             if {![finite $flat] || ![finite $own]} continue
-            incr compared
+            incr own_compared
             if {$flat < $own - $margin} {
                 puts [format "  worse %s/%s %s: %.1f ps flat, %.1f ps alone" $instance $name $label $flat $own]
-                incr worse
+                incr own_worse
+            }
+            if {$difference eq "" || $own - $flat > $difference} {
+                set difference [expr {$own - $flat}]
+                set difference_pin "$name:$label"
             }
             if {$label eq "setup" && ($worst_setup eq "INF" || $flat < $worst_setup)} {
                 set worst_setup $flat
@@ -145,22 +125,53 @@ foreach instance $instances {
             }
         }
     }
+    if {$own_compared == 0} {
+        error "flat timing: no boundary path of $instance was compared"
+    }
+    incr compared $own_compared
+    incr worse $own_worse
+    puts $summary [format "%s %d %d %.1f %s %.1f %.1f" $instance $own_compared $own_worse $difference $difference_pin \
+        $worst_setup $worst_hold]
     puts "flat timing: $instance boundary worst setup $worst_setup ps, hold $worst_hold ps"
 }
-if {$compared == 0} {
-    error "flat timing: no boundary path was compared"
-}
+close $summary
 
 # clock arrivals at every register and memory clock pin, for the skew check across both levels
-if {$level eq "top" && $mode eq "func"} {
-    set clock_arrivals_file $out/clock_arrivals_${mode}_$corner.txt
-    set clock_arrivals_scene $corner
-    source scripts/checks/clock_arrivals.tcl
-}
+set clock_arrivals_file $reports/clock_arrivals_${mode}_$corner.txt
+set clock_arrivals_scene $corner
+source scripts/checks/clock_arrivals.tcl
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
+set tns [sta::total_negative_slack_cmd max]
+
+# worst paths over both levels, as tables of ends and in full
+set table [open $reports/paths_${mode}_$corner.txt w]
+puts $table "check rank slack startpoint endpoint"
+set full $reports/paths_${mode}_$corner.rpt
+close [open $full w]
+foreach side {max min} check {setup hold} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay $side -group_path_count 10 -sort_by_slack] {
+        lappend ends [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+            [get_property $end endpoint]]
+    }
+    set ends [lrange [lsort -real -index 0 $ends] 0 9]
+    if {[llength $ends] == 0} {
+        error "flat timing: no $check path found"
+    }
+    set rank 0
+    foreach entry $ends {
+        lassign $entry value start pin
+        puts $table [format "%s %d %.1f %s %s" $check [incr rank] $value $start [get_full_name $pin]]
+        if {$rank <= 3} {
+            report_checks -path_delay $side -to $pin -digits 1 -fields {fanout cap slew} >> $full
+        }
+    }
+}
+close $table
+
 puts [format "flat timing %s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, skew %.1f ps, %d of %d boundary slacks over %.0f ps worse" \
-    $mode $corner [sta::time_sta_ui $setup] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    $mode $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] \
     [sta::time_sta_ui $hold] $spread $worse $compared $margin]
 exit [expr {$worse > 0 || $setup < 0 || $hold < 0 || $spread > 100}]
