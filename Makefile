@@ -224,7 +224,7 @@ gds-top: $(TOP_BUILD)/9_final.gds
 
 # flat timing across both levels, and each instance's boundary against the partition alone; it reads
 # both levels' final databases as they stand and never starts the partition's build. The worst
-# paths, boundary summaries and skew go to FLAT_DIR
+# paths, boundary summaries, skew and clock insertion go to FLAT_DIR
 FLAT_DIR := $(TOP_BUILD)/flat
 FLAT_LEFS := $(sort $(TOP_LEFS) $(BEAM_LEFS))
 flat_libs = $(sort $(call corner_libs,$1,$(TOP_VT)) $(call corner_libs,$1,$(BEAM_VT)))
@@ -232,7 +232,8 @@ flat_session = FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_LEFS="$(FLAT_LEFS)
 	BEAM_NETLIST=$(BEAM_BUILD)/final.v BEAM_SPEF=$(FLAT_DIR)/arp_beam.spef \
 	TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
 	$(LAYOUT) -threads $(THREADS) -no_init -exit $1 > $2 2>&1
-flat_corner_libs = case $$corner in ss) libs="$(call flat_libs,SS)";; ff) libs="$(call flat_libs,FF)";; esac
+flat_corner_libs = case $$corner in ss) libs="$(call flat_libs,SS)";; tt) libs="$(call flat_libs,TT)";; \
+	ff) libs="$(call flat_libs,FF)";; esac
 
 flat-top: $(TOP_BUILD)/9_final.odb
 	@test -f $(BEAM_BUILD)/9_final.odb || { echo "no $(BEAM_BUILD)/9_final.odb yet"; false; }
@@ -254,6 +255,12 @@ flat-top: $(TOP_BUILD)/9_final.odb
 			--scene $$corner $$unclocked > $(FLAT_DIR)/skew_$${mode}_$${corner}.txt || status=1; \
 		tail -1 $(FLAT_DIR)/skew_$${mode}_$${corner}.txt; \
 	done; done; \
+	for corner in ss tt ff; do \
+		$(flat_corner_libs); \
+		$(call flat_session,scripts/flat_clock.tcl,$(FLAT_DIR)/clock_$${corner}.log) \
+			|| { tail -20 $(FLAT_DIR)/clock_$${corner}.log; exit 1; }; \
+		grep "^clock insertion: $$corner all" $(FLAT_DIR)/clock_$${corner}.log; \
+	done; \
 	exit $$status
 
 # what the early sign-off run reads at the top: the netlist, and the partition's stand-in abstract
