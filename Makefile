@@ -224,7 +224,8 @@ gds-top: $(TOP_BUILD)/9_final.gds
 
 # flat timing across both levels, and each instance's boundary against the partition alone; it reads
 # both levels' final databases as they stand and never starts the partition's build. The worst
-# paths, boundary summaries, skew and clock insertion go to FLAT_DIR
+# paths, boundary summaries, skew and clock insertion go to FLAT_DIR, and runs/flat-timing.rst is
+# written from them
 FLAT_DIR := $(TOP_BUILD)/flat
 FLAT_LEFS := $(sort $(TOP_LEFS) $(BEAM_LEFS))
 flat_libs = $(sort $(call corner_libs,$1,$(TOP_VT)) $(call corner_libs,$1,$(BEAM_VT)))
@@ -238,6 +239,7 @@ flat_corner_libs = case $$corner in ss) libs="$(call flat_libs,SS)";; tt) libs="
 flat-top: $(TOP_BUILD)/9_final.odb
 	@test -f $(BEAM_BUILD)/9_final.odb || { echo "no $(BEAM_BUILD)/9_final.odb yet"; false; }
 	mkdir -p $(FLAT_DIR)
+	@echo "commit $$(git rev-parse HEAD) $$(git diff --quiet HEAD && echo clean || echo dirty)" | tee $(FLAT_DIR)/commit.txt
 	STAGE_IN=$(BEAM_BUILD)/9_final.odb SPEF=$(FLAT_DIR)/arp_beam.spef \
 		$(call layout,scripts/flat_extract.tcl,$(FLAT_DIR)/extract.log)
 	@status=0; for mode in func shift; do for corner in ss ff; do \
@@ -261,6 +263,7 @@ flat-top: $(TOP_BUILD)/9_final.odb
 			|| { tail -20 $(FLAT_DIR)/clock_$${corner}.log; exit 1; }; \
 		grep "^clock insertion: $$corner all" $(FLAT_DIR)/clock_$${corner}.log; \
 	done; \
+	$(PYTHON) scripts/flat_excerpt.py $(FLAT_DIR) runs/flat-timing.rst || status=1; \
 	exit $$status
 
 # what the early sign-off run reads at the top: the netlist, and the partition's stand-in abstract
