@@ -64,9 +64,14 @@ def read_summary(folder, mode, corner):
     if len(found) != 1:
         raise ReportError(f"{path}: {len(found)} summary lines of the top session, one expected")
     values = found[0].groups()
+    pins = [re.fullmatch(r"clock arrivals: (\d+) register clock pins, (\d+) more memory clock pins", line)
+            for line in lines if line.startswith("clock arrivals: ")]
+    pins = [match for match in pins if match]
+    if len(pins) != 1:
+        raise ReportError(f"{path}: no count of the clock pins whose arrivals were written")
     return {"setup": float(values[0]), "tns": float(values[1]), "hold": float(values[2]),
             "skew": float(values[3]), "worse": int(values[4]), "compared": int(values[5]),
-            "margin": float(values[6])}
+            "margin": float(values[6]), "registers": int(pins[0].group(1)), "memories": int(pins[0].group(2))}
 
 
 def read_paths(folder, mode, corner):
@@ -230,8 +235,15 @@ def excerpt(folder):
                           "worst setup", "worst hold"], rows)
 
     out += heading("Clock skew", "-")
-    out += ["Skew over every register and memory clock pin of both levels, from the skew check's",
-            "reports of each session's clock arrivals.", ""]
+    registers = sorted({summary["registers"] for summary in summaries.values()})
+    memories = sorted({summary["memories"] for summary in summaries.values()})
+    out += ["Skew over the clock pins of both levels, from the skew check's reports of each session's",
+            "clock arrivals. The sessions wrote arrivals for "
+            f"{' or '.join(f'{count:,}' for count in registers)} register clock pins and",
+            f"{' or '.join(f'{count:,}' for count in memories)} SRAM clock pins"
+            + (", so the SRAMs are not in these figures." if memories == [0] else "."),
+            "In functional mode the feedthrough flops of ``u_beam1`` to ``u_beam7`` have no clock and",
+            "are left out.", ""]
     rows = []
     for (mode, corner), skew in skews.items():
         for edge in ("late", "early"):
