@@ -2,108 +2,281 @@ Primrose-ARP integration notes
 ==============================
 
 Primrose-ARP is delivered as one hardened top, ``arp_top``, that contains eight placed copies of
-one hardened partition, ``arp_beam``. Chip integration places ``arp_top`` as a block, drives its
-two streams and its feedthrough, feeds its power mesh and provides its clock, reset and scan.
-These notes collect what integration needs. The ports and their rules are specified in
-*Primrose-ARP interface*, and the floorplan, clocking and budgets in *Primrose-ARP
+one hardened partition, ``arp_beam``. Chip integration places ``arp_top`` as a block of
+423.792 x 517.590 um, drives its two streams and its feedthrough, feeds its power mesh from
+above and provides its clock, reset and scan. The ports and their rules are specified in
+*Primrose-ARP interface*, and the floorplan, clocking and budgets are derived in *Primrose-ARP
 specification*.
 
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout. The partition is built first, because
-the top reads its views.
+``make handoff`` writes the views of both levels into ``build/handoff``, one folder for each
+level. The top's views describe the whole block with the partitions inside, and the partition's
+views are delivered beside them for analysis at partition level. Every view is made from the
+routed design of its level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 42 42
 
    * - view
-     - content
+     - ``build/handoff/arp_top``
+     - ``build/handoff/arp_beam``
    * - GDS
-     - ``arp_beam`` alone, and ``arp_top`` with the eight partitions merged
+     - ``arp_top.gds``, with the eight partitions merged
+     - ``arp_beam.gds``
    * - LEF
-     - abstract of ``arp_beam`` as the top places it
+     - ``arp_top.lef``, the block's abstract
+     - ``arp_beam.lef``
    * - Liberty
-     - timing models of ``arp_beam`` at the slow, typical and fast corners, made from its
-       routed design
+     - ``arp_top_ss.lib``, ``arp_top_tt.lib``, ``arp_top_ff.lib``
+     - ``arp_beam_ss.lib``, ``arp_beam_tt.lib``, ``arp_beam_ff.lib``
    * - netlist
-     - the routed netlists of both levels, with stitched scan chains
+     - ``arp_top.v``, with the stitched scan chains
+     - ``arp_beam.v``, with the stitched scan chains
    * - SPEF
-     - extracted parasitics of both levels, as the flat timing run reads them
+     - ``arp_top_ss.spef``, ``arp_top_tt.spef``, ``arp_top_ff.spef``
+     - ``arp_beam_ss.spef``, ``arp_beam_tt.spef``, ``arp_beam_ff.spef``
    * - SDC
-     - the constraint sets in constraints/, by level and mode
+     - ``arp_top_func.sdc``, ``arp_top_shift.sdc``
+     - ``arp_beam_func.sdc``, ``arp_beam_shift.sdc``
 
-The SRAM model of the kit has a typical view only. Timing through the SRAMs at the slow and fast
-corners is therefore an estimate, and the constraints give the SRAMs' own delays a 10% derate.
+The corners are those of the ASAP7 libraries.
 
-Constraints and budgets
------------------------
-
-The constraints are arranged by level and by mode, functional (850 MHz, ``scan_en`` at 0) and
-scan shift (100 MHz, ``scan_en`` at 1). Both modes use an uncertainty of 35 ps for setup and
-8 ps for hold, and 5% OCV.
-
-The top's port budgets count from the mean clock arrival at the top's registers, so the clock
-insertion delay of the block cancels. Chip integration must therefore measure its own share of
-each interface from the same reference.
-
-======================================  ===========  ============
-ports                                   input delay  output delay
-======================================  ===========  ============
-``s_axis_*`` in, ``s_axis_tready`` out  530 ps       530 ps
-``m_axis_tready`` in, ``m_axis_*`` out  470 ps       470 ps
-``ft_in``                               650 ps
-``ft_out``                                           590 ps
-``scan_in``, ``scan_out``, functional    200 ps       200 ps
-``scan_in``, ``scan_out``, scan shift    5,000 ps     5,000 ps
-======================================  ===========  ============
-
-
-The stream and feedthrough budgets hold in both modes. In functional mode the scan ports carry
-no function and get the share of a register beside the pin, and in scan shift half the 10 ns
-cycle. The outside driver is taken as ``BUFx2_ASAP7_75t_R`` and the outside load as 5 fF on
-every port. ``rst_n`` is asynchronous, and its wire inside the block to the synchronizer is bounded to
-one cycle.
-
-The partition has one constraint set for all eight instances, both orientations, all four
-positions and the feedthrough live or tied off. Its version 1 budgets and the version 2
-budgets from the rebudget after first assembly are both kept, and the rebudget record shows
-how version 2 was set.
+======  =======  ===========
+corner  supply   temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
 
 
 Pins
 ----
 
-The streams ``s_axis`` and ``m_axis`` have their pins at the north end of the spine, and
-``ft_out``, ``clk``, ``rst_n`` and the scan ports at its south end, on M5 and M7. ``clk`` is on
-M7 at the middle of the south end. The ``ft_in`` pins are on M6 on the die's west edge, each
-level with its pin on ``u_beam0``, the south-west partition. The chip should therefore bring the
-beamformer's bus to the west edge and take it from the south end, where it leaves two register
-stages later. The pin counts and layers are derived in *Primrose-ARP specification*, section
-Top.
+The pins below are read from the DEF of the routed top that the flat run of *Flat timing across
+both levels* timed. ``clk`` is placed at the middle of the
+spine's south end and each ``ft_in`` bit level with its pin on ``u_beam0``, the south-west
+partition. The pin placer puts the other pins in the spine's width at either end, at least two
+tracks apart and off the tracks of the spine's straps. The east edge has no pins. Positions are
+in um from the die's lower left corner.
+
+=====  ============  ====  ===  ===  ===  =============
+side   ports         pins  M5   M6   M7   position
+=====  ============  ====  ===  ===  ===  =============
+north  ``s_axis_*``  142   79        63   x 218.4-233.0
+north  ``m_axis_*``  142   82        60   x 203.7-226.4
+south  ``ft_out``    512   294       218  x 188.3-224.4
+south  ``clk``       1               1    x 211.9
+south  ``rst_n``     1     1              x 233.6
+south  ``scan_en``   1               1    x 229.6
+south  ``scan_in``   8     4         4    x 187.9-188.5
+south  ``scan_out``  8     5         3    x 235.2-235.5
+west   ``ft_in``     512        512       y 30.7-100.9
+=====  ============  ====  ===  ===  ===  =============
+
+The chip should therefore bring the beamformer's bus to the west edge beside ``u_beam0`` and
+take it from the south end, where it leaves two register stages later. The streams meet the
+chip at the north end, and the clock, reset and scan at the south end.
+
+``VDD`` and ``VSS`` are fed from above on the M9 straps, as section Power describes. The DEF
+also carries supply pins on M1, M2, M6 and M8 at the die's edges, where the grid's rails and
+straps end.
+
+
+Clock
+-----
+
+``clk`` runs at 850 MHz (1176 ps) in functional mode and at 100 MHz in scan shift. One tree
+reaches every register of both levels. The top's trunk rises from ``clk`` up the middle of the
+spine, and an H-tree gives each partition its own tap. Each partition then builds its own tree
+from its ``clk`` pin.
+
+The flat run of *Flat timing across both levels* (commit 147c8fa) measured the insertion delay
+from ``clk`` to every register on the routed layouts of both levels, in functional mode. Each
+register's figure lies midway between its early and late arrival, as the port budgets count it.
+
+======  ==============  ==================  ==================  =============
+corner  registers       mean (ps)           min (ps)            max (ps)
+======  ==============  ==================  ==================  =============
+SS      top, 6,516      799.7               764.9               814.6
+SS      all, 69,284     765.0               749.8               814.6
+TT      top, 6,516      567.6               544.1               579.4
+TT      all, 69,284     543.2               530.2               579.9
+FF      top, 6,516      432.5               414.4               442.3
+FF      all, 69,284     415.0               402.5               452.8
+======  ==============  ==================  ==================  =============
+
+The gated feedthrough flops of ``u_beam1`` to ``u_beam7`` have no clock in functional mode and
+are not counted. With the 5% derates the earliest arrival at any register is 702.3 ps at SS and
+377.5 ps at FF, and the latest is 864.9 ps at SS and 482.1 ps at FF. The same run measured a
+skew of 67.7 ps at SS and 54.6 ps at FF over both levels, against a limit of 100 ps.
+
+
+Constraints and budgets
+-----------------------
+
+The constraints are arranged by level and by mode, functional (``scan_en`` at 0) and scan shift
+(``scan_en`` at 1). Both modes use an uncertainty of 35 ps for setup and 8 ps for hold, and 5%
+OCV. The outside driver is taken as ``BUFx2_ASAP7_75t_R`` and the outside load as 5 fF on every
+port of the top.
+
+The top's port budgets count from the mean clock arrival at the top's registers, so the chip
+adds the insertion delay of section Clock at the corner in question (799.7 ps at SS, 432.5 ps at
+FF). An input that the block samples at edge n + 1 of ``clk`` must reach its pin no later than
+the insertion delay plus its maximum input delay after edge n, and must stay there until the
+insertion delay plus its minimum input delay after edge n + 1. An output launched at edge n is
+valid at its pin from the insertion delay plus one period less its maximum output delay after
+edge n, and holds until the insertion delay plus its minimum output delay after edge n + 1. At
+SS, for example, ``s_axis_tdata`` launched at edge n must be at its pin 1,329.7 ps after it.
+
+========================================  =======================  =======================
+ports                                     functional, max / min    scan shift, max / min
+========================================  =======================  =======================
+``s_axis_*`` in, ``s_axis_tready`` out    530 / 0 ps               530 / 0 ps
+``m_axis_tready`` in, ``m_axis_*`` out    470 / 0 ps               470 / 0 ps
+``ft_in``                                 650 / 0 ps               650 / 0 ps
+``ft_out``                                590 / 0 ps               590 / 0 ps
+``scan_in``, ``scan_out``                 200 / 0 ps               5,000 / 0 ps
+========================================  =======================  =======================
+
+In functional mode the scan ports carry no function and keep the share of a register beside the
+pin. In scan shift they get half the 10 ns cycle. ``scan_en`` has no budget, because the
+constraints hold it at 0 in functional mode and at 1 in scan shift. ``rst_n`` is asynchronous.
+Its path from the pin to the first synchronizer stage is bounded to one functional cycle without
+the clock latency, and its hold is not checked because the synchronizer takes an arrival at any
+time.
+
+The flat run times the top with every partition inside it, and there its budgets count from the
+mean over the registers of both levels, which is 34.7 ps earlier at SS. The sign-off of the top
+uses the partition's timing views and counts from the top's own registers.
+
+The partition has one constraint set for all eight instances, both orientations, all four
+positions and the feedthrough live or tied off. Its budgets count from the mean clock arrival at
+the partition's registers. The constraint set keeps version 1 and version 2 of the budgets and
+the record of the rebudget after the first assembly, *Port budgets of arp_beam*. The layout, the
+timing views and the sign-off read version 2.
+
+================================  ==================  ==================
+partition ports, version 2        input max / min     output max / min
+================================  ==================  ==================
+``smp_data``                      550 / 20 ps
+``smp_user``                      340 / 20 ps
+``smp_last``                      290 / 20 ps
+``smp_valid``                     265 / 20 ps
+``smp_credit``                                        200 / -10 ps
+``mom_credit``                    430 / 20 ps
+``mom_data``                                          200 / -55 ps
+``mom_user``, ``mom_last``                            200 / -50 ps
+``mom_valid``                                         200 / -10 ps
+``rst_n``                         530 / 20 ps
+``ft_enable``, ``scan_en``        200 / 20 ps
+``ft_in``                         800 / -5 ps
+``ft_out``                                            200 / -40 ps
+``scan_in``, functional           750 / 20 ps
+``scan_out``, functional                              660 / -10 ps
+``scan_in``, scan shift           4,000 / 20 ps
+``scan_out``, scan shift                              5,465 / -10 ps
+================================  ==================  ==================
+
+Every partition input, the clock included, is driven by ``BUFx2_ASAP7_75t_R`` and every output
+drives 3 fF. In the flat run no boundary slack of any instance is more than 50 ps worse than in
+the partition's own timing, in either mode at either corner.
 
 
 Power
 -----
 
 The block's power mesh is on M8 and M9 over the whole die, with straps 1.6 um wide every
-10.8 um. It is designed to be fed from a bump array on a 32.4 um grid, VDD and VSS in a
-checkerboard, each bump feeding the M9 straps of its net under a 16 um pad, and the IR checks
-feed it at those points. The block uses 1.75% of the supply in static IR drop
-at the top and 0.75% in each partition. The chip's own grid must keep its drop to the feed
-points within what remains of its budget. Each SRAM is taken at 2 mW in the IR checks.
+10.8 um. It is meant to be fed from a bump array on a 32.4 um grid, VDD and VSS in a
+checkerboard, each bump feeding the M9 straps of its net under a 16 um pad. The array has 13
+columns and 16 rows, 104 bumps of each net. The first bump stands at (17.496, 15.795) um from
+the die's lower left corner and is a VDD bump. Each bump feeds its strap at two points, 4 um
+above and below its centre, so each net has 208 feed points. The sign-off's IR check of the top
+feeds the block at these points. The chip's bumps, or its own grid above M9, must land
+on them.
+
+Static IR drop is limited to 2.5% of the supply on each rail, from the chip's supply to the
+farthest cell of the block. The drops of the levels add. The block's last measured drops leave
+the chip the share below.
+
+=============================================  ==========  ==========
+static IR drop                                 VDD         VSS
+=============================================  ==========  ==========
+limit, chip and block together                 2.5%        2.5%
+top, feed points to the partitions' pins       0.71%       0.69%
+partition, from its M6 pins                    0.52%       0.35%
+left to the chip, up to the feed points        1.27%       1.46%
+=============================================  ==========  ==========
+
+The top's drops come from the sign-off run ``top_final`` and the partition's from the sign-off
+run ``beam_final``. Both are estimates, because each SRAM is taken at 2 mW, so the chip's share
+is an estimate too. The block's own allocations, 1.75% for the top and 0.75% for the partition,
+fill the whole limit, so the chip's share holds only for the layouts measured.
 
 
-Clock and reset
----------------
+Reset
+-----
 
-``clk`` enters at the south end of the spine. There is one clock and one reset, so a reset of
-``arp_top`` resets the whole block. ``rst_n`` may be asserted and released at any time, but a
-pulse shorter than the shortest honoured pulse of *Primrose-ARP interface*, section Reset, must
-not be used. Every beat offered while ``rst_n`` is low may be lost and must be resent, and
-configuration is lost at every reset.
+``rst_n`` is asynchronous and active low, and is synchronized in the top. There is one clock
+and one reset, so a reset of ``arp_top`` resets the whole block. The shortest ``rst_n`` pulse
+that is honoured is 16 cycles of ``clk``. Configuration is lost at every reset, and the source
+must send a complete configuration packet to every beam after every reset, before that beam's
+first sample. A reset loses every beat in flight, and the source must resend any beat offered
+while ``rst_n`` is low. The cycle counts at the ports, and the 256 cycles in which every partition
+clears its state after a reset, are given in *Primrose-ARP interface*, section Reset.
+
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, and shifts at 100 MHz with
+``scan_en`` at 1. The SRAMs are held disabled while ``scan_en`` is 1, so their contents survive
+a shift. Every chain starts with the top's own flip-flops. They run in lanes along the spine
+northwards from the south end, and the last of them stands beside the scan input of
+``u_beam0``. The chain then passes chain k of each partition.
+
+The lengths below were traced by the project's scan chain check in the routed netlists of both
+levels. Chains 0 to 2 and 4 to 6 hold 9,102 flip-flops and chains 3 and 7 hold 9,111, so a load
+takes 9,111 cycles, or 91.1 us. Chains 3 and 7 give their data inverted at ``scan_out``.
+
+=====  ==========================  ============================  ===================
+order  segment of chain k          place                         flip-flops
+=====  ==========================  ============================  ===================
+1      top                         spine, south to north         814 (815 in 3, 7)
+2      ``u_beam0``                 west side, south row          1,036 (1,037)
+3      ``u_beam1``                 west side, second row         1,036 (1,037)
+4      ``u_beam2``                 west side, third row          1,036 (1,037)
+5      ``u_beam3``                 west side, north row          1,036 (1,037)
+6      ``u_beam4``                 east side, south row          1,036 (1,037)
+7      ``u_beam5``                 east side, second row         1,036 (1,037)
+8      ``u_beam6``                 east side, third row          1,036 (1,037)
+9      ``u_beam7``                 east side, north row          1,036 (1,037)
+=====  ==========================  ============================  ===================
+
+In this order the hop from ``u_beam3`` to ``u_beam4`` runs the length of the spine, from the north
+row on the west side to the south row on the east side. The top's chains are to be reordered along the floorplan, ``u_beam0`` to
+``u_beam3`` from south to north on the west side and then ``u_beam7`` to ``u_beam4`` from north
+to south on the east side, and the table will then change with it.
+
+
+The typical SRAM model
+----------------------
+
+The kit's SRAM, ``fakeram_256x128``, has a typical view only, and every corner uses it. These
+figures rest on it and are estimates:
+
+- timing through the SRAMs at SS and FF, in the partition's timing views, its sign-off and the
+  flat run,
+- power, in which each SRAM is taken at 2 mW,
+- the static IR drops of both levels, and so the chip's share of the IR limit.
+
+The partition's constraints give the SRAMs' own delays a 10% derate against 5% for other cells.
+The top's constraints, which the flat run reads, give them the same 5% as other cells. The skew
+figures leave the SRAMs' clock pins out, because the arrival reports contain none.
 
 
 Rules for the source and sink
@@ -127,10 +300,7 @@ specifies in full:
 Open items
 ----------
 
-Both levels have been routed to GDS and run through the whole sign-off command, and the
-partition's timing views exist. With the partition's version 2 budgets the flat run meets the
-50 ps boundary target and holds +3.1 ps of hold slack at FF. The open sign-off items are listed,
-with their figures, in the sign-off's pending list (``signoff/pending``). The partition's power
-and IR figures are estimates, because the SRAMs are taken at 2 mW each and their timing views
-are typical only. No abstract or timing model of ``arp_top`` as a whole is built, so a chip
-floorplan would take its outline and pins from the top's DEF.
+Both levels have been routed to GDS and run through the whole sign-off command. The sign-off's
+list of pending items gives the checks that are still open, with their figures. The flat run's
+least hold slack is +3.1 ps at FF in functional mode, from ``s_axis_tdata[107]`` into the top's
+input buffer, against the minimum input delay of 0 ps.
