@@ -203,7 +203,7 @@ def excerpt(folder):
     rules = [["setup at SS and hold at FF, both modes", "met" if met else "not met"],
              [f"no boundary slack over {MARGIN:.0f} ps worse", "met" if boundary_met else "not met"],
              ["setup and hold at every corner, skew", "met" if strict else "not met"],
-             ["skew check over every clock pin", "passed" if skew_met else "failed"]]
+             ["skew check of every session", "passed" if skew_met else "failed"]]
     out += table(["rule", "result"], rules)
 
     rows = []
