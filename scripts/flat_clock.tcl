@@ -12,7 +12,9 @@ source scripts/flat_load.tcl
 report_worst_slack -max -digits 1
 
 # insertion from the clk port to every register, midway between early and late as the port
-# budgets count it; the gated feedthrough flops of u_beam1 to u_beam7 have no clock in this mode
+# budgets count it
+# the feedthrough flops of u_beam1 to u_beam7 sit behind a clock gate whose enable is tied low, so
+# in this mode they have no arrival and are left out
 set groups [dict create all {} partitions {} top {}]
 foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
     set early [get_property $pin arrival_min_rise]
