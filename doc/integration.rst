@@ -95,7 +95,7 @@ reaches every register of both levels. The top's trunk rises from ``clk`` up the
 spine, and an H-tree gives each partition its own tap. Each partition then builds its own tree
 from its ``clk`` pin.
 
-The flat run of *Flat timing across both levels* (commit 147c8fa) measured the insertion delay
+The flat run of *Flat timing across both levels* (commit 290dfaa) measured the insertion delay
 from ``clk`` to every register on the routed layouts of both levels, in functional mode. Each
 register's figure lies midway between its early and late arrival, as the port budgets count it.
 
