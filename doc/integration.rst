@@ -196,8 +196,8 @@ checkerboard, each bump feeding the M9 straps of its net under a 16 um pad. The 
 columns and 16 rows, 104 bumps of each net. The first bump stands at (17.496, 15.795) um from
 the die's lower left corner and is a VDD bump. Each bump feeds its strap at two points, 4 um
 above and below its centre, so each net has 208 feed points. The sign-off's IR check of the top
-feeds the block at these points. The chip's bumps, or its own grid above M9, must land
-on them.
+feeds the block at these points. The chip's bumps, or its own grid above M9, must land on
+them.
 
 Static IR drop is limited to 2.5% of the supply on each rail, from the chip's supply to the
 farthest cell of the block. The drops of the levels add. The block's last measured drops leave
@@ -257,10 +257,11 @@ order  segment of chain k          place                         flip-flops
 9      ``u_beam7``                 east side, north row          1,036 (1,037)
 =====  ==========================  ============================  ===================
 
-In this order the hop from ``u_beam3`` to ``u_beam4`` runs the length of the spine, from the north
-row on the west side to the south row on the east side. The top's chains are to be reordered along the floorplan, ``u_beam0`` to
-``u_beam3`` from south to north on the west side and then ``u_beam7`` to ``u_beam4`` from north
-to south on the east side, and the table will then change with it.
+In this order the hop from ``u_beam3`` to ``u_beam4`` runs the length of the spine, from the
+north row on the west side to the south row on the east side. The top's chains are to be
+reordered along the floorplan, ``u_beam0`` to ``u_beam3`` from south to north on the west side
+and then ``u_beam7`` to ``u_beam4`` from north to south on the east side, and the table will then
+change with it.
 
 
 The typical SRAM model
