@@ -295,4 +295,139 @@ signoff: final-beam gds-beam views-beam final-top gds-top
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff handoff
+
+# hand-off views of both levels from the final databases as they stand
+# The GDS files and the partition's LEF and Liberty come from their own targets, and each must be
+# newer than its source, so that a stale view is never handed off and no stage is started here.
+HANDOFF := build/handoff
+HANDOFF_BEAM := $(HANDOFF)/arp_beam
+HANDOFF_TOP := $(HANDOFF)/arp_top
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_FINALS := $(BEAM_BUILD)/9_final.odb $(TOP_BUILD)/9_final.odb
+HANDOFF_RECORDS := $(HANDOFF_WORK)/built
+TOP_TT_LIBS := $(call corner_libs,TT,$(TOP_VT))
+corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
+flat_libs = $(sort $(TOP_$(call corner_name,$1)_LIBS) $(BEAM_$(call corner_name,$1)_LIBS))
+handoff_record = $(PYTHON) scripts/handoff/manifest.py record --records $(HANDOFF_RECORDS) $@
+
+# $(call handoff_take,FILE,SOURCE)
+handoff_take = test -f $1 || { echo "no $1 yet"; false; }; \
+	test $1 -nt $2 || { echo "$1 is older than $2"; false; }; \
+	mkdir -p $(@D) && cp $1 $@
+
+HANDOFF_BEAM_VIEWS := $(addprefix $(HANDOFF_BEAM)/arp_beam,.gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,func shift,$(foreach version,2 1,_$(mode)_budgets_v$(version).sdc)))
+HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/arp_top,.gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) _func.sdc _shift.sdc)
+
+# layout
+$(HANDOFF_BEAM)/arp_beam.gds: $(BEAM_BUILD)/9_final.odb
+	@$(call handoff_take,$(BEAM_BUILD)/9_final.gds,$(BEAM_BUILD)/9_final.def)
+	@$(handoff_record)
+
+$(HANDOFF_TOP)/arp_top.gds: $(TOP_BUILD)/9_final.odb $(HANDOFF_BEAM)/arp_beam.gds
+	@test $(TOP_BUILD)/9_final.gds -nt $(BEAM_BUILD)/9_final.gds || { echo "$(TOP_BUILD)/9_final.gds is older than the partition's"; false; }
+	@$(call handoff_take,$(TOP_BUILD)/9_final.gds,$(TOP_BUILD)/9_final.def)
+	@$(handoff_record)
+
+$(HANDOFF_BEAM)/arp_beam.lef: $(BEAM_BUILD)/9_final.odb
+	@$(call handoff_take,$(BEAM_VIEW_DIR)/arp_beam.lef,$(BEAM_BUILD)/9_final.odb)
+	@$(handoff_record)
+
+$(HANDOFF_TOP)/arp_top.lef: $(TOP_BUILD)/9_final.odb flow/arp_top/block_lef.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	STAGE_IN=$< ABSTRACT_LEF=$@ $(call layout,flow/arp_top/block_lef.tcl,$(HANDOFF_WORK)/arp_top_lef.log)
+	@$(handoff_record)
+
+# netlists and parasitics
+$(HANDOFF_BEAM)/arp_beam.v: $(BEAM_BUILD)/9_final.odb
+	@$(call handoff_take,$(BEAM_BUILD)/final.v,$(BEAM_BUILD)/8_route.odb)
+	@$(handoff_record)
+
+$(HANDOFF_TOP)/arp_top.v: $(TOP_BUILD)/9_final.odb
+	@$(call handoff_take,$(TOP_BUILD)/final.v,$(TOP_BUILD)/8_route.odb)
+	@$(handoff_record)
+
+$(HANDOFF_BEAM)/arp_beam_ss.spef: $(BEAM_BUILD)/9_final.odb scripts/flat_extract.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	STAGE_IN=$< SPEF=$@ $(call layout,scripts/flat_extract.tcl,$(HANDOFF_WORK)/arp_beam_spef.log)
+	@$(handoff_record)
+
+$(HANDOFF_BEAM)/arp_beam_tt.spef $(HANDOFF_BEAM)/arp_beam_ff.spef: $(HANDOFF_BEAM)/arp_beam_ss.spef
+	cp $< $@
+	@$(handoff_record)
+
+$(HANDOFF_TOP)/arp_top_%.spef: $(TOP_BUILD)/9_final.odb
+	@$(call handoff_take,$(TOP_BUILD)/final.spef,$(TOP_BUILD)/8_route.odb)
+	@$(handoff_record)
+
+# timing models, the partition's from its own target and the top's from the flat design
+$(HANDOFF_BEAM)/arp_beam_%.lib: $(BEAM_BUILD)/9_final.odb
+	@$(call handoff_take,$(BEAM_VIEW_DIR)/arp_beam_$*.lib,$(BEAM_BUILD)/9_final.odb)
+	@$(handoff_record)
+
+HANDOFF_FLAT = VIEW_WORK=$(HANDOFF_WORK) VIEW_LEFS="$(FLAT_LEFS)" VIEW_LIBS="$(call flat_libs,$1)" \
+	BEAM_NETLIST=$(BEAM_BUILD)/final.v BEAM_SPEF=$(HANDOFF_BEAM)/arp_beam_$1.spef \
+	TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef
+HANDOFF_FLAT_INPUTS := $(HANDOFF_FINALS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BEAM)/arp_beam_$(corner).spef) \
+	flow/arp_top/flat.tcl constraints/arp_top/func.sdc
+
+$(HANDOFF_TOP)/arp_top_%.lib: $(HANDOFF_FLAT_INPUTS) flow/arp_top/views.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	VIEW_CORNER=$* VIEW_DIR=$(@D) $(call HANDOFF_FLAT,$*) \
+		$(call layout,flow/arp_top/views.tcl,$(HANDOFF_WORK)/arp_top_$*_lib.log)
+	@$(handoff_record)
+
+# constraints resolved on the routed clock tree, each mode in a session of its own
+$(HANDOFF_BEAM)/arp_beam_%.sdc: $(BEAM_BUILD)/9_final.odb $(HANDOFF_BEAM)/arp_beam_ss.spef flow/handoff/sdc.tcl $(BEAM_SDC_ALL)
+	mkdir -p $(HANDOFF_WORK)
+	SDC_LIBS="$(BEAM_SS_LIBS)" STAGE_IN=$< SDC_SPEF=$(HANDOFF_BEAM)/arp_beam_ss.spef \
+		SDC_IN=constraints/arp_beam/$(firstword $(subst _, ,$*)).sdc SDC_BUDGETS=$(subst v,,$(lastword $(subst _, ,$*))) SDC_OUT=$@ \
+		$(call layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/arp_beam_$*_sdc.log)
+	@$(handoff_record)
+
+$(HANDOFF_TOP)/arp_top_%.sdc: $(TOP_BUILD)/9_final.odb flow/handoff/sdc.tcl $(TOP_SDC_ALL)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	SDC_LIBS="$(TOP_SS_LIBS) $(BEAM_LIB_SS)" STAGE_IN=$< SDC_SPEF=$(TOP_BUILD)/final.spef \
+		SDC_IN=constraints/arp_top/$*.sdc SDC_BUDGETS= SDC_OUT=$@ \
+		$(call layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/arp_top_$*_sdc.log)
+	@$(handoff_record)
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_BEAM_VIEWS) $(HANDOFF_TOP_VIEWS) scripts/handoff/manifest.py
+	$(PYTHON) scripts/handoff/manifest.py write --records $(HANDOFF_RECORDS) --root $(HANDOFF) \
+		$(HANDOFF_BEAM_VIEWS) $(HANDOFF_TOP_VIEWS) > $@.new
+	mv $@.new $@
+
+# flat timing at the top's ports for the check against the slow model, at the 5 fF outside load
+# of the top's constraints
+HANDOFF_PORTS := $(HANDOFF_WORK)/arp_top_ports_ss.txt
+HANDOFF_LOAD := 5
+$(HANDOFF_PORTS): $(HANDOFF_FLAT_INPUTS) flow/arp_top/port_timing.tcl
+	mkdir -p $(HANDOFF_WORK)
+	VIEW_CORNER=ss PORT_LOAD=$(HANDOFF_LOAD) PORT_TABLE=$@ $(call HANDOFF_FLAT,ss) \
+		$(call layout,flow/arp_top/port_timing.tcl,$(HANDOFF_WORK)/arp_top_ports_ss.log)
+
+# one check of every view
+# rst_n is asynchronous, with a maximum delay and no hold check in the top's constraints, which a
+# Liberty arc can't carry, so its arc is left out of the comparison. The kit's SRAM has a LEF and no
+# layout, so its cell stays empty in both GDS files. The model may differ from flat timing by 10 ps
+# at a port, under 1% of the period and a third of the 30 ps skew window of the port budgets.
+HANDOFF_TOLERANCE := 10
+handoff: $(HANDOFF)/MANIFEST $(HANDOFF_PORTS) scripts/handoff/check.py scripts/handoff/views.py
+	@{ status=0; \
+	$(PYTHON) scripts/handoff/check.py arp_beam --def $(BEAM_BUILD)/9_final.def --manifest $(HANDOFF)/MANIFEST \
+		--lef $(HANDOFF_BEAM)/arp_beam.lef --liberty $(filter %.lib,$(HANDOFF_BEAM_VIEWS)) \
+		--netlist $(HANDOFF_BEAM)/arp_beam.v --spef $(filter %.spef,$(HANDOFF_BEAM_VIEWS)) \
+		--sdc $(filter %.sdc,$(HANDOFF_BEAM_VIEWS)) --gds $(HANDOFF_BEAM)/arp_beam.gds --empty-cells $(SRAM) || status=1; \
+	$(PYTHON) scripts/handoff/check.py arp_top --def $(TOP_BUILD)/9_final.def --manifest $(HANDOFF)/MANIFEST \
+		--lef $(HANDOFF_TOP)/arp_top.lef --supply-layers M8 M9 --liberty $(filter %.lib,$(HANDOFF_TOP_VIEWS)) \
+		--no-hold rst_n --ports $(HANDOFF_PORTS) --tolerance $(HANDOFF_TOLERANCE) --untimed rst_n \
+		--netlist $(HANDOFF_TOP)/arp_top.v --instances $(foreach index,0 1 2 3 4 5 6 7,u_beam$(index):arp_beam) \
+		--spef $(filter %.spef,$(HANDOFF_TOP_VIEWS)) --sdc $(filter %.sdc,$(HANDOFF_TOP_VIEWS)) \
+		--gds $(HANDOFF_TOP)/arp_top.gds --empty-cells $(SRAM) || status=1; \
+	exit $$status; } 2>&1 | tee $(HANDOFF_WORK)/check.txt; exit $${PIPESTATUS[0]}
+
+.NOTPARALLEL: handoff $(HANDOFF)/MANIFEST
