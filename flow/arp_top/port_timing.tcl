@@ -3,6 +3,7 @@ source flow/arp_top/flat.tcl
 # the terms of the timing model: no uncertainty in its checks, scan_en timed from the clock edge,
 # and the load that the comparison looks the model up at
 set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
 set_input_delay 0 -clock clk [get_ports scan_en]
 set load $::env(PORT_LOAD)
 set_load $load [all_outputs]
@@ -29,18 +30,24 @@ foreach port [get_ports *] {
 set table [open $::env(PORT_TABLE) w]
 puts $table "# corner $corner period $period load $load"
 
-# setup at each input as the time after the clock edge at clk by which data must arrive,
-# with the derates of the constraints, which the model's checks carry
+# setup at each input as the time after the clock edge at clk by which data must arrive, and hold
+# as the time until which it must stay, with the derates of the constraints, which the model's
+# checks carry
 foreach port $inputs {
-    set margin [dict create rise INF fall INF]
-    foreach edge {rise fall} {
-        set slack [value $port slack_max_$edge]
-        set arrival [value $port arrival_max_$edge]
-        if {$slack ne "INF" && $arrival ne "INF"} {
-            dict set margin $edge [format %.2f [expr {$period - $slack - $arrival}]]
+    foreach check {setup hold} side {max min} {
+        set margin [dict create rise INF fall INF]
+        foreach edge {rise fall} {
+            set slack [value $port slack_${side}_$edge]
+            set arrival [value $port arrival_${side}_$edge]
+            if {$slack eq "INF" || $arrival eq "INF"} continue
+            if {$check eq "setup"} {
+                dict set margin $edge [format %.2f [expr {$period - $slack - $arrival}]]
+            } else {
+                dict set margin $edge [format %.2f [expr {$arrival - $slack}]]
+            }
         }
+        puts $table "[get_name $port] input $check [dict get $margin rise] [dict get $margin fall]"
     }
-    puts $table "[get_name $port] input setup [dict get $margin rise] [dict get $margin fall]"
 }
 
 # late and early arrival at each output after the clock edge at clk, without derates

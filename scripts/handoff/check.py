@@ -184,7 +184,7 @@ def check_timing(path, table_path, tolerance, untimed):
     if load is None or not flat:
         raise ViewError(f"{table_path}: no load or no ports")
     problems = []
-    worst = {"setup": (0.0, ""), "late": (0.0, ""), "early": (0.0, "")}
+    worst = {"setup": (0.0, ""), "hold": (0.0, ""), "late": (0.0, ""), "early": (0.0, "")}
     compared = 0
     for (name, kind), (rise, fall) in sorted(flat.items()):
         if name in untimed:
@@ -193,8 +193,8 @@ def check_timing(path, table_path, tolerance, untimed):
         if pin is None:
             problems.append(f"{name} is not in the model")
             continue
-        if kind == "setup":
-            arcs = [timing for timing in pin.each("timing") if timing.attributes.get("timing_type") == "setup_rising"]
+        if kind in ("setup", "hold"):
+            arcs = [timing for timing in pin.each("timing") if timing.attributes.get("timing_type") == kind + "_rising"]
             point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
             groups = ("rise_constraint", "fall_constraint")
         else:
