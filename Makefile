@@ -369,7 +369,7 @@ $(HANDOFF_BEAM)/arp_beam_%.lib: $(BEAM_BUILD)/9_final.odb
 	@$(call handoff_take,$(BEAM_VIEW_DIR)/arp_beam_$*.lib,$(BEAM_BUILD)/9_final.odb)
 	@$(handoff_record)
 
-HANDOFF_FLAT = VIEW_WORK=$(HANDOFF_WORK) VIEW_LEFS="$(FLAT_LEFS)" VIEW_LIBS="$(call flat_libs,$1)" \
+handoff_flat = VIEW_WORK=$(HANDOFF_WORK) VIEW_LEFS="$(FLAT_LEFS)" VIEW_LIBS="$(call flat_libs,$1)" \
 	BEAM_NETLIST=$(BEAM_BUILD)/final.v BEAM_SPEF=$(HANDOFF_BEAM)/arp_beam_$1.spef \
 	TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef
 HANDOFF_FLAT_INPUTS := $(HANDOFF_FINALS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BEAM)/arp_beam_$(corner).spef) \
@@ -377,7 +377,7 @@ HANDOFF_FLAT_INPUTS := $(HANDOFF_FINALS) $(foreach corner,$(HANDOFF_CORNERS),$(H
 
 $(HANDOFF_TOP)/arp_top_%.lib: $(HANDOFF_FLAT_INPUTS) flow/arp_top/views.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	VIEW_CORNER=$* VIEW_DIR=$(@D) $(call HANDOFF_FLAT,$*) \
+	VIEW_CORNER=$* VIEW_DIR=$(@D) $(call handoff_flat,$*) \
 		$(call layout,flow/arp_top/views.tcl,$(HANDOFF_WORK)/arp_top_$*_lib.log)
 	@$(handoff_record)
 
@@ -407,7 +407,7 @@ HANDOFF_PORTS := $(HANDOFF_WORK)/arp_top_ports_ss.txt
 HANDOFF_LOAD := 5
 $(HANDOFF_PORTS): $(HANDOFF_FLAT_INPUTS) flow/arp_top/port_timing.tcl
 	mkdir -p $(HANDOFF_WORK)
-	VIEW_CORNER=ss PORT_LOAD=$(HANDOFF_LOAD) PORT_TABLE=$@ $(call HANDOFF_FLAT,ss) \
+	VIEW_CORNER=ss PORT_LOAD=$(HANDOFF_LOAD) PORT_TABLE=$@ $(call handoff_flat,ss) \
 		$(call layout,flow/arp_top/port_timing.tcl,$(HANDOFF_WORK)/arp_top_ports_ss.log)
 
 # one check of every view

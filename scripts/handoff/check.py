@@ -30,7 +30,7 @@ class Report:
     def run(self, view, check, *arguments):
         try:
             problems, summary = check(*arguments)
-        except (ViewError, KeyError, ValueError, IndexError) as error:
+        except Exception as error:
             problems, summary = [f"could not be read: {error}"], ""
         self.result(view, problems, summary)
 
