@@ -12,36 +12,64 @@ specification*.
 Views
 -----
 
-``make handoff`` writes the views of both levels into ``build/handoff``, one folder for each
-level. The top's views describe the whole block with the partitions inside, and the partition's
-views are delivered beside them for analysis at partition level. Every view is made from the
-routed design of its level.
+``make handoff`` writes the views of both levels from their final databases into
+``build/handoff``, in one folder a level. ``build/handoff/MANIFEST`` gives each file's level,
+corner or mode, size and SHA-256 digest, and the commit that built it with the state of the
+tree. The target then checks every view once against the layout and fails on any fault, with
+its report in ``build/handoff/work/check.txt``. No layout stage is started. The GDS files and the
+partition's LEF and Liberty are taken as ``make gds-beam gds-top views-beam`` wrote them, and
+the target stops if one of them is older than the database it was made from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 44 44
 
    * - view
-     - ``build/handoff/arp_top``
      - ``build/handoff/arp_beam``
+     - ``build/handoff/arp_top``
    * - GDS
-     - ``arp_top.gds``, with the eight partitions merged
-     - ``arp_beam.gds``
+     - ``arp_beam.gds``, the partition alone
+     - ``arp_top.gds``, the top with the eight partitions merged
    * - LEF
-     - ``arp_top.lef``, the block's abstract
-     - ``arp_beam.lef``
+     - ``arp_beam.lef``, the abstract that the top places, with its supply pins on M6
+     - ``arp_top.lef``, the outline, every signal pin on its layer, ``VDD`` and ``VSS`` on the
+       M8 and M9 straps, and obstructions
    * - Liberty
-     - ``arp_top_ss.lib``, ``arp_top_tt.lib``, ``arp_top_ff.lib``
-     - ``arp_beam_ss.lib``, ``arp_beam_tt.lib``, ``arp_beam_ff.lib``
+     - ``arp_beam_ss.lib``, ``arp_beam_tt.lib``, ``arp_beam_ff.lib``, from the routed partition
+     - ``arp_top_ss.lib``, ``arp_top_tt.lib``, ``arp_top_ff.lib``, from the flat design
    * - netlist
-     - ``arp_top.v``, with the stitched scan chains
-     - ``arp_beam.v``, with the stitched scan chains
+     - ``arp_beam.v``, routed, with scan
+     - ``arp_top.v``, routed, with scan, the partitions as ``u_beam0`` to ``u_beam7``
    * - SPEF
-     - ``arp_top_ss.spef``, ``arp_top_tt.spef``, ``arp_top_ff.spef``
      - ``arp_beam_ss.spef``, ``arp_beam_tt.spef``, ``arp_beam_ff.spef``
+     - ``arp_top_ss.spef``, ``arp_top_tt.spef``, ``arp_top_ff.spef``
    * - SDC
+     - ``arp_beam_func_budgets_v2.sdc`` and ``arp_beam_shift_budgets_v2.sdc``, with the
+       version 1 budgets kept in ``arp_beam_func_budgets_v1.sdc`` and
+       ``arp_beam_shift_budgets_v1.sdc``
      - ``arp_top_func.sdc``, ``arp_top_shift.sdc``
-     - ``arp_beam_func.sdc``, ``arp_beam_shift.sdc``
+
+The top's timing models are written one corner a session from the flat design, which links
+both routed netlists and reads the top's SPEF and each partition instance's SPEF. Their arcs at
+the ports therefore include the paths inside the partitions. They are written under
+``func.sdc`` without its driving cell and with ``scan_en`` free, so the scan ports are timed
+too. Their setup and hold arcs include the 5% derate of the constraints, but their delay arcs
+(clock to output) are nominal and take the derate of the timer that reads them.
+``rst_n`` gets a plain setup arc and no hold arc, because a Liberty arc can't carry the maximum
+delay of the constraints, which therefore govern it. The area in the models is the cell area of
+both levels (102,689 um2), not the die's.
+
+The SDC files hold the sign-off constraints of each mode with the port budgets resolved on the
+routed clock tree, each as a ``-reference_pin`` on one register's clock pin, so they need none
+of the sign-off's procedures. The kit's extraction rules have one model, so the three SPEF files
+of a level carry the same extraction. The kit's SRAM has no layout, and the
+``fakeram_256x128`` cell is empty in both GDS files. The obstructions of ``arp_top.lef``, like
+the layout, reach 23 nm past the south and north edges of the outline, where the supply rails
+lie on the die's edge.
+
+In the run of ``make handoff`` on commit 001a950, the slow model of ``arp_top`` was within
+1.6 ps of flat timing at every port but ``rst_n`` (5,300 values of input setup and hold and of
+clock to output, against a tolerance of 10 ps). The run took 3 min 41 s with 4 threads.
 
 The corners are those of the ASAP7 libraries.
 
