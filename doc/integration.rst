@@ -305,7 +305,7 @@ figures rest on it and are estimates:
 
 The partition's constraints give the SRAMs' own delays a 10% derate against 5% for other cells.
 The top's constraints, which the flat run reads, give them the same 5% as other cells. The skew
-figures leave the SRAMs' clock pins out, because the arrival reports contain none.
+figures include the SRAMs' clock pins.
 
 
 Rules for the source and sink

@@ -11,18 +11,23 @@ if {![info exists clock_arrivals_memories]} {
 # timing must be up to date before arrivals are read
 report_worst_slack -max -digits 1
 
-# sinks: register clock pins, then memory clock pins
-set sinks [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
-}
-set registers [dict size $sinks]
+# sinks: register clock pins, then memory clock pins, which the timer counts among the registers
+set memories [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name=~$clock_arrivals_memories"] {
   foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
-    dict set sinks [get_full_name $pin] $pin
+    dict set memories [get_full_name $pin] $pin
   }
 }
-puts "clock arrivals: $registers register clock pins, [expr {[dict size $sinks] - $registers}] more memory clock pins"
+set sinks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {![dict exists $memories $name]} {
+    dict set sinks $name $pin
+  }
+}
+set registers [dict size $sinks]
+set sinks [dict merge $sinks $memories]
+puts "clock arrivals: $registers register clock pins, [dict size $memories] more memory clock pins"
 
 set out [open $clock_arrivals_file w]
 puts $out "unit [sta::unit_scale_suffix time]"
