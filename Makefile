@@ -272,8 +272,8 @@ ci-units:
 	done
 
 ci-function:
-	signoff run signoff/arp_beam.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_beam
-	signoff run signoff/arp_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/ci_top
+	signoff run signoff/arp_beam.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_beam
+	signoff run signoff/arp_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_top
 
 ci-early: $(BEAM_BUILD)/6_place.odb ci-top-early
 	signoff run signoff/arp_beam.toml --early $(BEAM_BUILD)/6_place.def -j $(CI_CORES) --out build/signoff/ci_beam_early
