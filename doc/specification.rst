@@ -833,11 +833,13 @@ run                covers
 ``reset_load``     a reset with every beam busy and the merge backed up
 ``reset_short``    a reset of exactly 16 cycles, then zero-fill over the words left before
 ``short_first``    a first pulse of 180 gates after reset, twice across a reset
-``framing``        overrun and framing flag, then pulses of one gate
+``framing``        overrun and framing flag, the flag cleared by the last pulse, then pulses
+                   of one gate
 ``one_gate``       pulses of one gate alone, then every steering bit
 ``clutter``        clutter at the edge of the supported range and above it
 ``singular``       floored pivots, the pivot flag cleared between dwells, restart, a flag
-                   from an early pivot alone
+                   from an early pivot alone, the count saturating at 63, the count and
+                   pivot flag cleared by the last pulse
 ``overrun_reset``  a reset while a beam is in overrun
 =================  ====================================================================
 

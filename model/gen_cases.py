@@ -164,7 +164,9 @@ def framing():
     overrun = [sample_beat(1, scenes[1].sample(gate % 256, 0), True, True, False, gate == 259) for gate in range(260)]
     beats += interleave(overrun[:8], pulse_beats(7, scenes[7], 0, 8, first=True, last=True)) + overrun[8:]
     beats += pulse_beats(1, scenes[1], 1, 1, first=True, last=True)
-    beats += pulse_beats(1, scenes[1], 2, 8, first=True, last=True)
+
+    # no first flag, so gates 1 to 3 start from the words that the overrun pulse left
+    beats += pulse_beats(1, scenes[1], 2, 8, last=True)
     return beats
 
 
@@ -200,6 +202,22 @@ def singular():
     scene = Scene(915, cnr_low=0, cnr_high=10)
     for pulse, (first, last, restart) in enumerate([(1, 0, 0), (0, 0, 0), (0, 0, 1), (0, 1, 0)]):
         beats += pulse_beats(5, scene, 3 + pulse, 16, first, last, restart)
+    return beats
+
+
+def long_dwell():
+    # beam 2 counts past 63 in one-gate pulses, and beam 6 ends a dwell with the pivot flag set;
+    # the pulse after each dwell has no first flag, so it sees only what the write-back cleared
+    beats = configuration(2, 0.3, 7, 20)
+    beats += config_beats(6, steering_lanes(0.3), fp24.encode(1 - 2.0 ** -7), fp24.ZERO)
+    scenes = {2: Scene(1302), 6: Scene(1306, cnr_low=40, cnr_high=40, weather_snr=-100, rank_one=True)}
+    flags = [(1, 0)] + [(0, 0)] * 68 + [(0, 1), (0, 1)]
+    count = [pulse_beats(2, scenes[2], pulse, 1, first, last) for pulse, (first, last) in enumerate(flags)]
+    pivot = [pulse_beats(6, scenes[6], pulse, 2, first, last) for pulse, (first, last) in enumerate([(1, 0), (0, 1)])]
+    for pulse in range(len(count)):
+        beats += interleave(count[pulse], pivot[pulse] if pulse < len(pivot) else [])
+    beats += config_beats(6, steering_lanes(-0.8), fp24.encode(1 - 2.0 ** -4), fp24.encode(2.0 ** 22))
+    beats += pulse_beats(6, Scene(1316, cnr_low=0, cnr_high=10), 2, 2, last=True)
     return beats
 
 
@@ -282,6 +300,7 @@ CASES = [
     ("twin_channel", twin_channel),
     ("config_split", config_split),
     ("config_lost", config_lost),
+    ("long_dwell", long_dwell),
 ]
 
 
@@ -305,6 +324,24 @@ def check_singular(expected):
         raise AssertionError("singular dwell without pivot flags")
     if any(moment["pivot"] for moment in moments[16:]):
         raise AssertionError("full-rank dwell with pivot flags")
+
+
+def check_framing(expected):
+    # gates 1 to 3 carry the framing flag once, and the pulse without a first flag after that sees it cleared
+    moments = [unpack_moment(beat) for beat in expected if beat.route == 1]
+    framed = [moment["gate"] for moment in moments[:260] if moment["framing"]]
+    after = [(moment["framing"], moment["count"]) for moment in moments[261:]]
+    if framed != [0, 1, 2, 3] or after != [(0, 1)] * 8:
+        raise AssertionError("framing: flags %s, then %s" % (framed, after))
+
+
+def check_long_dwell(expected):
+    counted = [unpack_moment(beat)["count"] for beat in expected if beat.route == 2]
+    pivots = [(moment["pivot"], moment["count"]) for moment in map(unpack_moment, expected) if moment["beam"] == 6]
+    if counted != [63, 1]:
+        raise AssertionError("long_dwell: beam 2 counts %s" % counted)
+    if pivots != [(1, 2), (1, 2), (0, 1), (0, 1)]:
+        raise AssertionError("long_dwell: beam 6 pivot flags and counts %s" % pivots)
 
 
 class FlagOps(Fp24Ops):
@@ -360,6 +397,10 @@ def main():
             check_twin_channel(stimulus)
         if name == "config_lost":
             check_config_lost(expected)
+        if name == "framing":
+            check_framing(expected)
+        if name == "long_dwell":
+            check_long_dwell(expected)
         write_beats(os.path.join(arguments.directory, name + ".stim.hex"), stimulus)
         write_beats(os.path.join(arguments.directory, name + ".expect.hex"), expected)
         if arguments.summary:

@@ -10,7 +10,7 @@ from conftest import ROOT
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["workload", "contiguous", "config_change", "reset_before", "reset_after",
               "short_first", "framing", "one_gate", "clutter", "singular", "steering", "twin_channel",
-              "config_split", "config_lost"]
+              "config_split", "config_lost", "long_dwell"]
 UNIT_FILES = ["fp_mul.hex", "fp_add.hex", "fp_rsqrt.hex", "fp_from_int.hex"]
 
 
