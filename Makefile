@@ -291,9 +291,16 @@ ci-units:
 		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
+# both levels at once: the top's mutants gain little from more cores
 ci-function:
-	signoff run signoff/arp_beam.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_beam
-	signoff run signoff/arp_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_top
+	@mkdir -p build/signoff
+	signoff run signoff/arp_beam.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_beam \
+		> build/signoff/ci_beam.log 2>&1 & beam=$$!; \
+	signoff run signoff/arp_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci_top \
+		> build/signoff/ci_top.log 2>&1 & top=$$!; \
+	wait $$beam; beam_status=$$?; wait $$top; top_status=$$?; \
+	cat build/signoff/ci_beam.log build/signoff/ci_top.log; \
+	test $$beam_status -eq 0 -a $$top_status -eq 0
 
 ci-early: $(BEAM_BUILD)/6_place.odb ci-top-early
 	signoff run signoff/arp_beam.toml --early $(BEAM_BUILD)/6_place.def -j $(CI_CORES) --out build/signoff/ci_beam_early
