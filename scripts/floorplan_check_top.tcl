@@ -171,7 +171,8 @@ check [expr {$top_supply == $level(M9)}] layers "supply wires up to M$top_supply
 check [expr {$level($signal_top) <= $level(M7) && $level($clock_top) <= $level(M7)}] layers \
     "signals routed on $signal_layers and clocks on $clock_layers, at most M7"
 
-# scan chains of a placed top: port, the top's own flops, then every partition in position order
+# scan chains of a placed top: port, the top's own flops, then the partitions, each hop between
+# neighbours, leaving and entering the partitions in the south row, where the scan pins are
 proc scan_hops {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -192,44 +193,89 @@ proc scan_hops {net depth} {
     }
     return $found
 }
+proc is_port {hop} {
+    string match *dbBTerm* $hop
+}
+proc neighbours {a b} {
+    expr {($::beam_side($a) eq $::beam_side($b) && abs($::beam_row($a) - $::beam_row($b)) == 1)
+        || ($::beam_side($a) ne $::beam_side($b) && $::beam_row($a) == $::beam_row($b))}
+}
 if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
+    set rows [lsort -real -unique [lmap {position inst} $beams { format %.3f $y0($position) }]]
+    foreach {position inst} $beams {
+        set beam_side($position) [expr {$x1($position) <= $spine_low + 0.001 ? "west" : "east"}]
+        set beam_row($position) [lsearch -exact $rows [format %.3f $y0($position)]]
+    }
+    set most [llength [$block getInsts]]
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set flops 0
-        set ok 0
-        while {$net ne "NULL"} {
+        set order {}
+        set problems {}
+        set hop ""
+        while {1} {
             set hops [scan_hops $net 0]
+            if {[llength $hops] != 1} {
+                lappend problems "a net after [llength $order] partitions reaches [llength $hops] scan inputs"
+                break
+            }
             set hop [lindex $hops 0]
-            if {[llength $hops] != 1 || [string match *dbBTerm* $hop]} {
+            if {[is_port $hop]} break
+            set inst [$hop getInst]
+            if {[[$inst getMaster] isBlock]} {
+                if {![regexp {^u_beam([0-7])$} [$inst getName] -> position] || $position in $order} {
+                    lappend problems "[$inst getName] entered twice or unknown"
+                    break
+                }
+                lappend order $position
+                set pin [[$hop getMTerm] getName]
+                if {$pin ne "scan_in\[$chain\]"} {
+                    lappend problems "enters u_beam$position at $pin"
+                }
+                set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+                continue
+            }
+            if {[string match $scan_skip_pattern [$inst getName]]} {
+                lappend problems "[$inst getName] is a synchronizer"
                 break
             }
-            if {[[$hop getInst] getName] eq "u_beam0"} {
-                set ok 1
+            if {[llength $order] > 0} {
+                lappend problems "the top's flop [$inst getName] follows the partitions"
                 break
             }
-            if {[string match $scan_skip_pattern [[$hop getInst] getName]]} {
-                puts "      [[$hop getInst] getName] is a synchronizer in chain $chain"
+            if {[incr flops] > $most} {
+                lappend problems "runs in a loop"
                 break
             }
-            incr flops
-            set net [[[$hop getInst] findITerm QN] getNet]
+            set net [[$inst findITerm QN] getNet]
         }
-        foreach position {0 1 2 3 4 5 6} {
-            set net [[[$block findInst u_beam$position] findITerm "scan_out\[$chain\]"] getNet]
-            set want "u_beam[expr {$position + 1}]/scan_in\[$chain\]"
-            set hops [scan_hops $net 0]
-            if {[llength $hops] != 1 || [string match *dbBTerm* [lindex $hops 0]] || [[lindex $hops 0] getName] ne $want} {
-                puts "      u_beam$position/scan_out\[$chain\] reaches [lmap hop $hops { $hop getName }], not $want"
-                set ok 0
+        if {$hop ne "" && [is_port $hop] && [$hop getName] ne "scan_out\[$chain\]"} {
+            lappend problems "ends at [$hop getName]"
+        }
+        if {[llength $order] != 8} {
+            lappend problems "passes [llength $order] of 8 partitions"
+        } else {
+            foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+                if {![neighbours $from $to]} {
+                    lappend problems "u_beam$from to u_beam$to is no hop between neighbours"
+                }
+            }
+            foreach end [list [lindex $order 0] [lindex $order end]] {
+                if {$beam_row($end) != 0} {
+                    lappend problems "u_beam$end, at an end of the partitions' part, is not in the south row"
+                }
             }
         }
-        set hops [scan_hops [[[$block findInst u_beam7] findITerm "scan_out\[$chain\]"] getNet] 0]
-        if {[llength $hops] != 1 || ![string match *dbBTerm* [lindex $hops 0]] || [[lindex $hops 0] getName] ne "scan_out\[$chain\]"} {
-            puts "      u_beam7/scan_out\[$chain\] reaches [lmap hop $hops { $hop getName }], not the port"
-            set ok 0
+        if {$flops == 0} {
+            lappend problems "holds no flop of the top"
         }
-        check [expr {$ok && $flops > 0}] chains "chain $chain: scan_in\[$chain\], $flops flops of the top, u_beam0 to u_beam7, scan_out\[$chain\]"
+        foreach problem $problems {
+            puts "      chain $chain: $problem"
+        }
+        check [expr {[llength $problems] == 0}] chains \
+            "chain $chain: scan_in\[$chain\], $flops flops of the top, u_beam [join $order {, }], scan_out\[$chain\]"
     }
+
 }
 
 puts "floorplan check: $failures failed"

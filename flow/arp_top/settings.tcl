@@ -36,6 +36,7 @@ set place_density 0.55
 set scan_chains 8
 set port_buffer BUFx2_ASAP7_75t_R
 set scan_skip_pattern {*arp_sync*}
+set scan_beam_order {0 1 2 3 7 6 5 4}
 
 # clock tree
 set clock_wire_layer M5

@@ -19,7 +19,7 @@ proc reaches_port {net port} {
     return 0
 }
 
-# the top's scan flops, each chain ending beside u_beam0's scan input that it feeds
+# the top's scan flops, each chain ending beside the scan input of the first partition that it feeds
 set dbu [$block getDbUnitsPerMicron]
 set flops {}
 foreach inst [$block getInsts] {
@@ -31,8 +31,9 @@ if {[llength $flops] < 2 * $scan_chains} {
     error "only [llength $flops] scan flops for $scan_chains chains"
 }
 
-# the flop nearest each scan input of u_beam0 closes that chain
-set beam [$block findInst u_beam0]
+# the flop nearest each scan input of that partition closes the chain
+set first_beam u_beam[lindex $scan_beam_order 0]
+set beam [$block findInst $first_beam]
 set lasts {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign [[$beam findITerm "scan_in\[$chain\]"] getAvgXY] found pin_x pin_y
@@ -50,9 +51,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lasts $best
 }
 
-# the others in lanes of equal count side by side along the spine, each lane a chain from the south
-# end northwards, so that the port reaches its chain's first flop by a short wire and the long way
-# back south to u_beam0 runs between flops
+# the others in lanes of equal count side by side along the spine, each lane a chain that runs north
+# from the south end in its western half and back south in its eastern half, so that both the
+# port and the first partition are reached by short wires
 set others {}
 foreach inst $flops {
     if {$inst in $lasts} continue
@@ -61,22 +62,25 @@ foreach inst $flops {
 }
 set others [lsort -integer -index 0 $others]
 set total [llength $others]
+set halves [expr {2 * $scan_chains}]
 set lanes {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $total / $scan_chains}]
-    set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-    lappend lanes [lmap entry [lsort -integer -index 1 [lrange $others $first $last]] { lindex $entry 2 }]
+    set west [lrange $others [expr {2 * $chain * $total / $halves}] [expr {(2 * $chain + 1) * $total / $halves - 1}]]
+    set east [lrange $others [expr {(2 * $chain + 1) * $total / $halves}] [expr {(2 * $chain + 2) * $total / $halves - 1}]]
+    set north [lmap entry [lsort -integer -index 1 $west] { lindex $entry 2 }]
+    set south [lmap entry [lsort -integer -decreasing -index 1 $east] { lindex $entry 2 }]
+    lappend lanes [concat $north $south]
 }
 
 set record [open $build/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [concat [lindex $lanes $chain] [list [lindex $lasts $chain]]]
 
-    # the chain goes between the port and u_beam0, which the netlist joins, maybe through buffers
+    # the chain goes between the port and the first partition, which the scan stage joins, maybe through buffers
     set entry [$beam findITerm "scan_in\[$chain\]"]
     set previous [$entry getNet]
     if {[reaches_port $previous "scan_in\[$chain\]"] == 0} {
-        error "u_beam0's scan_in\[$chain\] is not driven from the port"
+        error "$first_beam's scan_in\[$chain\] is not driven from the port"
     }
     $entry disconnect
     foreach inst $members {
