@@ -166,14 +166,16 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	grep '^synth-top:' $(TOP_BUILD)/synth.log
 	mv $@.new $@
 
-# layout stages: each reads the last one's database
+# layout stages: each reads the last one's database; every stage reads the partition's timing views
+# too, so a new view rebuilds them all
 TOP_STAGES := 1_floorplan 2_macros 3_grid 4_pins 5_scan 6_place
 TOP_FLOW_COMMON := flow/arp_top/setup.tcl flow/arp_top/settings.tcl
 top_stage_script = flow/arp_top/$(word 2,$(subst _, ,$1)).tcl
 
 define top_stage
 $(TOP_BUILD)/$1.stamp: $2 FORCE
-	@$$(PYTHON) scripts/stamp.py $$@ $$(TOP_VT) -- $(call top_stage_script,$1) $$(TOP_FLOW_COMMON) $$(TOP_SDC_ALL) $$(BEAM_LEF) $2 $3
+	@$$(PYTHON) scripts/stamp.py $$@ $$(TOP_VT) -- $(call top_stage_script,$1) $$(TOP_FLOW_COMMON) $$(TOP_SDC_ALL) \
+		$$(BEAM_LEF) $$(BEAM_LIB_SS) $$(BEAM_LIB_FF) $2 $3
 
 $(TOP_BUILD)/$1.odb: $(TOP_BUILD)/$1.stamp
 	STAGE=$1 STAGE_IN=$2 $$(call layout,$(call top_stage_script,$1),$(TOP_BUILD)/$1.log)
