@@ -276,6 +276,55 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)} {
             "chain $chain: scan_in\[$chain\], $flops flops of the top, u_beam [join $order {, }], scan_out\[$chain\]"
     }
 
+    # registers that drive the partitions' broadcast, valid and reset pins stand beside them, found
+    # back from each pin through buffers and inverters
+    proc pin_register {net depth} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                return $inst
+            }
+            if {[regexp {^(INV|BUF|CKINV)} $master] && $depth < 16} {
+                return [pin_register [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+            }
+        }
+        return ""
+    }
+    set pins 0
+    set unregistered {}
+    set worst 0.0
+    set worst_pin ""
+    foreach {position inst} $beams {
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            set wanted 0
+            foreach pattern $anchor_pins {
+                if {[string match $pattern $name]} {
+                    set wanted 1
+                }
+            }
+            if {!$wanted} continue
+            incr pins
+            set register [expr {[$iterm getNet] eq "NULL" ? "" : [pin_register [$iterm getNet] 0]}]
+            if {$register eq ""} {
+                lappend unregistered "u_beam$position/$name"
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set box [$register getBBox]
+            set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_pin "u_beam$position/$name from [$register getName]"
+            }
+        }
+    }
+    check [expr {$pins > 0 && [llength $unregistered] == 0}] registers \
+        "$pins pins ([join $anchor_pins {, }]), [llength $unregistered] not driven by a register: [lrange $unregistered 0 3]"
+    check [expr {$pins > 0 && $worst <= $anchor_reach}] registers \
+        [format "farthest register %.1f um from its pin, at most %.1f (%s)" $worst $anchor_reach $worst_pin]
 }
 
 puts "floorplan check: $failures failed"

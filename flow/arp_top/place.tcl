@@ -22,20 +22,16 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 set_clock_latency $insertion $registers
 puts [format "placement: %d registers of the top at %.1f ps of insertion" [llength $registers] $insertion]
 
-# global placement of the spine's and strips' cells
-global_placement -timing_driven -density $place_density
-
-# the top's registers at the pins of each partition pair stand in the spine beside that pair, as its
-# budgets assume; a register may reach a pin through inverters and buffers of the netlist
+# registers at the partitions' pins, which a register may reach through inverters and buffers
 proc is_register {inst} {
     string match SDFH* [[$inst getMaster] getName]
 }
 proc is_repeater {inst} {
-    regexp {^(INV|BUF)x} [[$inst getMaster] getName]
+    regexp {^(INV|BUF|CKINV)} [[$inst getMaster] getName]
 }
 proc registers_at {iterm depth} {
     set net [$iterm getNet]
-    if {$net eq "NULL" || $depth > 3} {
+    if {$net eq "NULL" || $depth > 8} {
         return {}
     }
     set found {}
@@ -55,16 +51,60 @@ proc registers_at {iterm depth} {
     }
     return $found
 }
-# the spine then holds four bands, one beside each partition pair and split at the channels' middles;
-# every spine cell keeps the band where it was placed, and the registers at a pair's pins join its band
+
+# the broadcast, valid and reset registers stand at the centre of the partition pins that they drive,
+# and are held there through global placement, because a band alone left the broadcast's arrival
+# at the pins to the placer; a register that drives both partitions of a position stands in the
+# spine's middle
+proc anchored_pin {name} {
+    foreach pattern $::anchor_pins {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set spine_low [expr {[lindex [bounds u_beam0] 2] + $beam_halo}]
 set spine_high [expr {[lindex [bounds u_beam4] 0] - $beam_halo}]
+set anchors [dict create]
+foreach position {0 1 2 3 4 5 6 7} {
+    foreach iterm [[$block findInst u_beam$position] getITerms] {
+        if {![anchored_pin [[$iterm getMTerm] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        foreach inst [registers_at $iterm 0] {
+            dict lappend anchors [$inst getName] [list $x $y]
+        }
+    }
+}
+set anchored {}
+dict for {name pins} $anchors {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[::tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 0 }]] / double([llength $pins])}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double([llength $pins])}]
+    set x [expr {max(($spine_low + $anchor_margin) * $dbu, min(($spine_high - $anchor_margin) * $dbu - $width, $x - $width / 2))}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+}
+puts "placement: [llength $anchored] registers held at the partition pins they drive"
+if {[llength $anchored] == 0} {
+    error "no register found at the partitions' [join $anchor_pins {, }] pins"
+}
+
+# global placement of the spine's and strips' cells
+global_placement -timing_driven -density $place_density
+
+# the spine then holds four bands, one beside each partition pair and split at the channels' middles,
+# as the pair's budgets assume; every spine cell keeps the band where it was placed, and the other
+# registers at a pair's pins join its band
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set edges [list 0.0]
 foreach position {1 2 3} {
     lappend edges [expr {([lindex [bounds u_beam[expr {$position - 1}]] 3] + [lindex [bounds u_beam$position] 1]) / 2}]
 }
 lappend edges $die_top
+
 set groups {}
 foreach position {0 1 2 3} {
     set region [odb::dbRegion_create $block position$position]
@@ -79,7 +119,7 @@ foreach position {0 1 2 3} {
         foreach iterm [[$block findInst $beam] getITerms] {
             if {[$iterm getSigType] ne "SIGNAL" || [string match scan_* [[$iterm getMTerm] getName]]} continue
             foreach inst [registers_at $iterm 0] {
-                if {[$inst getGroup] eq "NULL"} {
+                if {[$inst getGroup] eq "NULL" && ![$inst isFixed]} {
                     [lindex $groups $position] addInst $inst
                     incr pinned
                 }
@@ -105,11 +145,14 @@ puts "placement: $pinned registers at partition pins and $banded other cells in 
 global_placement -timing_driven -incremental -density $place_density
 
 # the bands go once the cells stand in them, so that the buffers of later steps, which join no
-# group, may still go into the spine
+# group, may still go into the spine; the held registers are legalized where they stand
 foreach group $groups {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
+}
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
 }
 save_stage 6_1_global
 
