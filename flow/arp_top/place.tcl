@@ -142,7 +142,10 @@ foreach inst [$block getInsts] {
     incr banded
 }
 puts "placement: $pinned registers at partition pins and $banded other cells in the spine's four bands"
-global_placement -timing_driven -incremental -density $place_density
+
+# the bands shut every cell of no group out of the spine, so this placement adds none: buffers that
+# it made were put over the partitions and legalized into the strips, one on a scan hop 180 um away
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
 # the bands go once the cells stand in them, so that the buffers of later steps, which join no
 # group, may still go into the spine; the held registers are legalized where they stand
