@@ -106,6 +106,28 @@ not be used. Every beat offered while ``rst_n`` is low may be lost and must be r
 configuration is lost at every reset.
 
 
+Scan
+----
+
+``arp_top`` has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted at
+100 MHz with ``scan_en`` at 1. Chain k passes the top's own flip-flops of that chain and then
+chain k of each partition in floorplan order: ``u_beam0`` to ``u_beam3`` up the west column,
+then ``u_beam7`` to ``u_beam4`` down the east column. Both ends of every chain are at the south
+end of the spine, beside the scan ports. The scan flip-flops shift their inverted output, so a
+chain with an odd number of flip-flops returns its input inverted.
+
+=============  ===========  ========
+chains         flip-flops   inverted
+=============  ===========  ========
+0-2 and 4-6    9,102        no
+3 and 7        9,111        yes
+=============  ===========  ========
+
+The lengths are those that ``make check-scan-top`` traced in the routed netlists of both levels
+of the final build in the run record *Top repeatability, scan order and broadcast registers*,
+and the same run shifted every chain in simulation.
+
+
 Rules for the source and sink
 -----------------------------
 

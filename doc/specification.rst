@@ -729,11 +729,26 @@ location after a first global placement, at each level. The synchronizer flip-fl
 the chains. With the 8,290 flip-flops of section Sizes a partition's chain holds about 1,040
 flip-flops. A synthesis of the top at commit 2652087, run for this document, has 6,516
 flip-flops, so the top's own part of a chain holds about 810. Chain k of the top enters at
-``scan_in[k]``, passes the top's own flip-flops of that chain, then chain k of ``u_beam0`` to
-``u_beam7`` in position order, and leaves at ``scan_out[k]``, about 9,100 flip-flops in all, or
-91 us a load at 100 MHz. The top's chains run in lanes along the spine from the south end, so
-that each port reaches its chain's first flip-flop by a short wire. In the RTL the scan outputs
-are tied low, and ``u_beam(n).scan_in`` is connected to ``u_beam(n-1).scan_out``.
+``scan_in[k]``, passes the top's own flip-flops of that chain, then chain k of every partition
+in floorplan order, and leaves at ``scan_out[k]``, about 9,100 flip-flops in all, or 91 us a
+load at 100 MHz. The partitions follow one another as they stand around the spine:
+
+=====  ==========================================  ===============================
+order  partitions                                  hop
+=====  ==========================================  ===============================
+1-4    ``u_beam0`` to ``u_beam3``, west column     northwards, one row at a time
+5      ``u_beam7``, north-east                     across the spine's north end
+6-8    ``u_beam6`` to ``u_beam4``, east column     southwards, one row at a time
+=====  ==========================================  ===============================
+
+Every hop between partitions is then between neighbours, 50 um across the spine or one row
+pitch of 128.8 um along a column, and both ``u_beam0`` and ``u_beam4`` stand in the south row,
+beside the scan ports. The top's own flip-flops of a chain lie in a lane along the spine, which
+the chain runs north in the lane's western half and back south in its eastern half, so that
+the port and ``u_beam0`` are both reached by short wires. In the RTL the scan outputs are tied
+low and ``u_beam(n).scan_in`` is connected to ``u_beam(n-1).scan_out``, and the layout's scan
+stage joins the partitions again in floorplan order. The placed top's check traces every chain
+and fails on a hop between partitions that are not neighbours.
 
 Scan shift runs at 100 MHz with ``scan_en`` at 1. Clock gates take ``scan_en`` on their test
 enable, and SRAM enables are held off while ``scan_en`` is 1.
