@@ -54,8 +54,9 @@ proc registers_at {iterm depth} {
 
 # the broadcast, valid and reset registers stand at the centre of the partition pins that they drive,
 # and are held there through global placement, because a band alone left the broadcast's arrival
-# at the pins to the placer; a register that drives both partitions of a position stands in the
-# spine's middle
+# at the pins to the placer; a register that drives both partitions of a position stands beside the
+# spine's middle, alternately west and east of it, because the broadcast's wires from one position
+# to the next doubled the coupling on the clock trunk there
 proc anchored_pin {name} {
     foreach pattern $::anchor_pins {
         if {[string match $pattern $name]} {
@@ -66,6 +67,7 @@ proc anchored_pin {name} {
 }
 set spine_low [expr {[lindex [bounds u_beam0] 2] + $beam_halo}]
 set spine_high [expr {[lindex [bounds u_beam4] 0] - $beam_halo}]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
 set anchors [dict create]
 foreach position {0 1 2 3 4 5 6 7} {
     foreach iterm [[$block findInst u_beam$position] getITerms] {
@@ -77,11 +79,16 @@ foreach position {0 1 2 3 4 5 6 7} {
     }
 }
 set anchored {}
+set centred 0
 dict for {name pins} $anchors {
     set inst [$block findInst $name]
     set width [[$inst getMaster] getWidth]
     set x [expr {[::tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 0 }]] / double([llength $pins])}]
     set y [expr {[::tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / double([llength $pins])}]
+    if {abs($x / $dbu - $spine_middle) < $trunk_clearance} {
+        set side [expr {[incr centred] % 2 ? -1 : 1}]
+        set x [expr {($spine_middle + $side * $trunk_clearance) * $dbu}]
+    }
     set x [expr {max(($spine_low + $anchor_margin) * $dbu, min(($spine_high - $anchor_margin) * $dbu - $width, $x - $width / 2))}]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus FIRM

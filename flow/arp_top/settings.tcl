@@ -39,7 +39,8 @@ set scan_skip_pattern {*arp_sync*}
 set scan_beam_order {0 1 2 3 7 6 5 4}
 set anchor_pins {smp_data* smp_user* smp_last smp_valid rst_n}
 set anchor_margin 1.0
-set anchor_reach 35.0
+set anchor_reach 40.0
+set trunk_clearance 6.0
 
 # clock tree
 set clock_wire_layer M5
