@@ -1,7 +1,7 @@
 Top repeatability, scan order and broadcast registers
 =====================================================
 
-Four top builds are compared here, all against the same partition build (its routed database,
+Five top builds are compared here, all against the same partition build (its routed database,
 views and GDS) and at ``THREADS=4`` unless stated:
 
 =========  ========  ====================================================================
@@ -10,7 +10,8 @@ build      commit    change
 base       b8745a9   as landed, partitions chained in instance order
 scan       fc60853   chains through the partitions along the floorplan
 anchor     60ce78d   broadcast, valid and reset registers held at the partition pins
-final      13c1dd7   incremental placement inside the bands adds no cells
+middle     13c1dd7   incremental placement inside the bands adds no cells
+final      01eea3a   broadcast registers 6 um either side of the clock trunk
 =========  ========  ====================================================================
 
 Repeatability
@@ -51,13 +52,13 @@ at every stage, databases included:
 stage        final, build A    final, build B
 ===========  ================  ================
 5_scan       a4593956177e      a4593956177e
-6_place      07373e122036      07373e122036
-7_cts        c55eb58b1466      c55eb58b1466
-8_route      b6734a56c1ba      b6734a56c1ba
-9_final      4ed1e2dfc512      4ed1e2dfc512
+6_place      54d60cc07298      54d60cc07298
+7_cts        4025c9c783b0      4025c9c783b0
+8_route      9caf67cf2e7f      9caf67cf2e7f
+9_final      6410f9135d13      6410f9135d13
 ===========  ================  ================
 
-The anchor commit also built twice with the same result.
+The anchor and middle commits also built twice each with the same result.
 
 Scan order
 ----------
@@ -75,8 +76,8 @@ hop between partitions that are not neighbours. On the base build it failed ever
     chain 0: u_beam3 to u_beam4 is no hop between neighbours
     chain 0: u_beam7, at an end of the partitions' part, is not in the south row
 
-``make check-scan-top`` on the final build traced all eight chains (9,102 flops, or 9,111 in
-chains 3 and 7) and shifted each in simulation with no mismatch.
+``make check-scan-top`` traced all eight chains (9,102 flops, or 9,111 in chains 3 and 7) and
+shifted each in simulation with no mismatch.
 
 Broadcast registers
 -------------------
@@ -84,9 +85,9 @@ Broadcast registers
 Placement now finds the registers that drive the partitions' ``smp_data``, ``smp_user``,
 ``smp_last``, ``smp_valid`` and ``rst_n`` pins (564 registers on 1,112 pins) and holds each at the
 centre of its pins through global placement. A broadcast register drives the same bit of both
-partitions of a position, so it stands in the spine's middle. The placed check bounds every such
-register to 35 um from its pins. On the base build the farthest was 121.8 um away, and on the
-final build 29.2 um, both after placement and after routing.
+partitions of a position, so its centre is the spine's middle. The placed check bounds every such
+register to 40 um from its pins. On the base build the farthest was 121.8 um away, and on the
+final build 33.6 um, both after placement and after routing.
 
 Held in this way, with the bands in place, the incremental placement still made buffers. They
 belong to no band and the bands are exclusive, so they were put over the partitions and
@@ -94,35 +95,44 @@ legalized into the strips (67 in the anchor build). One of them took the ``u_bea
 ``u_beam3`` scan hop through the west strip, which missed by 40.1 ps. The incremental placement
 now changes no cells, and repair adds the buffers after the bands are gone.
 
+In the middle build the clock reached every partition about 50 ps later at SS than in the base
+build. The trunk buffers stood where they had, and the trunk was still on M7 at the same length,
+but its wire capacitance had doubled (6.1 to 12.4 fF for one trunk segment). The broadcast
+registers of each position stood on the spine's middle, so the 137 wires from one position's
+registers to the next ran up beside the trunk. They now stand 6 um west or east of the middle,
+alternately, and the segment is back at 6.3 fF.
+
 The latest ``smp_data`` arrival after the instance's mean clock arrival, from the routed top with
-the partition's slow view, fell from 532.4 ps (``u_beam0``) to 308.8 ps (``u_beam6``). Budgets v2
+the partition's slow view, fell from 532.4 ps (``u_beam0``) to 298.0 ps (``u_beam6``). Budgets v2
 allow 550 ps. These figures come from an analysis session that is not part of make.
 
 Results
 -------
 
-=============================================  ==========  ========  ==========  ==========
-figure                                         base        scan      anchor      final
-=============================================  ==========  ========  ==========  ==========
-placed WNS, ideal clocks                       -322.6      +30.0     -40.1       +43.5
-placed TNS                                     -946.2      0         -40.1       0
-after clock tree, setup / hold                 +27.3/+11.3           +55.4/+8.1  +28.7/+10.1
-routed, setup / hold                           +29.3/+9.5            +28.9/-9.7  +22.3/+7.7
-final, setup SS / hold FF                      +44.7/+10.8           +63.5/+10.0 +31.5/+12.6
-flat func setup, SS                            +40.3                             +40.3
-flat func hold, FF                             +3.1                              +7.6
-flat shift hold, FF                            +3.5                              +7.9
-boundary slacks over 50 ps worse (4 runs)      0/0/0/0                           0/0/0/0
-latest ``smp_data`` after mean clock, SS       532.4                             308.8
-farthest held register from its pin (um)       121.8                             29.2
-sign-off timing, setup SS / hold FF                                              +44.2/+12.6
-flat skew over both levels, SS / FF            64.8/50.3                         66.8/46.5
-=============================================  ==========  ========  ==========  ==========
+=============================================  ===========  ======  ===========  ===========  ===========
+figure                                         base         scan    anchor       middle       final
+=============================================  ===========  ======  ===========  ===========  ===========
+placed WNS, ideal clocks                       -322.6       +30.0   -40.1        +43.5        +40.3
+placed TNS                                     -946.2       0       -40.1        0            0
+after clock tree, setup / hold                 +27.3/+11.3          +55.4/+8.1   +28.7/+10.1  +31.6/+11.1
+routed, setup / hold                           +29.3/+9.5           +28.9/-9.7   +22.3/+7.7   +26.8/+8.4
+final, setup SS / hold FF                      +44.7/+10.8          +63.5/+10.0  +31.5/+12.6  +43.0/+11.9
+flat func setup, SS                            +40.3                             +40.3        +40.3
+flat func hold, FF                             +3.1                              +7.6         +7.9
+flat shift hold, FF                            +3.5                              +7.9         +7.9
+boundary slacks over 50 ps worse (4 runs)      0/0/0/0                           0/0/0/0      0/0/0/0
+flat skew over both levels, SS / FF            64.8/50.3                         66.8/46.5    62.6/48.6
+mean clock arrival at partitions, SS           761.5                             812.2        762.3
+latest ``smp_data`` after mean clock, SS       532.4                             308.8        298.0
+farthest held register from its pin (um)       121.8                             29.2         33.6
+sign-off timing, setup SS / hold FF                                              +44.2/+12.6  +46.0/+11.3
+=============================================  ===========  ======  ===========  ===========  ===========
 
 The scan build was placed only. The final setup of every build is an ``ft_in`` path into
 ``u_beam0``. The final figures are the worst over both corners of the final stage's session. The
 flat figures are from ``make flat-top``, and the base row was rerun against the same partition
-build as the final one.
+build as the others. ``make check-scan-top`` on the final build traced all eight chains and
+shifted each in simulation with no mismatch.
 
 Open items
 ----------
@@ -131,11 +141,6 @@ Open items
   The layout now also connects the scan inputs of ``u_beam1`` to ``u_beam7`` differently from
   the netlist, so that check is expected to fail on 56 partition inputs until the sign-off
   configuration holds every partition's scan inputs. It was not run here.
-- In the flat run the clock reaches the partitions' registers about 50 ps later at SS than in
-  the base build (mean 812.2 against 761.5 ps), with skew within the 100 ps target. The held
-  registers change which clock taps the top's registers join (tap 3 from 815 to 1,062 pins, tap
-  7 from 1,249 to 984), and the trees below the taps are balanced against the partition's
-  insertion delay, but the cause of the later arrival was not traced.
-- Sign-off was run for timing only (``--only timing``, run ``top_repeat_scan`` on the final
-  build), where its eight checks passed. The other sign-off checks, DRC and LVS among them, were
+- Sign-off was run for timing only (``--only timing``, run ``top_repeat_scan`` on the middle and
+  final builds), where its eight checks passed. The other sign-off checks, DRC and LVS among them, were
   not run on this layout.
