@@ -57,10 +57,10 @@ modes = ["func"]
 reason = "the asynchronous reset input passes the two-flop synchronizer in top_reset"
 
 [[inserted]]
-hold = { scan_en = 0, "u_beam0/scan_in*" = 0 }
+hold = { scan_en = 0, "u_beam*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after placement; the top's own chains end at u_beam0's scan inputs, which only shift mode reads, so they are held in the functional comparison"
+reason = "scan flops are swapped in and stitched by location after placement; the chains join the partitions along the floorplan, so every partition's scan inputs are driven by stitched wiring that only shift mode reads, and they are held in the functional comparison"
 
 [[rebuilt]]
 committed = "signoff/arp_top.power.toml"
