@@ -150,6 +150,13 @@ foreach bterm [$block getBTerms] {
     if {[[$inst getMaster] isSequential]} {
       $strip_group addInst $inst
       incr strip_count
+
+      # the flop's output inverter stays beside it and drives the bit across the die
+      foreach load [[[$inst findITerm QN] getNet] getITerms] {
+        if {[$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]]} {
+          $strip_group addInst [$load getInst]
+        }
+      }
     }
   }
 }

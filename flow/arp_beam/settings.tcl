@@ -33,6 +33,7 @@ set m6_outer_spacing 4.0
 
 # placement
 set place_density 0.62
+set bus_inverter INVx11_ASAP7_75t_R
 set scan_chains 8
 set scan_skip_pattern {*arp_sync*}
 
