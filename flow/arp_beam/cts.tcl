@@ -65,7 +65,9 @@ report_clock_latency -digits 1
 
 # timing repair behind the tree
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+# hold buffers on the feedthrough inputs cost 30 to 40 ps each at SS, so hold repair stops short
+# of the setup that routing will take
+repair_timing -hold -hold_margin 8 -setup_margin 40
 # setup repair can leave a driver one load over the fanout limit
 repair_design
 gather_into_fences $block
