@@ -32,8 +32,9 @@ global_route -start_incremental
 
 # feedthrough inputs: hold chains cut back to what the extracted wires need at FF. Hold repair
 # pads them in whole buffers and past its margin, 20 to 40 ps over at FF, and each buffer costs
-# about 30 ps of setup at SS. The target leaves room over the margin below for the merged nets.
-set hold_target 12
+# about 30 ps of setup at SS. Sign-off reads these ends 3 to 12 ps worse at FF than this
+# extraction (the strip's clock and the reference register), so the target keeps 18 ps.
+set hold_target 18
 set surplus {}
 foreach bterm [$block getBTerms] {
   if {![string match {ft_in\[*\]} [$bterm getName]]} continue
@@ -67,7 +68,7 @@ if {[llength $surplus]} {
 }
 
 repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 6 -setup_margin 20
+repair_timing -hold -hold_margin 10 -setup_margin 20
 repair_design
 gather_into_fences $block
 detailed_placement
