@@ -92,10 +92,14 @@ setup of the ``ft_in`` paths, SS            +3.2               +49.5
 hold, FF                                    +6.9 (scan)        +6.8 (``ft_in``)
 hold of the ``ft_in`` paths, FF             +22.7              +6.8
 hold at the SRAM pins, FF                   +14.0              +7.1
-checks run                                  all                parasitics,
-                                                               electrical, slack,
-                                                               corners
+checks passed                               28 of 29           8 of 8 run
 ==========================================  =================  =================
+
+The run ``beam_margin2`` passed its eight checks (parasitics, electrical, slack, corners,
+exceptions, constrained, clocks, sdc) and ends::
+
+    figures: period_ns=1.176 setup_slack_ns=0.04672 hold_slack_ns=0.006817 timed_endpoints=35542
+    SIGNOFF PARTIAL arp_beam (not signed off): 8 passed; not run: lock, design, bench, ...
 
 The congestion summary of the route report (``congestion.txt``, global route after the repair
 on global routes, which detailed routing starts from)::
