@@ -473,8 +473,9 @@ Partition layout
 
 From west to east the partition holds:
 
-- a fenced strip 6 um wide along the outer edge that holds the 512 feedthrough flip-flops and
-  nothing else, so that they sit by ``ft_in``,
+- a fenced strip 6 um wide along the outer edge that holds the 512 feedthrough flip-flops, each
+  on the row of its own pins, with its output inverter, its input port buffer and its hold
+  buffers, so that they sit by ``ft_in``,
 - two facing SRAM pairs. Each pair is one SRAM placed MY, a 12 um channel fenced for the pair's
   state registers, and one SRAM placed R0, so that both SRAMs' pins face the channel. The west
   pair holds bits 0 to 255 of the state word and the east pair bits 256 to 511,
@@ -497,7 +498,9 @@ Tracks over the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~
 
 The feedthrough runs straight across the partition on M6, each bit on one track from its
-``ft_in`` pin on the outer edge to its ``ft_out`` pin on the spine edge. The bits take every
+``ft_in`` pin on the outer edge to its ``ft_out`` pin on the spine edge. Each bit is one wire
+from the inverter beside its flop in the strip to a port buffer at the east edge of the SRAM
+column, so that no repeater of the bus stands in the bands. The bits take every
 second free M6 track over the SRAM column. M5 carries the SRAMs' supply over them, and the M6
 supply straps alternate between VDD and VSS every 12 um, with a keep-out of 0.4 um each side
 of a strap's centre line for the pins.
@@ -519,362 +522,15 @@ free. With the kit's stock M6 straps every 5.4 um and the west pair's state nets
 on M6, the column would have been oversubscribed, so the strap spacing and the band routing
 above are required.
 
-Global routing of the partition ended with 1,165 gcell edges over their derated capacity, 834
-of them over the east SRAM pair, with the tightest spot at 114% in that pair's channel.
-Detailed routing then converged to no violations. The margin over the SRAM column is therefore
-thin. The floorplan check holds the crossing nets within the usable tracks and the placed
-utilization within 52% to 64%, and a script sums the router's congestion over the column after
-routing.
-
-Partition pins
-~~~~~~~~~~~~~~
-
-``ft_in`` is on the outer edge and every other port on the spine edge. ``clk`` is at the middle
-of the spine edge. The sample ports lie north of it and the moment ports south of it, and
-``rst_n``, ``ft_enable`` and the scan ports within 12 um of the middle.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 15 15 25
-
-   * - edge and ports
-     - pins
-     - layer
-     - spacing
-   * - outer edge, ``ft_in``
-     - 512
-     - M6
-     - every second free track over the SRAMs
-   * - spine edge, ``ft_out``
-     - 512
-     - M6
-     - level with ``ft_in``
-   * - spine edge, ``smp_*`` and ``mom_*``
-     - 278
-     - M4
-     - at least 3 tracks
-   * - spine edge, ``clk``, ``rst_n``, ``ft_enable``, scan
-     - 20
-     - M4
-     - at least 3 tracks
-
-At a spacing of 3 M4 tracks (0.144 um) the 118.8 um spine edge offers 825 slots for its 298
-pins on M4, 36%.
-
-Top
-~~~
-
-The top's die follows from the partition's die. From west to east it holds a 6 um strip, the
-west column of partitions, the 50 um spine, the east column and another 6 um strip. From south
-to north it holds a 6 um margin, four rows of partitions with 10 um channels between them, and
-a 6 um margin. Positions are rounded up to the site and to a 0.192 um grid.
-
-===========================================  ===================
-quantity                                     figure
-===========================================  ===================
-die width, 6 + 180.85 + 50 + 180.85 + 6 um   423.79 um
-die height, 6 + 4 x 118.8 + 3 x 10 + 6 um    517.59 um
-spine width                                  50 um
-channel between partitions on one side       10 um (limit 12 um)
-row pitch of the partitions                  128.83 um
-===========================================  ===================
-
-The figures follow from the partition's die of section Partition outline, with the rounding
-above.
-
-
-The spine is the top's placement region and is not a channel, and the rows of the top's cells
-stop at the partitions' sides. Every signal between the top and a partition is registered in
-the spine beside that partition's pins, so long spine wires run only between top registers. For
-placement the spine is split into four bands, one beside each row of partitions, divided at the
-middles of the channels. Each register at a partition's pins is held in its row's band, and
-every other cell keeps the band where global placement put it. The bands are removed afterwards,
-so that later buffers may go anywhere in the spine.
-
-``top_feedthrough`` sits beside the spine edge of ``u_beam0``. The 6 um strips outside the outer
-edges hold the tie cells of the seven unused ``ft_in`` inputs and the input buffers of the live
-one.
-
-.. table:: Top pins
-
-   ========================================  ====================================  ====  ======
-   place                                     ports                                 pins  layers
-   ========================================  ====================================  ====  ======
-   north end of the spine                    ``s_axis_*``, ``m_axis_*``            284   M5, M7
-   south end of the spine                    ``ft_out``, ``clk``, ``rst_n``, scan  531   M5, M7
-   west edge, level with ``u_beam0``'s pins  ``ft_in``                             512   M6
-   ========================================  ====================================  ====  ======
-
-
-Pins at both ends of the spine are placed at least two tracks apart, 1 um clear of the
-partitions' columns, and off the tracks of the spine's straps. ``clk`` is at the middle of the
-south end. Across the 48 um between the margins, M5 has 1,000 tracks and M7 750, so at every
-second track they offer 875 slots, less the strap tracks. The south end is then filled to about
-61% and the north end to about 32%.
-
-
-Clocking
---------
-
-``clk`` enters at the middle of the spine's south end. A trunk of ``BUFx12`` buffers, at most
-62 um apart, runs up the middle of the spine to the centre between the second and third rows of
-partitions. The middle of the spine is kept free of supply straps on M5 and M7 for it. From the
-centre an H-tree of equal branches reaches a buffer halfway between each pair of rows, then a
-buffer at the height of each row's ``clk`` pins, and then two taps, 3 um inside the spine's
-edges, one for each partition of the row. Each partition hangs on its own tap, and each of the
-top's registers on the nearest tap. Below the taps the tree builder balances the top's registers
-against the partitions' insertion delay, as their timing views give it, with a skew bound of
-40 ps.
-
-Each partition builds its own tree from its ``clk`` pin with a skew bound of 40 ps and a slew
-bound of 40 ps at the registers. The SRAMs are taken off the tree while it is built, so that it
-balances the registers alone, and each SRAM clock pin then joins the nearest register leaf that
-has room for one more load. The routed partition has an insertion delay of 317 ps at SS, 225 ps
-at TT and 172 ps at FF, 41.2 ps of skew, 30.1 ps of skew at its port registers and 50.3 ps of
-clock slew (run record *Partition placement, clock tree and routing*). The plan estimated 450 to
-500 ps from the top's ``clk`` pin to a register.
-
-The skew limit of 100 ps holds across both levels. Each level's tree is built for 40 ps, and
-the routed partition measured 41.2 ps, which leaves the top about 59 ps between its taps and
-against its own registers. The project's flat script measures the total.
-
-Port budgets count from the mean clock arrival at the registers. The insertion delay therefore
-cancels from every budget as long as the port registers sit within the clock check's window of
-that mean.
-
-The feedthrough station in every partition is clocked through ``arp_clock_gate``, enabled by
-``ft_enable``, which is 1 for ``u_beam0`` only. The gate's test enable is ``scan_en``.
-
-
-Reset
------
-
-``rst_n`` is asynchronous and active low at the top. In ``top_reset`` it passes the two-flop
-synchronizer ``arp_sync``, and a counter then holds reset asserted for 16 cycles after the
-synchronized ``rst_n`` rises. From there a trunk of registers runs up the spine with one
-register beside each position, and each position adds registers to make up the trunk above it.
-Every partition's ``rst_n`` pin is therefore five registers after the stretch, and the partition
-adds a register beside its pin. Every register group of the spine is six registers after the
-stretch. All of them see reset and leave it in the same cycle, and the top's credit counters
-start equal to the partitions' empty FIFOs.
-
-Every flip-flop that is reset uses a synchronous reset, because ASAP7's scan flops have none,
-and only control state is reset. Datapath registers, FIFO data and the register file are not.
-
-The shortest ``rst_n`` pulse that is honoured is 16 cycles. A reset acts only when it reaches a
-register, nine cycles after ``rst_n`` falls, and ``s_axis`` can accept beats in the meantime,
-which the reset then erases. With a pulse of 16 cycles or more, the reset has reached every
-register before ``rst_n`` rises, so ``s_axis_tready`` and ``m_axis_tvalid`` are low from then
-on, and no beat offered after the rise is lost. With a pulse of two cycles, the source could see
-``rst_n`` high, offer a beat, have it accepted and then lose it. The source must not rely on a
-beat offered while ``rst_n`` is low and must resend it.
-
-Configuration (lambda, delta and the steering vector) is control state and resets to zero. The
-source must send a complete configuration packet to every beam after every reset and before
-that beam's first sample.
-
-After reset every partition writes zero to all 256 state words, with its four SRAMs in
-parallel, which takes 256 cycles. Only then does it admit its first gate-pulse, so no gate ever
-reads a stale word. Its sample FIFO may fill during the zero-fill, because the top's credits
-are already counted.
-
-The cycle counts at the ports are given in *Primrose-ARP interface*, section Reset.
-
-
-Power
------
-
-The partition has M1 and M2 rails under the cell rows, M5 straps 0.12 um wide every 2.7 um, and
-M6 straps 0.288 um wide that alternate between VDD and VSS. Over the SRAM column the M6 straps
-stand 12 um apart, to leave tracks for the feedthrough, and everywhere else (bands, feedthrough
-strip and datapath) 4 um apart. Its supply pins are the M6 straps. The SRAMs' supply pins on M4
-are reached by the M5 straps. With this grid the estimated static drop of the partition at the
-sign-off workload is 0.6% on VDD and 0.4% on VSS (commit 47b734a), against about 1.8% with M5
-straps every 5.4 um and M6 straps 12 um apart everywhere.
-
-The top has rails and straps in the spine and strips, and a mesh on M8 and M9 over the die with
-straps 1.6 um wide every 10.8 um. Because M6 and M8 are both horizontal, a regular M8 mesh
-would lie over same-net M6 straps in at most two of the four partition rows. Vertical M7 straps
-over every partition therefore land on its M6 straps and join the mesh, whatever the row.
-
-The top is fed as a chip's bump array would feed it. Bumps stand on a 32.4 um grid over the
-die, VDD and VSS in a checkerboard, and each bump feeds the M9 straps of its net under its
-16 um pad.
-
-Static IR drop is limited to 2.5% of the supply on each rail. The drops of the two levels add,
-so the limit is shared out:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - level
-     - static IR drop
-     - measured by
-   * - partition, from its M6 pins
-     - 0.75%
-     - sign-off IR check of ``arp_beam``
-   * - top, from the feed points to the partitions' pins and the top's cells
-     - 1.75%
-     - sign-off IR check of ``arp_top``
-
-Each SRAM is taken at 2 mW in both checks.
-
-
-Scan
-----
-
-The flow swaps every flip-flop for ``SDFHx1`` after the floorplan and stitches eight chains by
-location after a first global placement, at each level. The synchronizer flip-flops stay out of
-the chains. With the 8,290 flip-flops of section Sizes a partition's chain holds about 1,040
-flip-flops. A synthesis of the top at commit 2652087, run for this document, has 6,516
-flip-flops, so the top's own part of a chain holds about 810. Chain k of the top enters at
-``scan_in[k]``, passes the top's own flip-flops of that chain, then chain k of every partition
-in floorplan order, and leaves at ``scan_out[k]``, about 9,100 flip-flops in all, or 91 us a
-load at 100 MHz. The partitions follow one another as they stand around the spine:
-
-=====  ==========================================  ===============================
-order  partitions                                  hop
-=====  ==========================================  ===============================
-1-4    ``u_beam0`` to ``u_beam3``, west column     northwards, one row at a time
-5      ``u_beam7``, north-east                     across the spine's north end
-6-8    ``u_beam6`` to ``u_beam4``, east column     southwards, one row at a time
-=====  ==========================================  ===============================
-
-Every hop between partitions is then between neighbours, 50 um across the spine or one row
-pitch of 128.8 um along a column, and both ``u_beam0`` and ``u_beam4`` stand in the south row,
-beside the scan ports. The top's own flip-flops of a chain lie in a lane along the spine, which
-the chain runs north in the lane's western half and back south in its eastern half, so that
-the port and ``u_beam0`` are both reached by short wires. In the RTL the scan outputs are tied
-low and ``u_beam(n).scan_in`` is connected to ``u_beam(n-1).scan_out``, and the layout's scan
-stage joins the partitions again in floorplan order. The placed top's check traces every chain
-and fails on a hop between partitions that are not neighbours.
-
-Scan shift runs at 100 MHz with ``scan_en`` at 1. Clock gates take ``scan_en`` on their test
-enable, and SRAM enables are held off while ``scan_en`` is 1.
-
-
-Port budgets
-------------
-
-One constraint set serves all eight partition instances in every context, which means both
-orientations, four positions along the spine, and the feedthrough live or tied off. The top's own port budgets
-are those of the requirements, applied to each stream's ready signal too, and are listed in
-*Primrose-ARP integration notes*, section Constraints and budgets.
-
-Partition budgets, version 1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Version 1 assumes the floorplan of this specification, in which a spine register beside the pin
-launches every partition input but ``ft_in`` and captures every output. Such a neighbour leaves
-200 ps outside the partition for its clock to output or setup, the wire to the pin, 30 ps of
-skew between the two levels' port registers and a margin for the top's port buffers. ``ft_in``
-gets 776 ps, which leaves about 400 ps inside the partition after the beamformer's 650 ps and
-about 126 ps for the spine's input buffer and its wire. In scan shift the scan ports get 40% of
-the 10 ns period. Every input, the clock included, is driven by ``BUFx2``, and every output
-drives 3 fF. ``ft_enable`` is not held by case analysis, because the timer would then leave the
-512 feedthrough registers untimed. The SRAMs have a typical view only, so their delays take a
-10% derate against 5% for other cells and nets. The derivation and every figure are kept with
-the constraints in *Port budgets of arp_beam*, section Version 1.
-
-Rebudget and version 2
-~~~~~~~~~~~~~~~~~~~~~~
-
-After the first assembly, flat timing with extracted parasitics across both levels is read at
-every pin of every instance, as the arrival time at an input or the required time at an output,
-relative to the mean clock arrival at that instance's own registers. The latest of the eight
-instances at SS gives the delay that a maximum figure must cover, and the earliest arrival or
-the latest hold requirement at SS and FF gives the minimum figure. Where version 1 falls short,
-version 2 adds about 10 ps to a maximum and about 5 ps to a minimum, rounded to 5 ps. Where
-version 1 already covers the flat timing, its figure is kept. The partition then closes again
-against version 2.
-
-The first flat timing showed that the spine's broadcast registers and wires deliver several
-inputs far later than version 1 assumed. Version 2 therefore raises the maximum input delay of
-``smp_data`` to 550 ps, ``rst_n`` to 530 ps, ``mom_credit`` to 430 ps, ``smp_user`` to 340 ps,
-``smp_last`` to 290 ps and ``smp_valid`` to 265 ps, ``ft_in`` to 800 ps, and the functional
-scan ports to 750 ps in and 660 ps out. Minimum output delays of ``mom_data``, ``mom_user``,
-``mom_last`` and ``ft_out`` move to between -40 and -55 ps. The evidence for each port is in
-*Port budgets of arp_beam*, section Version 2.
-
-Both versions are kept in constraints/. The layout, the timing views and the sign-off
-configuration read version 2, and version 1 is read when the Tcl variable ``port_budgets`` is 1.
-In the final flat run no boundary path in any instance may be more than 50 ps worse than at
-partition level.
-
-
-Verification
-------------
-
-Reference model
-~~~~~~~~~~~~~~~
-
-A Python model implements the fp24 operations with the integer formulas of section Arithmetic
-and the operation order of section Function of one partition, and the partition and the top at
-the level of beats. Its operations are checked against exact rational arithmetic, its
-gate-pulse function against double precision over the clutter-to-noise sweep, and its dwell,
-count, pivot and framing rules on short sequences. Its generators write the float unit vectors
-and the bench's stimulus and expected moment beats into tests/cases/.
-
-Unit and engine tests
-~~~~~~~~~~~~~~~~~~~~~
-
-Each float unit is simulated against its vector file, which holds the edge cases (zeros, signs,
-cancellation, ties, rounding carries, saturation, flush to zero, every seed index, and p at and
-around the floor) and 24,000 random vectors. The engine testbench runs ``beam_engine`` with 4, 5
-and 6 multipliers against vectors from the model, and fails on a control table with swapped
-operand selects. The schedule generator checks its own tables (section Modulo schedule).
-
-Top-level testbench
-~~~~~~~~~~~~~~~~~~~
-
-One self-checking testbench, written from this specification and *Primrose-ARP interface* by
-someone other than the RTL's author, drives ``s_axis`` from the stimulus files and checks every
-``m_axis`` beat against the expected beats of its beam, in order. The partition is tested where
-it stands in this bench, with ``u_beam0`` as the named instance. Every run also checks that
-``s_axis_tready`` and ``m_axis_tvalid`` are low in reset and known after it, the stream rule on
-both streams, and the feedthrough in every cycle. The bench and its rules are described in
-*Top-level testbench*.
-
-=================  ====================================================================
-run                covers
-=================  ====================================================================
-``workload``       eight beams in gate-interleaved order, ``FIGURE gate_pulse_cycles``
-``contiguous``     pulses sent as contiguous runs
-``backpressure``   the workload with random gaps and random ``m_axis_tready``
-``config_change``  configuration between pulses, every steering bit, reserved indices,
-                   a reset between the two beats of a packet, samples on zero configuration
-``reset_mid``      a reset of 17 to 48 cycles in mid-traffic, beat in the first cycle after
-``reset_load``     a reset with every beam busy and the merge backed up
-``reset_short``    a reset of exactly 16 cycles, then zero-fill over the words left before
-``short_first``    a first pulse of 180 gates after reset, twice across a reset
-``framing``        overrun and framing flag, the flag cleared by the last pulse, then pulses
-                   of one gate
-``one_gate``       pulses of one gate alone, then every steering bit
-``clutter``        clutter at the edge of the supported range and above it
-``singular``       floored pivots, the pivot flag cleared between dwells, restart, a flag
-                   from an early pivot alone, the count saturating at 63, the count and
-                   pivot flag cleared by the last pulse
-``overrun_reset``  a reset while a beam is in overrun
-=================  ====================================================================
-
-All thirteen runs passed with seed 1 on the RTL and testbench of commit ba4b184, compiled by
-the simulator for this document. The ``workload`` run printed ``FIGURE gate_pulse_cycles 64``, which meets the
-goal of 64. A smoke testbench of the top checks the reset counts of *Primrose-ARP interface*,
-section Reset, the credits and the feedthrough latency.
-
-Further checks
-~~~~~~~~~~~~~~
-
-The testbench runs on the RTL and on the synthesized and routed netlists. Mutants of the RTL are
-run from the first landing whose testbench passes, and a surviving mutant gets a better test.
-Coverage is collected from RTL freeze on. Equivalence is proved between the RTL and each
-netlist. The project's own checks cover a four-state simulation of the top in which no control
-output is unknown after reset, on the RTL and on the synthesized partitions, a scan shift
-simulation through every chain at each level, the SLVT share of each level and in total, the
-clock skew across both levels, flat timing with the 50 ps boundary check, and the floorplan and
-scan targets of the placed design.
-
+Global routing of the partition now ends with 304 gcell edges over their derated capacity at
+the first global route and 363 where detailed routing starts, almost all of them horizontal
+along both long edges of the east SRAM (``u_state.u_sram3.u_macro``). Over that SRAM only M6 runs
+horizontally, and it is crossed by the 512 bus bits and by about 530 nets of the east pair's own
+read and write data, which the floorplan check's count of crossing nets leaves out. Detailed
+routing converges to no violations. The floorplan check holds the crossing nets within the
+usable tracks and the placed utilization within 52% to 64%, and a script sums the router's
+congestion over the column after routing. The remaining overflow, its cause and the attempts
+to remove it are recorded in *Runs*.
 
 Status
 ------
