@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it, a
 again after it had been fixed. Each row below gives a failing case that was shown, its
 severity, the fix now in *Primrose-ARP specification* and *Primrose-ARP interface*, or the reason
 for none, and the test or run that covers it. Rows R1 to R10 come from the first review and
-rows N1 to N3 from the second.
+rows N1 to N3 from the second. Rows L1 to L8 come from reading the first complete layout of both
+levels, and their fixes are in the layout scripts, constraints' users and tests, not in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,56 @@ rows N1 to N3 from the second.
        cleared in the write-back after the moment beat is emitted
      - the bench runs ``singular`` and ``framing``, which check that the flags are clear in
        the dwell that follows
+   * - L1
+     - Two builds of the top from the same files gave placed WNS between -124 and -896 ps, so a
+       rebuild could fail the sign-off's record of a run that had passed
+     - high
+     - The top's stages are stamped with the partition's slow and fast timing views as well as
+       its LEF, so no stage is kept after the views change. Builds from scratch repeat exactly
+     - run record *Top repeatability, scan order and broadcast registers* (DEF checksums of two
+       builds at every stage), and the whole sign-off build compared with a second build
+   * - L2
+     - The top's scan chains ran through the partitions in instance order, from ``u_beam3``
+       north-west to ``u_beam4`` south-east, and missed setup by 322.6 ps at placement
+     - medium
+     - The chains join the partitions along the floorplan (``u_beam0`` to ``u_beam3``, then
+       ``u_beam7`` to ``u_beam4``) and the top's own flops by location
+     - the placed top check, which traces every hop, and ``make check-scan-top``
+   * - L3
+     - The partition's setup slack at SS was +3.2 ps, on ``ft_in`` paths that carried up to nine
+       hold buffers, and moved by 20 to 27 ps between layouts
+     - high
+     - Hold is repaired on extracted wires after routing, with a setup margin kept, and the
+       feedthrough's hold chains are trimmed to 18 ps at FF
+     - run record *Partition layout margin*, and the partition's whole sign-off run
+   * - L4
+     - The sample broadcast's arrival at the partitions moved by 110 ps between two top builds,
+       against about 20 ps of headroom in budgets version 2
+     - medium
+     - The broadcast, valid and reset registers are held beside the pins they drive through
+       global placement, and the top's placed check bounds them to 40 um from those pins
+     - the placed top check, and ``make flat-top`` (boundary comparison)
+   * - L5
+     - Global routing of the partition ended with 1,165 gcell edges over capacity, most over
+       the east SRAM pair
+     - medium
+     - The feedthrough runs as one wire a bit to a port buffer at the column's east edge, and
+       fenced buffers stay in their fences: 304 edges at the first global route. Not yet zero
+     - run record *Partition layout margin*, listed as open
+   * - L6
+     - The top's whole sign-off run had not finished its DRC after 35 minutes
+     - low
+     - The top's configuration gives its checks four times the usual time-outs
+     - the top's whole sign-off run
+   * - L7
+     - Coverage was not part of CI after the RTL froze
+     - low
+     - CI's functional sign-off runs coverage at both levels
+     - ``make ci``
+   * - L8
+     - Five mutants survived at the two levels, and count saturation and flag clearing were
+       checked only below the top's ports
+     - low
+     - The case ``long_dwell`` checks saturation and clearing at the ports. Every survivor is
+       listed with the reason that no port sequence shows it, the adder's by a SAT query
+     - the bench runs ``singular`` and ``framing``, and the testbench notes
