@@ -131,6 +131,28 @@ one whose committed files the run was made from. Records of the runs follow the 
      - n/a
      - 0 boundary paths worse by over 50 ps
      - :doc:`05-flat-timing-rebudget`
+   * - partition margin, beam_margin2
+     - feb78cd
+     - arp_beam
+     - routed, sign-off timing
+     - +46.7
+     - 0
+     - +6.8
+     - 304 edges at the first global route
+     - 0 (router)
+     - 12,526
+     - :doc:`08-partition-margin`
+   * - top repeatability and scan order, final build
+     - 01eea3a
+     - arp_top
+     - routed, sign-off timing and flat
+     - +46.0
+     - 0
+     - +11.3
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`09-top-repeat-scan`
 
 .. toctree::
    :hidden:
@@ -142,3 +164,6 @@ one whose committed files the run was made from. Records of the runs follow the 
    05-flat-timing-rebudget
    06-partition-signoff
    07-top-signoff
+   08-partition-margin
+   09-top-repeat-scan
+   flat-timing
