@@ -258,40 +258,6 @@ while ``rst_n`` is low. The cycle counts at the ports, and the 256 cycles in whi
 clears its state after a reset, are given in *Primrose-ARP interface*, section Reset.
 
 
-Scan
-----
-
-The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, and shifts at 100 MHz with
-``scan_en`` at 1. The SRAMs are held disabled while ``scan_en`` is 1, so their contents survive
-a shift. Every chain starts with the top's own flip-flops. They run in lanes along the spine
-northwards from the south end, and the last of them stands beside the scan input of
-``u_beam0``. The chain then passes chain k of each partition.
-
-The lengths below were traced by the project's scan chain check in the routed netlists of both
-levels. Chains 0 to 2 and 4 to 6 hold 9,102 flip-flops and chains 3 and 7 hold 9,111, so a load
-takes 9,111 cycles, or 91.1 us. Chains 3 and 7 give their data inverted at ``scan_out``.
-
-=====  ==========================  ============================  ===================
-order  segment of chain k          place                         flip-flops
-=====  ==========================  ============================  ===================
-1      top                         spine, south to north         814 (815 in 3, 7)
-2      ``u_beam0``                 west side, south row          1,036 (1,037)
-3      ``u_beam1``                 west side, second row         1,036 (1,037)
-4      ``u_beam2``                 west side, third row          1,036 (1,037)
-5      ``u_beam3``                 west side, north row          1,036 (1,037)
-6      ``u_beam4``                 east side, south row          1,036 (1,037)
-7      ``u_beam5``                 east side, second row         1,036 (1,037)
-8      ``u_beam6``                 east side, third row          1,036 (1,037)
-9      ``u_beam7``                 east side, north row          1,036 (1,037)
-=====  ==========================  ============================  ===================
-
-In this order the hop from ``u_beam3`` to ``u_beam4`` runs the length of the spine, from the
-north row on the west side to the south row on the east side. The top's chains are to be
-reordered along the floorplan, ``u_beam0`` to ``u_beam3`` from south to north on the west side
-and then ``u_beam7`` to ``u_beam4`` from north to south on the east side, and the table will then
-change with it.
-
-
 The typical SRAM model
 ----------------------
 
@@ -312,11 +278,25 @@ Scan
 ----
 
 ``arp_top`` has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted at
-100 MHz with ``scan_en`` at 1. Chain k passes the top's own flip-flops of that chain and then
-chain k of each partition in floorplan order: ``u_beam0`` to ``u_beam3`` up the west column,
-then ``u_beam7`` to ``u_beam4`` down the east column. Both ends of every chain are at the south
-end of the spine, beside the scan ports. The scan flip-flops shift their inverted output, so a
-chain with an odd number of flip-flops returns its input inverted.
+100 MHz with ``scan_en`` at 1. The SRAMs are held disabled while ``scan_en`` is 1, so their
+contents survive a shift. Chain k passes the top's own flip-flops of that chain and then chain k
+of each partition in floorplan order, so that every hop joins neighbours. Both ends of every
+chain are at the south end of the spine, beside the scan ports. The scan flip-flops shift their
+inverted output, so a chain with an odd number of flip-flops returns its input inverted.
+
+=====  ==========================  ==================================  ===================
+order  segment of chain k          place                               flip-flops
+=====  ==========================  ==================================  ===================
+1      top                         spine lane, north and back south    814 (815 in 3, 7)
+2      ``u_beam0``                 west side, south row                1,036 (1,037)
+3      ``u_beam1``                 west side, second row               1,036 (1,037)
+4      ``u_beam2``                 west side, third row                1,036 (1,037)
+5      ``u_beam3``                 west side, north row                1,036 (1,037)
+6      ``u_beam7``                 east side, north row                1,036 (1,037)
+7      ``u_beam6``                 east side, third row                1,036 (1,037)
+8      ``u_beam5``                 east side, second row               1,036 (1,037)
+9      ``u_beam4``                 east side, south row                1,036 (1,037)
+=====  ==========================  ==================================  ===================
 
 =============  ===========  ========
 chains         flip-flops   inverted
@@ -325,9 +305,10 @@ chains         flip-flops   inverted
 3 and 7        9,111        yes
 =============  ===========  ========
 
-The lengths are those that ``make check-scan-top`` traced in the routed netlists of both levels
-of the final build in the run record *Top repeatability, scan order and broadcast registers*,
-and the same run shifted every chain in simulation.
+A load takes 9,111 cycles, or 91.1 us. The lengths are those that ``make check-scan-top``
+traced in the routed netlists of both levels of the final build in the run record *Top
+repeatability, scan order and broadcast registers*, and the same run shifted every chain in
+simulation.
 
 
 Rules for the source and sink
