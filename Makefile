@@ -103,7 +103,7 @@ $(BEAM_BUILD)/views/arp_beam_%.lib: $(BEAM_BUILD)/9_final.odb flow/arp_beam/view
 	mkdir -p $(@D)
 	VIEW_CORNER=$* STAGE=views STAGE_IN=$< $(call layout,flow/arp_beam/views.tcl,$(BEAM_BUILD)/views/$*.log)
 
-.PHONY: gds-beam views-beam image-beam
+.PHONY: gds-beam views-beam image-beam image-top
 gds-beam: $(BEAM_BUILD)/9_final.gds
 views-beam: $(BEAM_VIEWS)
 
@@ -224,6 +224,12 @@ $(TOP_BUILD)/9_final.gds: $(TOP_BUILD)/9_final.odb scripts/def_to_gds.py
 		-rd design=9_final.def -rd out=9_final.gds > gds.log 2>&1 || { tail -20 gds.log; false; }
 gds-top: $(TOP_BUILD)/9_final.gds
 
+# picture of the routed top, with the partitions drawn as their abstracts
+image-top: $(TOP_BUILD)/9_final.odb
+	IMAGE_LEFS="$(TOP_LEFS) $(abspath $(BEAM_LEF))" IMAGE_DEF=$(TOP_BUILD)/9_final.def IMAGE_PNG=$$(realpath $(TOP_BUILD))/9_final.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(TOP_BUILD)/image.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/image.log; false; }
+
 # flat timing across both levels, and each instance's boundary against the partition alone; it reads
 # both levels' final databases as they stand and never starts the partition's build. The worst
 # paths, boundary summaries, skew and clock insertion go to FLAT_DIR, and runs/flat-timing.rst is
@@ -319,13 +325,18 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff/status
 
+# the partition's views are written during the run, after this make has read their names, so every
+# later make is given them; the names would otherwise stay those of a checkout without views
+BEAM_VIEW_VARS := BEAM_LEF=$(BEAM_VIEW_DIR)/arp_beam.lef BEAM_LIB_SS=$(BEAM_VIEW_DIR)/arp_beam_ss.lib \
+	BEAM_LIB_FF=$(BEAM_VIEW_DIR)/arp_beam_ff.lib
+
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/*
 	@status=0; \
 	$(MAKE) -j2 signoff-beam signoff-top-build || status=1; \
 	signoff run signoff/arp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) flat-top || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) flat-top $(BEAM_VIEW_VARS) || status=1; \
+	$(MAKE) checks $(BEAM_VIEW_VARS) || status=1; \
 	test -f $(SIGNOFF_STATUS)/arp_beam.pass || status=1; \
 	exit $$status
 
@@ -333,7 +344,7 @@ signoff-beam: final-beam gds-beam views-beam
 	signoff run signoff/arp_beam.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) && touch $(SIGNOFF_STATUS)/arp_beam.pass || true
 
 signoff-top-build: final-beam gds-beam views-beam
-	$(MAKE) final-top gds-top
+	$(MAKE) final-top gds-top $(BEAM_VIEW_VARS)
 
 .PHONY: signoff signoff-beam signoff-top-build handoff
 
