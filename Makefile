@@ -4,6 +4,7 @@ include tools/make.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 export PLATFORM_DIR SIGNOFF_HOME THREADS
 
 .PHONY: FORCE
@@ -103,7 +104,7 @@ $(BEAM_BUILD)/views/arp_beam_%.lib: $(BEAM_BUILD)/9_final.odb flow/arp_beam/view
 	mkdir -p $(@D)
 	VIEW_CORNER=$* STAGE=views STAGE_IN=$< $(call layout,flow/arp_beam/views.tcl,$(BEAM_BUILD)/views/$*.log)
 
-.PHONY: gds-beam views-beam image-beam image-top
+.PHONY: gds-beam views-beam image-beam image-top image-overview
 gds-beam: $(BEAM_BUILD)/9_final.gds
 views-beam: $(BEAM_VIEWS)
 
@@ -229,6 +230,12 @@ image-top: $(TOP_BUILD)/9_final.odb
 	IMAGE_LEFS="$(TOP_LEFS) $(abspath $(BEAM_LEF))" IMAGE_DEF=$(TOP_BUILD)/9_final.def IMAGE_PNG=$$(realpath $(TOP_BUILD))/9_final.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(TOP_BUILD)/image.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/image.log; false; }
+
+# overview of the routed top with every partition's SRAMs, channels, strip and cells drawn in place
+image-overview: $(TOP_BUILD)/9_final.odb
+	@test -f $(BEAM_BUILD)/9_final.def || { echo "no $(BEAM_BUILD)/9_final.def yet"; false; }
+	$(PYTHON_EXE) scripts/layout_overview.py $(TOP_BUILD)/9_final.def $(BEAM_BUILD)/9_final.def \
+		$(PLATFORM_DIR)/lef/$(SRAM).lef $(TOP_BUILD)/overview.png 800
 
 # flat timing across both levels, and each instance's boundary against the partition alone; it reads
 # both levels' final databases as they stand and never starts the partition's build. The worst
