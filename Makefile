@@ -93,6 +93,15 @@ $(BEAM_BUILD)/congestion.txt: $(BEAM_BUILD)/8_route.odb scripts/congestion_summa
 	$(PYTHON) scripts/congestion_summary.py $(BEAM_BUILD)/congestion.rpt $(BEAM_BUILD)/8_route.def $(SRAM) > $@
 	cat $@
 
+# first global route on the clock tree stage, without the route stage's repair and detailed routing
+$(BEAM_BUILD)/groute.txt: $(BEAM_BUILD)/7_cts.odb flow/arp_beam/groute.tcl scripts/congestion_summary.py
+	STAGE=groute STAGE_IN=$< $(call layout,flow/arp_beam/groute.tcl,$(BEAM_BUILD)/groute.log)
+	$(PYTHON) scripts/congestion_summary.py $(BEAM_BUILD)/groute.rpt $(BEAM_BUILD)/7_cts.def $(SRAM) > $@
+	grep -E 'GRT-9010|worst slack' $(BEAM_BUILD)/groute.log; cat $@
+
+.PHONY: groute-beam
+groute-beam: $(BEAM_BUILD)/groute.txt
+
 # sign-off inputs from the routed block
 $(BEAM_BUILD)/9_final.gds: $(BEAM_BUILD)/9_final.odb scripts/def_to_gds.py
 	cd $(BEAM_BUILD) && klayout -zz -r $(CURDIR)/scripts/def_to_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
