@@ -138,3 +138,117 @@ that flat timing takes. On the new layout only sign-off's timing checks were run
 check among them, and the flow's own DRC check (no violations). The equivalence proof and the
 floorplan check passed on its placement. Drop, the sign-off DRC sample, the timing views, the
 top and flat timing were not rerun.
+
+Attempts at zero overflow
+-------------------------
+
+These attempts try to bring the first global route of the partition to no edge over capacity
+within the locked outline. Each was laid out from the same netlist in ``build/arp_beam`` at
+four threads, through placement and the clock tree, and judged by the route stage's first
+global route alone on ``7_cts`` (``make groute-beam``, added for this). A global route of the
+placement itself was not used, because there the clock is still one net of 7,784 pins, and the
+layout of record gave 1,422 edges over capacity there against 304 after the clock tree. The
+record's figures below come from the same folder before these attempts. No attempt was routed
+in detail.
+
+Cause
+~~~~~
+
+In the first global route of the layout of record, the edges over capacity lie on both edges of
+``u_sram3`` (83.8 to 87 um and 98.6 to 100.3 um from the outer edge), where each horizontal
+gcell edge holds 6 tracks after the derate, all on M6, and on vertical edges in the east
+channel and at its mouths. That gives about 880 tracks over ``u_sram3``. Counted on the clock
+tree stage, 1,324 nets have pins on both sides of ``u_sram3`` and some in the column's rows:
+513 of the bus, 561 of the east channel's registers and 250 others. The middle of the SRAM is
+full, and the nets that do not fit leave on M5 over the SRAM for the bands, so that the edges of
+the SRAM and the channel's mouths overflow. The floorplan check counts only nets that cross the
+whole east pair (655 against 826 usable tracks on the layout of record). It leaves out the
+channel's nets, because they start between the two SRAMs of the pair and cross ``u_sram3``
+alone.
+
+Of the bus bits, 33 sit under outer M6 straps at both edges. They are not a cause of the
+overflow over the column, as attempts 1 and 7 show.
+
+Changes tried
+~~~~~~~~~~~~~
+
+1. The feedthrough pins keep clear of every outer strap, not only of the sparse ones.
+2. ``u_sram3`` is placed MY, so that its pins face the datapath, and its registers are left out
+   of the channel's fence (``sram_orientations`` in the settings).
+3. With 2, each channel register is placed on the row of the SRAM pin it serves, beside its
+   SRAM.
+4. With 2, the multiplexer through which a channel register loads from the SRAMs joins the
+   register in the fence. Before, the fence being exclusive, it stood in the band, and the read
+   data of both SRAMs of a pair ran out through the channel's mouths and back.
+5. Change 4 with ``u_sram3`` placed R0 again.
+6. With 4, global placement also driven by routability.
+7. With 4, no outer M6 straps east of the column in the rows of the bus.
+
+Overflow is the router's count of gcell edges over their adjusted capacity, with the tracks in
+brackets, and the sums of ``scripts/congestion_summary.py`` as edges, horizontal and vertical
+overflow. The summary reads the report's entries, which the router's count exceeds by up to 10.
+WNS is the flow's own at SS, in ps.
+
+=======  =======  =============  ===================  ==================  ======  ============
+attempt  commit   first route    die                  east pair           placed  clock tree
+                                                                          WNS     WNS, hold
+=======  =======  =============  ===================  ==================  ======  ============
+record   5aeb8eb  304 (308)      294, 216, 89         267, 194, 83        -5.9    +39.7, +9.4
+1        4c30820  1,345 (1,355)  1,314, 1,149, 203    1,227, 1,093, 166   +22.0   +24.9, +8.0
+2        b1c8d23  37 (37)        36, 11, 26           15, 6, 10           +24.2   +49.9, +8.1
+3        df4968b  35 (36)        33, 12, 24           15, 9, 6            +24.2   +38.7, +8.6
+4        17d0af8  27 (27)        27, 18, 7            7, 6, 1             -5.6    +42.6, +7.9
+5        1ba19ed  1,053 (1,063)  1,045, 984, 73       1,009, 963, 62      -5.4    +39.9, +8.6
+6        e5a5dc3  27 (27)        27, 18, 7            7, 6, 1             -5.6    +42.6, +7.9
+7        99e92cc  30 (30)        30, 21, 8            17, 16, 1           -0.7    +37.0, +8.2
+=======  =======  =============  ===================  ==================  ======  ============
+
+Attempt 1 spread the bus from 24.6 to 94.8 um over 18.1 to 100.4 um of the column's height. The
+rows near the ends of the column, through which the channel's nets had reached the bands, were
+then taken by the bus, and the global routes' WNS fell to -165.1 ps. Attempt 3 moved only 132
+and 136 cells of the two channels to their pins' rows, because the read registers load through
+multiplexers outside the fence, and it changed little. That led to attempt 4. Attempt 5 shows
+that the fenced multiplexers help only once ``u_sram3``'s data nets no longer cross it, since
+with the SRAM facing the channel all the pair's read data must then leave the channel over it.
+Attempt 6 gave the same placement to the byte. Attempt 7 did not lower the overflow, and it took
+two thirds of the M6 supply straps out of the datapath's rows. Each of 1, 3, 5, 6 and 7 was
+taken back in the commit after it.
+
+Result
+~~~~~~
+
+Changes 2 and 4 (commit 17d0af8) bring the first global route from 304 to 27 edges over
+capacity, and to 13 where detailed routing starts (363 before), in a session of the route stage
+stopped after the incremental global route. Zero was not reached. Every edge left is over by one
+track: 10 in the datapath around (124, 39) um, where the tightest area is 105%, 6 over the east
+edge of ``u_sram3``, 6 at the north mouths of both channels and 5 in the south band. From the
+first global route of attempt 4::
+
+    [INFO GRT-9010] 27 gcell edges exceed the adjusted capacity by 27 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (123.1, 38.8) (125.4, 41.0) um: 105% of what detailed routing can fill; 0.1% of the die is above 100%.
+    worst slack max 34.5
+    worst slack min 3.8
+
+The cost of changes 2 and 4, against the layout of record at the clock tree stage:
+
+===========================================  ==================  ==================
+figure                                       record              attempt 4
+===========================================  ==================  ==================
+WNS on global routes, SS                     -10.3               +34.5
+hold on global routes, FF                    -3.0                +3.8
+clock tree wire                              19,004 um           24,761 um
+clock latency, SS                            330.6 to 365.2 ps   346.8 to 382.3 ps
+mean clock arrival, SS and FF                328.8, 176.8 ps     344.5, 188.6 ps
+cell area                                    12,466 um2          12,520 um2
+worst static IR drop at SS                   1.99%               2.22%
+===========================================  ==================  ==================
+
+The specification's partition layout places one SRAM of each pair R0 so that both face the
+channel, and the floorplan check holds that rule, which attempt 4 fails (11 of 12 checks pass).
+The partition's pins and outline are unchanged. The later mean clock arrival moves the
+insertion delay that the top's budgets use. The IR figures come from the layout tool's own
+analysis with its default sources, not sign-off's, so only their difference counts.
+
+Not run for these attempts: detailed routing, extracted timing, the route stage's hold repair,
+the flow's DRC, the equivalence proof, sign-off, the timing views and the top. None of the
+changes is in the layout of record.
