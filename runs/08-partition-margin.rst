@@ -63,23 +63,23 @@ own at each stage (placement estimate, then extraction at the final stage), SS f
 for hold, in ps. Overflow is the global router's count of gcell edges over their adjusted
 capacity, with the tracks in brackets.
 
-==========================================  =================  =================
-figure                                      before             after
-==========================================  =================  =================
-placed WNS, TNS                             +24.5, 0           -5.9, -5.9
-placed hold                                 -3.9               -5.5
-after clock tree WNS, hold                  +32.9, +8.2        +39.7, +9.4
-first global route overflow                 879 (917)          304 (308)
-overflow where detailed routing starts      948 (987)          363 (368)
-tightest area                               116%, (79.8, 14.8) 109%, (101.5, 87.8)
-final WNS, TNS                              -2.4, -6.9         +35.1, 0
-final hold                                  +6.9               +10.7
-router violations                           0                  0
-cells (without fill and taps)               47,546             46,302
-LVT cells                                   4,550              5,908
-cell area                                   12,533 um2         12,526 um2
-utilization                                 60.1%              60.2%
-==========================================  =================  =================
+==========================================  ====================  ====================
+figure                                      before                after
+==========================================  ====================  ====================
+placed WNS, TNS                             +24.5, 0              -5.9, -5.9
+placed hold                                 -3.9                  -5.5
+after clock tree WNS, hold                  +32.9, +8.2           +39.7, +9.4
+first global route overflow                 879 (917)             304 (308)
+overflow where detailed routing starts      948 (987)             363 (368)
+tightest area                               116%, (79.8, 14.8)    109%, (101.5, 87.8)
+final WNS, TNS                              -2.4, -6.9            +35.1, 0
+final hold                                  +6.9                  +10.7
+router violations                           0                     0
+cells (without fill and taps)               47,546                46,302
+LVT cells                                   4,550                 5,908
+cell area                                   12,533 um2            12,526 um2
+utilization                                 60.1%                 60.2%
+==========================================  ====================  ====================
 
 Sign-off timing of both layouts, both modes: ``beam_final`` is the whole run of record 06, and
 ``beam_margin2`` a run with ``--only timing`` on the new layout.
