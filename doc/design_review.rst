@@ -165,8 +165,11 @@ levels, and their fixes are in the layout scripts, constraints' users and tests,
        the east SRAM pair
      - medium
      - The feedthrough runs as one wire a bit to a port buffer at the column's east edge, and
-       fenced buffers stay in their fences: 304 edges at the first global route. Not yet zero
-     - run record *Partition layout margin*, listed as open
+       fenced buffers stay in their fences: 304 edges at the first global route. Not yet zero.
+       Turning the east SRAM to face the datapath, with its channel's read multiplexers fenced,
+       gave 27 edges in a trial, but it breaks the floorplan rule that both SRAMs of a pair face
+       their channel, so it needs a review of the floorplan before it is taken
+     - run record *Partition layout margin* (section Attempts at zero overflow), listed as open
    * - L6
      - The top's whole sign-off run had not finished its DRC after 35 minutes
      - low
