@@ -42,8 +42,8 @@ pdngen
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
 
-# feed points of a bump array over the die, VDD and VSS in a checkerboard, each bump fed on the M9
-# straps of its net under its pad
+# feed points of a bump array over the die, VDD and VSS in a checkerboard, each bump fed along the
+# whole length of every M9 strap of its net under its pad, as the pad lands on them
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -70,8 +70,9 @@ foreach net {VDD VSS} parity {0 1} {
             set x [expr {$first_x + $column * $bump_pitch}]
             set y [expr {$first_y + $row * $bump_pitch}]
             foreach strap [lsort -unique -real $straps] {
-                if {abs($strap - $x) > $bump_pad / 2} continue
-                foreach offset [list [expr {-$bump_pad / 4}] [expr {$bump_pad / 4}]] {
+                if {abs($strap - $x) > ($bump_pad + $mesh_width) / 2} continue
+                for {set step 0} {$step <= 8} {incr step} {
+                    set offset [expr {($step - 4) * $bump_pad / 8}]
                     lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
                 }
             }

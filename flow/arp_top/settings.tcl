@@ -24,10 +24,10 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_pitch 10.8
+set mesh_spacing 1.0
+set mesh_pitch 5.4
 set bump_pitch 32.4
 set bump_pad 16.0
 
