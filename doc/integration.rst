@@ -123,25 +123,26 @@ reaches every register of both levels. The top's trunk rises from ``clk`` up the
 spine, and an H-tree gives each partition its own tap. Each partition then builds its own tree
 from its ``clk`` pin.
 
-The flat run of *Flat timing across both levels* (commit 290dfaa) measured the insertion delay
+The flat run of *Flat timing across both levels* (commit 77eb769) measured the insertion delay
 from ``clk`` to every register on the routed layouts of both levels, in functional mode. Each
 register's figure lies midway between its early and late arrival, as the port budgets count it.
 
 ======  ==============  ==================  ==================  =============
 corner  registers       mean (ps)           min (ps)            max (ps)
 ======  ==============  ==================  ==================  =============
-SS      top, 6,516      799.7               764.9               814.6
-SS      all, 69,284     765.0               749.8               814.6
-TT      top, 6,516      567.6               544.1               579.4
-TT      all, 69,284     543.2               530.2               579.9
-FF      top, 6,516      432.5               414.4               442.3
-FF      all, 69,284     415.0               402.5               452.8
+SS      top, 6,516      806.1               780.2               822.8
+SS      all, 69,284     784.6               774.4               822.8
+TT      top, 6,516      571.0               555.1               582.9
+TT      all, 69,284     556.0               547.1               582.9
+FF      top, 6,516      434.6               423.5               444.7
+FF      all, 69,284     424.0               415.9               453.2
 ======  ==============  ==================  ==================  =============
 
 The gated feedthrough flops of ``u_beam1`` to ``u_beam7`` have no clock in functional mode and
-are not counted. With the 5% derates the earliest arrival at any register is 702.3 ps at SS and
-377.5 ps at FF, and the latest is 864.9 ps at SS and 482.1 ps at FF. The same run measured a
-skew of 67.7 ps at SS and 54.6 ps at FF over both levels, against a limit of 100 ps.
+are not counted. With the 5% derates the earliest arrival at any register is 724.6 ps at SS and
+389.7 ps at FF, and the latest is 874.5 ps at SS and 482.5 ps at FF. The project's skew check
+measured 50.9 ps at SS and 40.5 ps at FF over both levels on the same build, against a limit of
+100 ps.
 
 
 Constraints and budgets
@@ -218,14 +219,14 @@ the partition's own timing, in either mode at either corner.
 Power
 -----
 
-The block's power mesh is on M8 and M9 over the whole die, with straps 1.6 um wide every
-10.8 um. It is meant to be fed from a bump array on a 32.4 um grid, VDD and VSS in a
-checkerboard, each bump feeding the M9 straps of its net under a 16 um pad. The array has 13
-columns and 16 rows, 104 bumps of each net. The first bump stands at (17.496, 15.795) um from
-the die's lower left corner and is a VDD bump. Each bump feeds its strap at two points, 4 um
-above and below its centre, so each net has 208 feed points. The sign-off's IR check of the top
-feeds the block at these points. The chip's bumps, or its own grid above M9, must land on
-them.
+The block's power mesh is on M8 and M9 over the whole die, with straps 1.6 um wide, one of each
+net every 5.4 um. M7 straps 0.544 um wide, one of each net every 5.4 um, join the mesh to the
+partitions' M6 supply pins. The mesh is meant to be fed from a bump array on a 32.4 um grid,
+VDD and VSS in a checkerboard, each bump landing with a 16 um pad on every M9 strap of its net
+that the pad covers. The array has 13 columns and 16 rows, 104 bumps of each net. The first
+bump stands at (17.496, 15.795) um from the die's lower left corner and is a VDD bump. The
+sign-off's IR check of the top feeds each covered strap at nine points along the pad, 2,808
+points on VDD and 3,744 on VSS. The chip's bumps, or its own grid above M9, must land on them.
 
 Static IR drop is limited to 2.5% of the supply on each rail, from the chip's supply to the
 farthest cell of the block. The drops of the levels add. The block's last measured drops leave
@@ -235,14 +236,15 @@ the chip the share below.
 static IR drop                                 VDD         VSS
 =============================================  ==========  ==========
 limit, chip and block together                 2.5%        2.5%
-top, feed points to the partitions' pins       0.71%       0.69%
-partition, from its M6 pins                    0.52%       0.35%
-left to the chip, up to the feed points        1.27%       1.46%
+top, feed points to the partitions' pins       0.93%       1.02%
+partition, from its M6 pins                    0.53%       0.39%
+left to the chip, up to the feed points        1.04%       1.09%
 =============================================  ==========  ==========
 
-The top's drops come from the sign-off run ``top_final`` and the partition's from the sign-off
-run ``beam_final``. Both are estimates, because each SRAM is taken at 2 mW, so the chip's share
-is an estimate too. The block's own allocations, 1.75% for the top and 0.75% for the partition,
+The top's drops come from its sign-off run on the layout of commit 77eb769, with every
+partition drawing the 39.6 mW of its own run, and the partition's from its sign-off run of
+commit c4553d6. Both are estimates, because each SRAM is taken at 2 mW, so the chip's share is
+an estimate too. The block's own allocations, 1.75% for the top and 0.75% for the partition,
 fill the whole limit, so the chip's share holds only for the layouts measured.
 
 
@@ -332,7 +334,10 @@ specifies in full:
 Open items
 ----------
 
-Both levels have been routed to GDS and run through the whole sign-off command. The sign-off's
-list of pending items gives the checks that are still open, with their figures. The flat run's
-least hold slack is +3.1 ps at FF in functional mode, from ``s_axis_tdata[107]`` into the top's
-input buffer, against the minimum input delay of 0 ps.
+Both levels have passed the whole sign-off command, the partition at commit c4553d6 and the top
+at commit 77eb769, whose partition files are the same. The flat run's least hold slack is
++5.7 ps at FF in functional mode, from ``s_axis_tvalid`` into the top's intake, and +8.1 ps on
+``ft_in`` into the feedthrough flops of ``u_beam0``, so the chip's drivers must keep the minimum
+input delay of 0 ps. Global routing of the
+partition still ends with overflow over its east SRAM (304 gcell edges at the first global
+route), although detailed routing is clean.
