@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through it, a
 again after it had been fixed. Each row below gives a failing case that was shown, its
 severity, the fix now in *Primrose-ARP specification* and *Primrose-ARP interface*, or the reason
 for none, and the test or run that covers it. Rows R1 to R10 come from the first review and
-rows N1 to N3 from the second. Rows L1 to L8 come from reading the first complete layout of both
-levels, and their fixes are in the layout scripts, constraints' users and tests, not in the RTL.
+rows N1 to N3 from the second. Rows L1 to L9 come from reading the first complete layout of both
+levels and its whole sign-off runs. Their fixes are in the layout scripts, the sign-off
+configuration and the tests, not in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +174,10 @@ levels, and their fixes are in the layout scripts, constraints' users and tests,
    * - L6
      - The top's whole sign-off run had not finished its DRC after 35 minutes
      - low
-     - The top's configuration gives its checks four times the usual time-outs
-     - the top's whole sign-off run
+     - The top's configuration gives its checks four times the usual time-outs. Its DRC then
+       finished on 448 windows in 61 to 70 minutes and passed
+     - the top's whole sign-off runs of commits c4553d6 and 77eb769 (run record *Whole sign-off
+       of both levels*)
    * - L7
      - Coverage was not part of CI after the RTL froze
      - low
@@ -187,3 +190,13 @@ levels, and their fixes are in the layout scripts, constraints' users and tests,
      - The case ``long_dwell`` checks saturation and clearing at the ports. Every survivor is
        listed with the reason that no port sequence shows it, the adder's by a SAT query
      - the bench runs ``singular`` and ``framing``, and the testbench notes
+   * - L9
+     - With every partition drawing the power of its own passing run, the top's static drop was
+       3.06% on VDD and 2.82% on VSS against its 1.75% share. The earlier 0.71% had counted the
+       partitions at 0 W
+     - high
+     - M7 straps of each net every 5.4 um feed the partitions' M6 pins, the M8 and M9 mesh has a
+       strap of each net every 5.4 um, and each bump feeds every strap under its pad: 0.93% and
+       1.02%
+     - the top's whole sign-off run of commit 77eb769 (run record *Whole sign-off of both
+       levels*)

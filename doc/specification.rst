@@ -539,12 +539,13 @@ The RTL is frozen at commit 1fb3acc. Later changes touch constraints, layout scr
 documents only, and a change of the RTL from here on is an ECO with its own sign-off
 configuration.
 
-Both levels were built from this RTL to GDS at full size and run through the whole sign-off
-command in both modes (runs ``beam_final`` and ``top_final`` in *Runs*, on the layout of
-commit 0d8ff61's files with the partition's budgets version 2). The partition passed every
-check but the record of its figures, with +3.2 ps setup slack at SS, +6.9 ps hold slack at FF,
-0.52% static drop on VDD and 0.35% on VSS, and 39.5 mW at the workload. Flat timing across both
-levels met setup (+40.3 ps at SS) and hold (+3.1 ps at FF) in functional mode, with no boundary
-path more than 50 ps worse than at partition level and 67.7 ps of skew over both levels. The
-items still open are listed in the sign-off's pending list and in *Primrose-ARP integration
-notes*.
+Both levels were built from this RTL to GDS at full size and passed the whole sign-off command
+in both modes. The partition passed in ``make signoff`` of commit c4553d6 from a clean checkout,
+with +46.7 ps setup slack at SS, +6.8 ps hold slack at FF, 0.53% static drop on VDD and 0.39%
+on VSS, and 39.6 mW at the workload. The top passed after its grid change, on the layout of
+commit 77eb769, with +93.9 ps setup slack, +8.2 ps hold slack, 0.93% and 1.02% static drop and
+329.7 mW for the whole block. Flat timing across both levels met setup (+37.5 ps at SS) and hold
+(+5.7 ps at FF) in functional mode, with no boundary path more than 50 ps worse than at
+partition level and 50.9 ps of skew over both levels. These runs are recorded in *Runs*. The
+partition's global routing still ends with overflow over the east SRAM, as section Tracks over
+the SRAMs describes.

@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV for
 setup and at FF for hold, in ps. Area is the standard-cell area without fill. The commit is the
 one whose committed files the run was made from. Records of the runs follow the table.
-``signoff.csv`` holds the figures that the sign-off's record check compares; run
-``beam_record`` wrote the partition's row with ``--record`` on the layout of ``beam_final``.
+``signoff.csv`` holds the figures that the sign-off's record check compares. The partition's
+rows come from its whole run in ``make signoff`` of commit c4553d6, and the top's from its
+whole run on the layout of commit 77eb769, both written with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +154,50 @@ one whose committed files the run was made from. Records of the runs follow the 
      - n/a
      - n/a
      - :doc:`09-top-repeat-scan`
+   * - make signoff, clean checkout, arp_beam
+     - c4553d6
+     - arp_beam
+     - whole sign-off, SIGNOFF PASS
+     - +46.7
+     - 0
+     - +6.8
+     - 304 edges at the first global route
+     - 0
+     - 6,801
+     - :doc:`10-whole-signoff`
+   * - make signoff, clean checkout, arp_top
+     - c4553d6
+     - arp_top
+     - whole sign-off, IR failed (3.06%)
+     - +106.3
+     - 0
+     - +0.9
+     - n/a
+     - 0
+     - 4,103
+     - :doc:`10-whole-signoff`
+   * - top after the grid change, arp_top
+     - 77eb769
+     - arp_top
+     - whole sign-off, SIGNOFF PASS
+     - +93.9
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 4,195
+     - :doc:`10-whole-signoff`
+   * - flat, both levels, final layouts
+     - 77eb769
+     - both
+     - flat timing
+     - +37.5
+     - 0
+     - +5.7
+     - n/a
+     - n/a
+     - 0 boundary paths worse by over 50 ps
+     - :doc:`flat-timing`
 
 .. toctree::
    :hidden:
@@ -166,4 +211,5 @@ one whose committed files the run was made from. Records of the runs follow the 
    07-top-signoff
    08-partition-margin
    09-top-repeat-scan
+   10-whole-signoff
    flat-timing
