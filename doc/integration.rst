@@ -67,9 +67,10 @@ of a level carry the same extraction. The kit's SRAM has no layout, and the
 the layout, reach 23 nm past the south and north edges of the outline, where the supply rails
 lie on the die's edge.
 
-In the run of ``make handoff`` on commit 001a950, the slow model of ``arp_top`` was within
-1.6 ps of flat timing at every port but ``rst_n`` (5,300 values of input setup and hold and of
-clock to output, against a tolerance of 10 ps). The run took 3 min 41 s with 4 threads.
+In the run of ``make handoff`` on the signed-off build of commit 77eb769, after its sign-off
+runs, the slow model of ``arp_top`` was within 1.6 ps of flat timing at every port but ``rst_n``
+(5,300 values of input setup and hold and of clock to output, against a tolerance of 10 ps), and
+every other view passed its check (16 checks of ``arp_beam``, 14 of ``arp_top``).
 
 The corners are those of the ASAP7 libraries.
 
