@@ -58,7 +58,7 @@ not change between the two commits. Flat timing across both levels and the proje
 passed on that build. One `make signoff` of the final commit from a clean checkout, and the
 `--release` runs, have not been made yet, so the release below rests on two runs, not one.
 
-**Release 1.0** is the commit tagged `v1.0`. Its layout, constraint and sign-off files are those
+**Release 1.0** is commit 2579f49, tagged `v1.0`. Its layout, constraint and sign-off files are those
 of commit 77eb769, on which both levels passed, and every figure in the table comes from the
 runs above. `make handoff` built and checked every hand-off view from the same layouts.
 
