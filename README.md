@@ -87,8 +87,8 @@ and the run records):
   testbench notes.
 - Power and IR figures rest on the SRAMs at 2 mW each with typical-only views, so they are
   estimates.
-- CI took 24 minutes on an otherwise idle machine (commit d0e9e26) and 44 minutes beside layout
-  runs (commit acb7e73), against its 20-minute aim.
+- CI passed in 22 minutes at commit 2579f49 on an otherwise idle machine (44 minutes at acb7e73
+  beside layout runs), against its 20-minute aim.
 
 ## Building and testing
 
