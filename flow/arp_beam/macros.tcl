@@ -23,7 +23,7 @@ if {[llength $srams] != 4} {
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 
-# column centred, pins of each pair facing its channel
+# column centred, each sram's pins to the east (MY) or west (R0) as the settings give
 set column_bottom [snap [expr {($core_bottom + $core_top - $sram_height) / 2}] $macro_y_grid]
 set pair_left [expr {$core_left + $strip_width + $macro_halo}]
 foreach pair {0 1} {
@@ -31,8 +31,10 @@ foreach pair {0 1} {
   set east [lindex $srams [expr {2 * $pair + 1}]]
   set west_x [snap $pair_left $macro_x_grid]
   set east_x [snap [expr {$west_x + $sram_width + $pair_channel}] $macro_x_grid]
-  place_macro -macro_name [$west getName] -location [list $west_x $column_bottom] -orientation MY
-  place_macro -macro_name [$east getName] -location [list $east_x $column_bottom] -orientation R0
+  place_macro -macro_name [$west getName] -location [list $west_x $column_bottom] \
+    -orientation [lindex $sram_orientations [expr {2 * $pair}]]
+  place_macro -macro_name [$east getName] -location [list $east_x $column_bottom] \
+    -orientation [lindex $sram_orientations [expr {2 * $pair + 1}]]
   set pair_left [expr {$east_x + $sram_width + 2 * $macro_halo}]
 }
 
@@ -99,7 +101,12 @@ proc registers_ahead {iterm} {
       } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
-        lappend found {*}[enable_register $inst]
+        # the enable multiplexer joins its register in the fence. Left out, it stood in the band
+        # and the read data of both srams ran out through the channel's mouths and back.
+        set loaded [enable_register $inst]
+        if {[llength $loaded]} {
+          lappend found $inst {*}$loaded
+        }
       }
     }
   }
@@ -114,7 +121,11 @@ foreach pair {0 1} {
   $channel setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $channel pair${pair}_channel]
   set registers [dict create]
-  foreach sram [list $west $east] {
+  set facing [list $west]
+  if {[lindex $sram_orientations [expr {2 * $pair + 1}]] eq "R0"} {
+    lappend facing $east
+  }
+  foreach sram $facing {
     foreach iterm [$sram getITerms] {
       if {[$iterm isOutputSignal]} {
         foreach register [registers_ahead $iterm] {
@@ -124,6 +135,12 @@ foreach pair {0 1} {
         set register [register_behind $iterm]
         if {$register ne ""} {
           dict set registers $register 1
+          # with its enable multiplexer, whose loop through the register's output would
+          # otherwise cross the next sram twice
+          set load [[[$register findITerm D] getNet] getFirstOutput]
+          if {$load ne "NULL" && $register in [enable_register [$load getInst]]} {
+            dict set registers [$load getInst] 1
+          }
         }
       }
     }
@@ -133,7 +150,7 @@ foreach pair {0 1} {
       $group addInst $register
     }
   }
-  puts "pair $pair channel: [dict size $registers] state registers"
+  puts "pair $pair channel: [dict size $registers] state registers and their enable multiplexers"
 }
 
 # feedthrough strip along the outer edge

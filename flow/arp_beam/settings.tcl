@@ -13,6 +13,9 @@ set macro_halo 1.0
 set band_least 13.0
 set macro_x_grid 0.432
 set macro_y_grid 2.16
+# the east sram faces the datapath, so that its data nets do not cross it on M6 with the bus;
+# its registers are then left out of the channel's fence
+set sram_orientations {MY R0 MY MY}
 
 # pins
 set feedthrough_layer M6
@@ -32,7 +35,7 @@ set m6_strap_keepout 0.4
 set m6_outer_spacing 4.0
 
 # placement
-set place_density 0.62
+set place_density 0.55
 set bus_inverter INVx11_ASAP7_75t_R
 set scan_chains 8
 set scan_skip_pattern {*arp_sync*}
