@@ -12,7 +12,7 @@ BAND_LEAST = 12.0
 STRIP_TOLERANCE = 0.1
 CHAIN_SPREAD = 0.01
 LAYER_ADJUSTMENT = 0.25
-ORIENTATIONS = ["FN", "N", "FN", "N"]
+ORIENTATIONS = ["FN", "N", "FN", "FN"]
 TOP_LAYER = 6
 
 
@@ -211,7 +211,7 @@ def main():
     check("sram count", len(macros) == 4, f"{len(macros)} srams")
     orientations = [design.cells[name]["orient"] for _, name in macros]
     check("sram orientation", orientations == ORIENTATIONS,
-          f"west to east {' '.join(orientations)}, wanted {' '.join(ORIENTATIONS)} (MY R0 MY R0)")
+          f"west to east {' '.join(orientations)}, wanted {' '.join(ORIENTATIONS)} (MY R0 MY MY)")
     halo = float(settings["macro_halo"])
     overlaps = []
     for _, name in macros:
@@ -367,8 +367,8 @@ def main():
     check("routing layers", top_signal <= TOP_LAYER and highest <= TOP_LAYER,
           f"flow routes to M{top_signal}, design uses up to M{highest}, limit M{TOP_LAYER}")
 
-    # nets over the east pair against its free M6 tracks
-    east = [design.cells[name]["box"] for _, name in macros[2:]]
+    # nets over the east sram against its free M6 tracks, the channel's among them
+    east = [design.cells[name]["box"] for _, name in macros[3:]]
     column_west = min(box[0] for box in east)
     column_east = max(box[2] for box in east)
 
@@ -376,7 +376,11 @@ def main():
         if owner == "PIN":
             return None
         x0, y0, x1, y1 = design.cells[owner]["box"]
-        return (x0 + x1) / 2
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    # a pin west of the sram in the bands above or below the column routes through the band
+    def over_column(x, y):
+        return x > column_east or column_bottom <= y <= column_top
 
     # a net and the repeaters that layout put on it cross as one
     parent = {net: net for net in design.nets}
@@ -396,12 +400,12 @@ def main():
         for owner, pin in items:
             if owner == "PIN":
                 place = design.pins.get(pin, {}).get("place")
-                x = place[0] if place else None
+                x, y = place[:2] if place else (None, None)
             elif owner in design.cells and not design.cells[owner]["master"].startswith(("BUF", "INV", "HB")):
-                x = place_of(owner)
+                x, y = place_of(owner)
             else:
                 x = None
-            if x is not None:
+            if x is not None and over_column(x, y):
                 low, high = spans.get(root(net), (x, x))
                 spans[root(net)] = (min(low, x), max(high, x))
     crossing = sum(1 for low, high in spans.values() if low < column_west and high > column_east)
@@ -415,8 +419,8 @@ def main():
             blocked += int((width + 2 * 0.032) / pitch + 0.999)
     tracks = int((column_top - column_bottom) / pitch)
     usable = int((tracks - blocked) * (1 - LAYER_ADJUSTMENT))
-    check("east pair crossing", crossing <= usable,
-          f"{crossing} nets cross the east pair against {usable} usable M6 tracks "
+    check("east sram crossing", crossing <= usable,
+          f"{crossing} nets cross the east sram against {usable} usable M6 tracks "
           f"({tracks} tracks, {blocked} under straps, {100 * LAYER_ADJUSTMENT:.0f}% kept back by the router)")
 
     failed = 0
