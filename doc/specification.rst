@@ -476,9 +476,11 @@ From west to east the partition holds:
 - a fenced strip 6 um wide along the outer edge that holds the 512 feedthrough flip-flops, each
   on the row of its own pins, with its output inverter, its input port buffer and its hold
   buffers, so that they sit by ``ft_in``,
-- two facing SRAM pairs. Each pair is one SRAM placed MY, a 12 um channel fenced for the pair's
-  state registers, and one SRAM placed R0, so that both SRAMs' pins face the channel. The west
-  pair holds bits 0 to 255 of the state word and the east pair bits 256 to 511,
+- two SRAM pairs, each with a 12 um channel fenced for its state registers and their enable
+  multiplexers. The west pair faces its channel (``u_sram0`` placed MY, channel, ``u_sram1``
+  placed R0). In the east pair ``u_sram2`` is placed MY facing the channel, and ``u_sram3`` is
+  also placed MY, so that its pins face the datapath and its registers stand beside it there.
+  The west pair holds bits 0 to 255 of the state word and the east pair bits 256 to 511,
 - the datapath cluster of register file and float units against the spine edge, with
   ``beam_ingress`` and ``beam_egress`` by the pins.
 
@@ -512,25 +514,35 @@ M6 tracks over 84 um at a pitch of 64 nm                            1,312   kit
 tracks in the keep-outs of 7 straps (12.5 each)                     88      12 um strap spacing
 free tracks                                                         1,224   derived
 tracks spanned by the feedthrough (512 bits at every second track)  1,023   derived
-usable M6 tracks over the east pair, counted in the placed design   952     floorplan check
-nets that cross the east pair in the placed design                  706     floorplan check
+usable M6 tracks over ``u_sram3``, after every strap and the derate  826     floorplan check
+nets over ``u_sram3`` in the column's rows, in the placed design      565     floorplan check
 ==================================================================  ======  ===================
 
-The plan counted about 540 crossing nets. The placed design has 706, because the port buffers
-and repair buffers of crossing nets count with them, which leaves 26% of the usable tracks
-free. With the kit's stock M6 straps every 5.4 um and the west pair's state nets also crossing
-on M6, the column would have been oversubscribed, so the strap spacing and the band routing
-above are required.
+The east SRAM ``u_sram3`` is the narrowest point, since everything that the datapath
+exchanges with the column in the column's rows crosses it. The plan counted about 540
+crossing nets and placed both SRAMs of each pair facing their channel. That count left out
+the east pair's own data. With ``u_sram3`` facing the channel, its 128-bit read and write
+words and those of ``u_sram2`` (about 530 nets) all had to leave the channel over ``u_sram3``
+beside the bus, and the check counted 1,000 nets against the 826 usable tracks. Turned to face
+the datapath, ``u_sram3`` exchanges its words with the datapath directly, and only
+``u_sram2``'s words cross it. The count includes the channel's nets and the port and repair
+buffers of crossing nets, and leaves out nets whose pins west of the SRAM lie in the bands,
+since these route through the bands. With the kit's stock M6 straps every 5.4 um and the
+west pair's state nets also crossing on M6, the column would have been oversubscribed, so the
+strap spacing and the band routing above are required.
 
-Global routing of the partition now ends with 304 gcell edges over their derated capacity at
-the first global route and 363 where detailed routing starts, almost all of them horizontal
-along both long edges of the east SRAM (``u_state.u_sram3.u_macro``). Over that SRAM only M6 runs
-horizontally, and it is crossed by the 512 bus bits and by about 530 nets of the east pair's own
-read and write data, which the floorplan check's count of crossing nets leaves out. Detailed
-routing converges to no violations. The floorplan check holds the crossing nets within the
-usable tracks and the placed utilization within 52% to 64%, and a script sums the router's
-congestion over the column after routing. The remaining overflow, its cause and the attempts
-to remove it are recorded in *Runs*.
+Global routing of the partition ends with 7 gcell edges over their derated capacity at the first
+global route and 3 where detailed routing starts, each over by one track, and detailed routing
+converges to no violations. The edges left lie along the east edge of ``u_sram3``, where nets
+from the south band turn toward the datapath beside the bus, and one each in the south band and
+at the south end of the feedthrough strip. Three
+placement rules keep the rest clear. A channel register's enable multiplexer, which reads the
+register back, is fenced with it, since outside the channel its loop crossed the next SRAM
+twice. The register file's eight-input read multiplexers get one site of space on either
+side, and global placement aims at a density of 0.55. The floorplan check holds the crossing
+nets within the usable tracks and the placed utilization within 52% to 64%, and a script sums
+the router's congestion over the column after routing. The attempts and their figures are
+recorded in *Runs*.
 
 Status
 ------

@@ -198,6 +198,17 @@ whole run on the layout of commit 77eb769, both written with ``--record``.
      - n/a
      - 0 boundary paths worse by over 50 ps
      - :doc:`flat-timing`
+   * - east SRAM facing the datapath, trial I
+     - 4a50575
+     - arp_beam
+     - routed, flow timing
+     - +47.6
+     - 0
+     - +8.8
+     - 7 edges at the first global route, 3 at detailed routing
+     - 0 (router)
+     - 12,619
+     - :doc:`11-east-sram`
 
 .. toctree::
    :hidden:
@@ -212,4 +223,5 @@ whole run on the layout of commit 77eb769, both written with ``--record``.
    08-partition-margin
    09-top-repeat-scan
    10-whole-signoff
+   11-east-sram
    flat-timing
