@@ -1,28 +1,28 @@
 name,figure,value
 arp_beam,bench_gate_pulse_cycles,64
-arp_beam,cell_area_um2,6801.02
+arp_beam,cell_area_um2,6894.24
 arp_beam,core_area_um2,20841.9
 arp_beam,die_area_um2,21484.5
 arp_beam,excepted_endpoints,0
 arp_beam,exceptions,2
-arp_beam,hold_slack_ns,0.006817
+arp_beam,hold_slack_ns,0.008003
 arp_beam,period_ns,1.176
-arp_beam,power_mw,39.6388
-arp_beam,setup_slack_ns,0.04672
+arp_beam,power_mw,40.5864
+arp_beam,setup_slack_ns,0.046642
 arp_beam,synth_cells,36708
 arp_beam,timed_endpoints,35542
-arp_beam,wire_length_um,482228
+arp_beam,wire_length_um,430621
 arp_top,bench_gate_pulse_cycles,64
-arp_top,cell_area_um2,4195.18
+arp_top,cell_area_um2,4210.53
 arp_top,core_area_um2,219351
 arp_top,die_area_um2,219351
 arp_top,excepted_endpoints,4
 arp_top,exceptions,6
-arp_top,hold_slack_ns,0.008173
+arp_top,hold_slack_ns,0.006206
 arp_top,max_delays_ns,1.176
 arp_top,period_ns,1.176
-arp_top,power_mw,329.667
-arp_top,setup_slack_ns,0.093919
-arp_top,synth_cells,14316
+arp_top,power_mw,337.216
+arp_top,setup_slack_ns,0.085482
+arp_top,synth_cells,14311
 arp_top,timed_endpoints,30740
-arp_top,wire_length_um,340620
+arp_top,wire_length_um,340879
