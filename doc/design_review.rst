@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it, a
 again after it had been fixed. Each row below gives a failing case that was shown, its
 severity, the fix now in *Primrose-ARP specification* and *Primrose-ARP interface*, or the reason
 for none, and the test or run that covers it. Rows R1 to R10 come from the first review and
-rows N1 to N3 from the second. Rows L1 to L9 come from reading the first complete layout of both
+rows N1 to N3 from the second. Rows L1 to L10 come from reading the first complete layout of both
 levels and its whole sign-off runs. Their fixes are in the layout scripts, the sign-off
 configuration and the tests, not in the RTL.
 
@@ -203,3 +203,11 @@ configuration and the tests, not in the RTL.
        1.02%
      - the top's whole sign-off run of commit 77eb769 (run record *Whole sign-off of both
        levels*)
+   * - L10
+     - In the flat run of the layout with the east SRAM turned, ``u_beam4/mom_last`` held at SS
+       was 50.4 ps worse than at partition level (127.4 ps of slack). Of that, 36.1 ps is clock
+       reconvergence credit that the partition alone takes between the launching register and
+       the output budget's reference register, which share a clock branch in this layout
+     - low
+     - None yet. Hold binds at FF, where no pin is more than 16.2 ps worse
+     - ``make flat-top``, run record *East SRAM facing the datapath*, listed as open

@@ -124,25 +124,25 @@ reaches every register of both levels. The top's trunk rises from ``clk`` up the
 spine, and an H-tree gives each partition its own tap. Each partition then builds its own tree
 from its ``clk`` pin.
 
-The flat run of *Flat timing across both levels* (commit 77eb769) measured the insertion delay
+The flat run of *Flat timing across both levels* (commit 00d478a) measured the insertion delay
 from ``clk`` to every register on the routed layouts of both levels, in functional mode. Each
 register's figure lies midway between its early and late arrival, as the port budgets count it.
 
 ======  ==============  ==================  ==================  =============
 corner  registers       mean (ps)           min (ps)            max (ps)
 ======  ==============  ==================  ==================  =============
-SS      top, 6,516      806.1               780.2               822.8
-SS      all, 69,284     784.6               774.4               822.8
-TT      top, 6,516      571.0               555.1               582.9
-TT      all, 69,284     556.0               547.1               582.9
-FF      top, 6,516      434.6               423.5               444.7
-FF      all, 69,284     424.0               415.9               453.2
+SS      top, 6,516      818.5               791.8               840.0
+SS      all, 69,284     790.2               774.9               840.0
+TT      top, 6,516      580.6               562.5               595.8
+TT      all, 69,284     561.0               550.9               595.8
+FF      top, 6,516      442.3               428.4               455.2
+FF      all, 69,284     428.4               421.1               457.6
 ======  ==============  ==================  ==================  =============
 
 The gated feedthrough flops of ``u_beam1`` to ``u_beam7`` have no clock in functional mode and
-are not counted. With the 5% derates the earliest arrival at any register is 724.6 ps at SS and
-389.7 ps at FF, and the latest is 874.5 ps at SS and 482.5 ps at FF. The project's skew check
-measured 50.9 ps at SS and 40.5 ps at FF over both levels on the same build, against a limit of
+are not counted. With the 5% derates the earliest arrival at any register is 724.8 ps at SS and
+394.3 ps at FF, and the latest is 892.0 ps at SS and 487.4 ps at FF. The project's skew check
+measured 67.0 ps at SS and 39.6 ps at FF over both levels on the same build, against a limit of
 100 ps.
 
 
@@ -237,14 +237,13 @@ the chip the share below.
 static IR drop                                 VDD         VSS
 =============================================  ==========  ==========
 limit, chip and block together                 2.5%        2.5%
-top, feed points to the partitions' pins       0.93%       1.02%
-partition, from its M6 pins                    0.53%       0.39%
-left to the chip, up to the feed points        1.04%       1.09%
+top, feed points to the partitions' pins       0.95%       1.05%
+partition, from its M6 pins                    0.61%       0.51%
+left to the chip, up to the feed points        0.94%       0.94%
 =============================================  ==========  ==========
 
-The top's drops come from its sign-off run on the layout of commit 77eb769, with every
-partition drawing the 39.6 mW of its own run, and the partition's from its sign-off run of
-commit c4553d6. Both are estimates, because each SRAM is taken at 2 mW, so the chip's share is
+Both levels' drops come from their sign-off runs in ``make signoff`` of commit 00d478a, the
+top's with every partition drawing the 40.6 mW of its own run. Both are estimates, because each SRAM is taken at 2 mW, so the chip's share is
 an estimate too. The block's own allocations, 1.75% for the top and 0.75% for the partition,
 fill the whole limit, so the chip's share holds only for the layouts measured.
 
@@ -335,10 +334,12 @@ specifies in full:
 Open items
 ----------
 
-Both levels have passed the whole sign-off command, the partition at commit c4553d6 and the top
-at commit 77eb769, whose partition files are the same. The flat run's least hold slack is
-+5.7 ps at FF in functional mode, from ``s_axis_tvalid`` into the top's intake, and +8.1 ps on
-``ft_in`` into the feedthrough flops of ``u_beam0``, so the chip's drivers must keep the minimum
-input delay of 0 ps. Global routing of the
-partition still ends with overflow over its east SRAM (304 gcell edges at the first global
-route), although detailed routing is clean.
+Both levels have passed the whole sign-off command in one ``make signoff`` of commit 00d478a.
+The flat run's least hold slack is +5.2 ps at FF in functional mode, on ``ft_in`` into the
+feedthrough flops of ``u_beam0``, so the chip's drivers must keep the minimum input delay of
+0 ps. In that run one boundary path, ``u_beam4/mom_last`` held at SS, is 50.4 ps worse than at
+partition level (127.4 ps of slack), against the 50 ps that the budgets allow. Of that, 36.1 ps
+is clock reconvergence credit that the partition alone takes between the launching register and
+the reference register of the output budget, which share a clock branch in this layout. Global routing
+of the partition still ends with 7 gcell edges over capacity at the first global route and 3
+where detailed routing starts, although detailed routing is clean.

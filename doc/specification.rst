@@ -458,11 +458,11 @@ routing*.
    rows that put the SRAM column on its grid       432 (116.64 um)
    core                                            178.69 x 116.64 um
    die with the 1.08 um margin                     180.85 x 118.80 um
-   utilization of the routed partition             60%
+   utilization of the routed partition             60.5%
    ==============================================  ===================
 
 The flow swaps every flip-flop for a scan flip-flop after the floorplan and adds port buffers
-and repair, so the utilization grows from 52% to 58% at placement and 60% when routed.
+and repair, so the utilization grows from 52% to 58% at placement and 60.5% when routed.
 
 The copies ``u_beam0`` to ``u_beam3`` are placed R0 from south to north on the west side of the
 spine, and ``u_beam4`` to ``u_beam7`` are placed MY on the east side. In R0 the outer edge is
@@ -552,12 +552,12 @@ documents only, and a change of the RTL from here on is an ECO with its own sign
 configuration.
 
 Both levels were built from this RTL to GDS at full size and passed the whole sign-off command
-in both modes. The partition passed in ``make signoff`` of commit c4553d6 from a clean checkout,
-with +46.7 ps setup slack at SS, +6.8 ps hold slack at FF, 0.53% static drop on VDD and 0.39%
-on VSS, and 39.6 mW at the workload. The top passed after its grid change, on the layout of
-commit 77eb769, with +93.9 ps setup slack, +8.2 ps hold slack, 0.93% and 1.02% static drop and
-329.7 mW for the whole block. Flat timing across both levels met setup (+37.5 ps at SS) and hold
-(+5.7 ps at FF) in functional mode, with no boundary path more than 50 ps worse than at
-partition level and 50.9 ps of skew over both levels. These runs are recorded in *Runs*. The
-partition's global routing still ends with overflow over the east SRAM, as section Tracks over
-the SRAMs describes.
+in both modes, in one ``make signoff`` of commit 00d478a from a clean checkout. The partition
+passed with +46.6 ps setup slack at SS, +8.0 ps hold slack at FF, 0.61% static drop on VDD and
+0.51% on VSS, and 40.6 mW at the workload. The top passed with +85.5 ps setup slack, +6.2 ps
+hold slack, 0.95% and 1.05% static drop and 337.2 mW for the whole block. Flat timing across
+both levels met setup (+54.0 ps at SS) and hold (+5.2 ps at FF) in functional mode, with 67.0 ps
+of skew over both levels. One boundary path is 50.4 ps worse than at partition level, a hold
+path at SS with 127.4 ps of slack, where 50 ps is allowed. These runs are recorded in *Runs*.
+The partition's global routing still ends with a few edges over capacity, as section Tracks
+over the SRAMs describes.

@@ -95,3 +95,59 @@ cell area at the clock tree stage          12,466 um2          12,504 um2
 
 The partition's pins and outline are unchanged. The clock tree is longer, since the east
 SRAM's registers now stand beside the datapath, apart from the channel.
+
+Sign-off
+--------
+
+One ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` of commit 00d478a was run from a
+clean checkout, with ``--record`` because the layout had changed. Its tree differed from the
+commit only in ``runs/signoff.csv``, which the run writes, so the flat excerpt calls it
+uncommitted. A second build of the same files in another folder gave the same DEF at every
+stage of both levels (SHA-256, first 12 digits):
+
+=========  ============  ============
+stage      arp_beam      arp_top
+=========  ============  ============
+6_place    b9c77b621b2f  29a17be3231e
+7_cts      33f75a834fc3  cf7ec232a08c
+8_route    7b2531fa3079  ad93c374ac83
+9_final    ff7a3065c658  91f54b47292f
+=========  ============  ============
+
+=====================================  =========================  =========================
+figure                                 arp_beam                   arp_top
+=====================================  =========================  =========================
+verdict                                SIGNOFF PASS, 28 checks    SIGNOFF PASS, 30 checks
+setup slack, SS                        +46.6 ps                   +85.5 ps
+hold slack, FF                         +8.0 ps                    +6.2 ps
+static IR drop, VDD and VSS            0.61%, 0.51%               0.95%, 1.05%
+power at the workload                  40.6 mW                    337.2 mW
+cell area                              6,894 um2                  4,211 um2
+mutants caught, all and control        93%, 95%                   100%, 90%
+=====================================  =========================  =========================
+
+The partition also passed ``signoff run --release`` on the same build (29 checks, ``record``
+among them). In the same ``make signoff`` the project's checks passed: scan shift through all
+eight chains at both levels, the four-state reset check on the RTL and the netlist, SLVT 0% of
+403,173 cells, and skew across both levels of 67.0 ps at SS and 39.6 ps at FF. ``make handoff``
+was run on the build afterwards. CI (``.ci/run``) passed on the commit in a clean clone with an
+empty home folder in 24 minutes, beside the sign-off runs.
+
+Flat timing met setup and hold in both modes (functional: +54.0 ps at SS, +5.2 ps at FF; shift:
++1,135.5 ps and +5.0 ps). The comparison with the partition alone failed on one pin at SS, in
+both modes::
+
+    flat timing func ss: setup 54.0 ps, tns 0.0 ps, hold 32.3 ps, skew 65.2 ps, 1 of 6682 boundary slacks over 50 ps worse
+      worse u_beam4/mom_last hold: 127.4 ps flat, 177.9 ps alone
+
+The partition alone times the hold of ``mom_last`` against the clock of a reference register
+that the output budget names, and takes the clock reconvergence credit of the branch that the
+two registers share. In this layout the reference register, ``u_egress.entry[1][67]``, hangs
+on the same branch as ``mom_last``'s register down to the fourth level of the tree, a credit of
+36.1 ps. In the previous layout it shared only the first two levels, 11.8 ps, and the same pin
+was 159.6 ps alone. Flat timing, where the capture register stands in the top behind its own
+tap, has no such credit, so 36.1 ps of the 50.4 ps comes from where the reference register
+happens to hang. At FF, where hold binds, no pin is more than 16.2 ps worse. The miss is listed
+in ``signoff/pending``. Not done: a fix, which would either make the partition-level figure
+count no reconvergence credit against the reference register or hang the reference register
+apart from the port registers, and a new flat run.

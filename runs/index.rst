@@ -4,9 +4,8 @@ Runs
 One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV for
 setup and at FF for hold, in ps. Area is the standard-cell area without fill. The commit is the
 one whose committed files the run was made from. Records of the runs follow the table.
-``signoff.csv`` holds the figures that the sign-off's record check compares. The partition's
-rows come from its whole run in ``make signoff`` of commit c4553d6, and the top's from its
-whole run on the layout of commit 77eb769, both written with ``--record``.
+``signoff.csv`` holds the figures that the sign-off's record check compares. Both levels' rows
+come from their whole runs in one ``make signoff SIGNOFF_FLAGS=--record`` of commit 00d478a.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +208,39 @@ whole run on the layout of commit 77eb769, both written with ``--record``.
      - 0 (router)
      - 12,619
      - :doc:`11-east-sram`
+   * - make signoff, clean checkout, arp_beam
+     - 00d478a
+     - arp_beam
+     - whole sign-off, SIGNOFF PASS; --release passed
+     - +46.6
+     - 0
+     - +8.0
+     - 7 edges at the first global route, 3 at detailed routing
+     - 0
+     - 6,894
+     - :doc:`11-east-sram`
+   * - make signoff, clean checkout, arp_top
+     - 00d478a
+     - arp_top
+     - whole sign-off, SIGNOFF PASS
+     - +85.5
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 4,211
+     - :doc:`11-east-sram`
+   * - flat, both levels, make signoff
+     - 00d478a
+     - both
+     - flat timing
+     - +54.0
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - 1 boundary path worse by over 50 ps (50.4, hold at SS)
+     - :doc:`flat-timing`
 
 .. toctree::
    :hidden:
