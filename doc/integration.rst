@@ -57,7 +57,7 @@ too. Their setup and hold arcs include the 5% derate of the constraints, but the
 (clock to output) are nominal and take the derate of the timer that reads them.
 ``rst_n`` gets a plain setup arc and no hold arc, because a Liberty arc can't carry the maximum
 delay of the constraints, which therefore govern it. The area in the models is the cell area of
-both levels (102,689 um2), not the die's.
+both levels (103,395 um2), not the die's.
 
 The SDC files hold the sign-off constraints of each mode with the port budgets resolved on the
 routed clock tree, each as a ``-reference_pin`` on one register's clock pin, so they need none
@@ -67,7 +67,7 @@ of a level carry the same extraction. The kit's SRAM has no layout, and the
 the layout, reach 23 nm past the south and north edges of the outline, where the supply rails
 lie on the die's edge.
 
-In the run of ``make handoff`` on the signed-off build of commit 77eb769, after its sign-off
+In the run of ``make handoff`` on the signed-off build of commit 00d478a, after its sign-off
 runs, the slow model of ``arp_top`` was within 1.6 ps of flat timing at every port but ``rst_n``
 (5,300 values of input setup and hold and of clock to output, against a tolerance of 10 ps), and
 every other view passed its check (16 checks of ``arp_beam``, 14 of ``arp_top``).
