@@ -19,53 +19,52 @@ specification, the interface, the integration notes and the design review table 
 
 ## Targets and measured results
 
-The partition's figures come from its whole sign-off run `arp_beam` in one
-`make signoff SIGNOFF_FLAGS=--record` of commit c4553d6 from a clean checkout. The top's come from
-its whole run `arp_top` on the layout of commit 77eb769, which changed only the top's grid, in the
-same build, and the flat and project-check figures from `make flat-top` and `make checks` of that
-build. Figures that rest on the SRAM's typical-only view are estimates.
+Every figure comes from one `make signoff SIGNOFF_FLAGS=--record` of commit 00d478a from a clean
+checkout: the whole sign-off runs `arp_beam` and `arp_top`, and `make flat-top` and `make checks`
+in the same build. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV, hold at FF, uncertainty 35 / 8 ps | partition setup +46.7 ps, hold +6.8 ps; top setup +93.9 ps, hold +8.2 ps | sign-off slack, runs `arp_beam`, `arp_top` |
-| flat timing across both levels | every path met, in both modes | func: setup +37.5 ps (SS), hold +5.7 ps (FF); shift: +1135.1 ps, +7.2 ps | `make flat-top`, [runs/flat-timing.rst](runs/flat-timing.rst) |
+| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV, hold at FF, uncertainty 35 / 8 ps | partition setup +46.6 ps, hold +8.0 ps; top setup +85.5 ps, hold +6.2 ps | sign-off slack, runs `arp_beam`, `arp_top` |
+| flat timing across both levels | every path met, in both modes | func: setup +54.0 ps (SS), hold +5.2 ps (FF); shift: +1135.5 ps, +5.0 ps | `make flat-top`, [runs/flat-timing.rst](runs/flat-timing.rst) |
 | scan shift mode | 100 MHz, `scan_en` at 1 | met at both levels; eight chains of 9,102 and 9,111 flops shifted in simulation | sign-off slack, `make check-scan-top` |
 | port budgets | 530 ps on `s_axis`, 470 ps on `m_axis`, 650 ps on `ft_in`, 590 ps on `ft_out` | constrained as stated; top setup met | sign-off sdc and slack |
 | feedthrough | within three cycles edge to edge | two register stages (ft_out two cycles after ft_in), checked every cycle of every bench run | bench |
-| boundary paths, flat against partition | no path more than 50 ps worse, in any instance | 0 in every mode and corner (6,682 compared pins in functional mode, 6,736 in shift) | `make flat-top` |
-| skew across both levels | at most 100 ps | 50.9 ps at SS, 40.5 ps at FF over 69,284 clock pins, SRAMs included | `make check-skew` |
-| SLVT share | at most 25% of cells | 0% of 396,558 cells (LVT 11.9%) | `make check-slvt` |
-| static IR drop | 2.5% per rail: 0.75% partition, 1.75% top | partition 0.53% VDD, 0.39% VSS; top 0.93% VDD, 1.02% VSS (estimates: the SRAMs are taken at 2 mW each) | sign-off ir |
+| boundary paths, flat against partition | no path more than 50 ps worse, in any instance | not met: 1 at SS in both modes, `u_beam4` `mom_last` hold worse by 50.4 ps (127.4 ps flat); 0 at FF (6,682 compared pins in functional mode, 6,736 in shift) | `make flat-top` |
+| skew across both levels | at most 100 ps | 67.0 ps at SS, 39.6 ps at FF over 69,284 clock pins, SRAMs included | `make check-skew` |
+| SLVT share | at most 25% of cells | 0% of 403,173 cells (LVT 7.6%) | `make check-slvt` |
+| static IR drop | 2.5% per rail: 0.75% partition, 1.75% top | partition 0.61% VDD, 0.51% VSS; top 0.95% VDD, 1.05% VSS (estimates: the SRAMs are taken at 2 mW each) | sign-off ir |
 | state read to write-back | within 128 cycles | 107 cycles (schedule), asserted in the RTL | schedule generator, bench |
 | gate-pulse rate | one per 64 cycles per partition | `FIGURE gate_pulse_cycles 64` | bench, workload run |
-| partition shape | about 1.5:1, short edge to the spine, 52% at the start | core 178.69 x 116.64 um (1.53:1), 52% at the floorplan, 60.1% after routing | floorplan check, sign-off placement |
+| partition shape | about 1.5:1, short edge to the spine, 52% at the start | core 178.69 x 116.64 um (1.53:1), 52% at the floorplan, 60.5% after routing | floorplan check, sign-off placement |
 | partition layers | M1 to M6 | M1 to M6 | sign-off routing, floorplan check |
 | top layers, channels | M1 to M7, M8 and M9 for power; channels at most 12 um | as stated; channels 10.03 um | sign-off routing, top floorplan check |
-| sizes | about 27,000 cells a partition and 12,000 in the top, 32 SRAMs | 36,708 a partition at synthesis (limit 54,000 x 1.5), 14,316 in the top (limit 24,000 x 1.5), 32 SRAMs | synthesis, sign-off size |
+| sizes | about 27,000 cells a partition and 12,000 in the top, 32 SRAMs | 36,708 a partition at synthesis (limit 54,000 x 1.5), 14,311 in the top (limit 24,000 x 1.5), 32 SRAMs | synthesis, sign-off size |
 | die areas | partition 21,485 um2, top 219,351 um2 at most | 180.846 x 118.800 um (21,484.5 um2); 423.792 x 517.590 um (219,350.5 um2) | sign-off goals |
-| power | at the workload | partition 39.6 mW; top 329.7 mW for the whole block (estimates) | sign-off power |
+| power | at the workload | partition 40.6 mW; top 337.2 mW for the whole block (estimates) | sign-off power |
 | clutter-to-noise range | stated in the specification | 0 to 40 dB with delta at 20 noise powers over (1 - lambda) | `python3 model/accuracy.py` |
 
 ## Status
 
-Both levels have SIGNOFF PASS on the committed files. The partition passed its whole run in one
-`make signoff SIGNOFF_FLAGS=--record` of commit c4553d6 from a clean checkout. In that run the
-top failed only its static IR drop (3.06% on VDD against 1.75%), because the partitions' power now
-entered the analysis. The top's grid was changed (commit 91d445c), and the top alone was rebuilt
-and run whole again in the same build at commit 77eb769, where it passed all 30
-checks, `levels` among them, which reads the partition's passing run. The partition's files did
-not change between the two commits. Flat timing across both levels and the project's own checks
-passed on that build. One `make signoff` of the final commit from a clean checkout, and the
-`--release` runs, have not been made yet, so the release below rests on two runs, not one.
+Both levels have SIGNOFF PASS from one `make signoff SIGNOFF_FLAGS=--record` of commit 00d478a
+from a clean checkout, the partition on 28 checks and the top on 30, `levels` among them. The
+run was made with `--record` because the partition's layout had changed, and the rows that it
+wrote to `runs/signoff.csv` are committed, so a later `make signoff` of the same layout compares
+its figures with them. The partition also passed `signoff run --release` on the same build. In
+the same run the project's own checks (scan shift through every chain, the four-state reset
+check, the SLVT share and the skew across both levels) passed, and flat timing met setup and
+hold in both modes, but the flat comparison of boundary paths failed on one pin by 0.4 ps, so
+`make signoff` ended in an error. A second build of the same commit gave the same DEF at every
+stage of both levels.
 
-**Release 1.0** is commit 2579f49, tagged `v1.0`. Its layout, constraint and sign-off files are those
-of commit 77eb769, on which both levels passed, and every figure in the table comes from the
-runs above. `make handoff` built and checked every hand-off view from the same layouts.
+**Release 1.1** is the commit tagged `v1.1`. Its layout, constraint and sign-off files are those
+of commit 00d478a, and every figure in the table comes from the run above. `make handoff` built
+and checked every hand-off view from the same layouts (16 checks of the partition's views, 14 of
+the top's).
 
 Closed:
 
-- Setup and hold at every corner in both modes, at both levels and flat across them, with no
-  boundary path more than 50 ps worse than at partition level.
+- Setup and hold at every corner in both modes, at both levels and flat across them.
 - DRC (no rule beyond those that stock blocks break) and LVS at both levels.
 - Equivalence and the RTL comparison at both levels, the bench with coverage and mutants.
 - Static IR drop at both levels.
@@ -76,19 +75,22 @@ Closed:
 Open, with their figures (see [signoff/pending](signoff/pending), [tb/README.rst](tb/README.rst)
 and the run records):
 
-- Global routing of the partition does not reach zero overflow: 304 gcell edges over capacity at
-  the first global route and 363 where detailed routing starts, over the east SRAM. Detailed
-  routing converges to no violations. A trial that turns the east SRAM to face the datapath
-  reached 27 edges but breaks the floorplan rule of facing pairs (run record *Partition layout
-  margin*).
-- Hold margins are thin: +8.2 ps at the top's sign-off, +6.8 ps at the partition's,
-  +5.7 ps in the flat run at FF (`s_axis_tvalid` into the top's intake).
+- One boundary path of the flat run is more than 50 ps worse than at partition level:
+  `u_beam4` `mom_last` hold at SS, 127.4 ps flat against 177.9 ps alone (50.4 ps). Of that,
+  36.1 ps is clock reconvergence credit that the partition-level figure takes against the
+  reference register of the output budget, which shares the launching register's clock branch
+  in this layout (run record *East SRAM facing the datapath*).
+- Global routing of the partition does not reach zero overflow: 7 gcell edges over capacity at
+  the first global route and 3 where detailed routing starts (304 and 363 before the east SRAM
+  was turned to face the datapath), each over by one track. Detailed routing converges to no
+  violations.
+- Hold margins are thin: +6.2 ps at the top's sign-off, +8.0 ps at the partition's, +5.2 ps in
+  the flat run at FF (`ft_in` into `u_beam0`'s strip).
 - Five mutant survivors that no port sequence reaches, listed with their reasons in the
   testbench notes.
 - Power and IR figures rest on the SRAMs at 2 mW each with typical-only views, so they are
   estimates.
-- CI passed in 22 minutes at commit 2579f49 on an otherwise idle machine (44 minutes at acb7e73
-  beside layout runs), against its 20-minute aim.
+- CI passed in 24 minutes at commit 00d478a beside the sign-off runs, against its 20-minute aim.
 
 ## Building and testing
 
