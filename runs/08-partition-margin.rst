@@ -252,3 +252,6 @@ analysis with its default sources, not sign-off's, so only their difference coun
 Not run for these attempts: detailed routing, extracted timing, the route stage's hold repair,
 the flow's DRC, the equivalence proof, sign-off, the timing views and the top. None of the
 changes is in the layout of record.
+
+Changes 2 and 4 were later taken, with further placement changes, in the layout of run record
+*East SRAM facing the datapath*, which has 7 and 3 edges over capacity.
