@@ -178,9 +178,9 @@ configuration and the tests, not in the RTL.
      - The top's whole sign-off run had not finished its DRC after 35 minutes
      - low
      - The top's configuration gives its checks four times the usual time-outs. Its DRC then
-       finished on 448 windows in 61 to 70 minutes and passed
-     - the top's whole sign-off runs of commits c4553d6 and 77eb769 (run record *Whole sign-off
-       of both levels*)
+       finished on 448 windows in 61 to 95 minutes and passed
+     - the top's whole sign-off runs of commits c4553d6, 77eb769 and 00d478a (run records
+       *Whole sign-off of both levels* and *East SRAM facing the datapath*)
    * - L7
      - Coverage was not part of CI after the RTL froze
      - low
@@ -200,9 +200,9 @@ configuration and the tests, not in the RTL.
      - high
      - M7 straps of each net every 5.4 um feed the partitions' M6 pins, the M8 and M9 mesh has a
        strap of each net every 5.4 um, and each bump feeds every strap under its pad: 0.93% and
-       1.02%
-     - the top's whole sign-off run of commit 77eb769 (run record *Whole sign-off of both
-       levels*)
+       1.02%, and 0.95% and 1.05% with the east SRAM turned
+     - the top's whole sign-off runs of commits 77eb769 and 00d478a (run records *Whole sign-off
+       of both levels* and *East SRAM facing the datapath*)
    * - L10
      - In the flat run of the layout with the east SRAM turned, ``u_beam4/mom_last`` held at SS
        was 50.4 ps worse than at partition level (127.4 ps of slack). Of that, 36.1 ps is clock
