@@ -2,8 +2,8 @@
 # others, since a clock gate held enabled by case analysis passes no edge in the timer
 set_input_delay {*}$outside -max 200 [concat $samples_in $moments_in $control_in]
 set_input_delay {*}$outside -min 20 [concat $samples_in $moments_in $control_in]
-set_output_delay {*}$outside -max 200 [concat $samples_out $moments_out $feedthrough_out]
-set_output_delay {*}$outside -min -10 [concat $samples_out $moments_out $feedthrough_out]
+set_output_budget -max 200 [concat $samples_out $moments_out $feedthrough_out]
+set_output_budget -min -10 [concat $samples_out $moments_out $feedthrough_out]
 
 # the beamformer's bus, after the outside delay and the spine's input buffer
 set_input_delay {*}$outside -max 776 $feedthrough_in
@@ -18,5 +18,5 @@ if {$scan_shift} {
 }
 set_input_delay {*}$outside -max $scan_delay $scan_in
 set_input_delay {*}$outside -min 20 $scan_in
-set_output_delay {*}$outside -max $scan_delay $scan_out
-set_output_delay {*}$outside -min -10 $scan_out
+set_output_budget -max $scan_delay $scan_out
+set_output_budget -min -10 $scan_out

@@ -43,5 +43,17 @@ if {[info commands at_mean_arrival] eq ""} {
   source $::env(SIGNOFF_HOME)/sdc.tcl
 }
 set outside [at_mean_arrival clk]
+# Outputs count from the mean arrival as a number in a session of one corner (sign-off and flat
+# timing). Counted from the register nearest the mean, they take the clock reconvergence credit of
+# the branches that it shares with the port registers, which the top's capturing registers, on
+# branches of their own, do not have. The layout's sessions hold two corners and keep the register.
+proc set_output_budget {side delay ports} {
+  upvar 1 outside outside
+  if {[catch {mean_clock_arrival clk} mean]} {
+    set_output_delay {*}$outside $side $delay $ports
+  } else {
+    set_output_delay -clock clk $side [expr {$delay - $mean}] $ports
+  }
+}
 set budget_version [expr {[info exists ::port_budgets] ? $::port_budgets : 2}]
 source [file join [file dirname [info script]] budgets_v$budget_version.sdc]
