@@ -209,5 +209,8 @@ configuration and the tests, not in the RTL.
        reconvergence credit that the partition alone takes between the launching register and
        the output budget's reference register, which share a clock branch in this layout
      - low
-     - None yet. Hold binds at FF, where no pin is more than 16.2 ps worse
-     - ``make flat-top``, run record *East SRAM facing the datapath*, listed as open
+     - In sessions of one corner the partition's output budgets count from the mean clock
+       arrival as a number, so no credit is taken: 37.2 ps worse at most, and 0 boundary paths
+       over 50 ps worse in every mode and corner. The layout did not change
+     - the flat run of ``make signoff`` of commit 765451f (run record *Output budgets from the
+       mean clock arrival*)

@@ -67,7 +67,7 @@ of a level carry the same extraction. The kit's SRAM has no layout, and the
 the layout, reach 23 nm past the south and north edges of the outline, where the supply rails
 lie on the die's edge.
 
-In the run of ``make handoff`` on the signed-off build of commit 00d478a, after its sign-off
+In the run of ``make handoff`` on the signed-off build of commit 765451f, after its sign-off
 runs, the slow model of ``arp_top`` was within 1.6 ps of flat timing at every port but ``rst_n``
 (5,300 values of input setup and hold and of clock to output, against a tolerance of 10 ps), and
 every other view passed its check (16 checks of ``arp_beam``, 14 of ``arp_top``).
@@ -334,12 +334,14 @@ specifies in full:
 Open items
 ----------
 
-Both levels have passed the whole sign-off command in one ``make signoff`` of commit 00d478a.
-The flat run's least hold slack is +5.2 ps at FF in functional mode, on ``ft_in`` into the
-feedthrough flops of ``u_beam0``, so the chip's drivers must keep the minimum input delay of
-0 ps. In that run one boundary path, ``u_beam4/mom_last`` held at SS, is 50.4 ps worse than at
-partition level (127.4 ps of slack), against the 50 ps that the budgets allow. Of that, 36.1 ps
-is clock reconvergence credit that the partition alone takes between the launching register and
-the reference register of the output budget, which share a clock branch in this layout. Global routing
+Both levels have passed the whole sign-off command in one ``make signoff`` of commit 765451f,
+with the release bars on, and the same run's flat timing and project checks passed. The flat
+run's least hold slack is +5.2 ps at FF in functional mode, on ``ft_in`` into the feedthrough
+flops of ``u_beam0``, so the chip's drivers must keep the minimum input delay of 0 ps. No
+boundary path is more than 50 ps worse than at partition level. The partition's output budgets
+are timed from the mean clock arrival as a number, and its input budgets from a reference
+register, so an input can still show up to the clock reconvergence credit that the reference
+register shares with the capturing one (33.0 ps at most in that run, ``u_beam0`` ``ft_in[1]``
+hold at SS). Global routing
 of the partition still ends with 7 gcell edges over capacity at the first global route and 3
 where detailed routing starts, although detailed routing is clean.

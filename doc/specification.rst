@@ -552,12 +552,13 @@ documents only, and a change of the RTL from here on is an ECO with its own sign
 configuration.
 
 Both levels were built from this RTL to GDS at full size and passed the whole sign-off command
-in both modes, in one ``make signoff`` of commit 00d478a from a clean checkout. The partition
+in both modes, in one ``make signoff`` of commit 765451f from a clean checkout, with the release
+bars on. The partition
 passed with +46.6 ps setup slack at SS, +8.0 ps hold slack at FF, 0.61% static drop on VDD and
 0.51% on VSS, and 40.6 mW at the workload. The top passed with +85.5 ps setup slack, +6.2 ps
 hold slack, 0.95% and 1.05% static drop and 337.2 mW for the whole block. Flat timing across
 both levels met setup (+54.0 ps at SS) and hold (+5.2 ps at FF) in functional mode, with 67.0 ps
-of skew over both levels. One boundary path is 50.4 ps worse than at partition level, a hold
-path at SS with 127.4 ps of slack, where 50 ps is allowed. These runs are recorded in *Runs*.
+of skew over both levels, and no boundary path was more than 50 ps worse than at partition
+level (37.2 ps at most). These runs are recorded in *Runs*.
 The partition's global routing still ends with a few edges over capacity, as section Tracks
 over the SRAMs describes.

@@ -5,7 +5,8 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
 setup and at FF for hold, in ps. Area is the standard-cell area without fill. The commit is the
 one whose committed files the run was made from. Records of the runs follow the table.
 ``signoff.csv`` holds the figures that the sign-off's record check compares. Both levels' rows
-come from their whole runs in one ``make signoff SIGNOFF_FLAGS=--record`` of commit 00d478a.
+come from their whole runs in one ``make signoff SIGNOFF_FLAGS=--record`` of commit 00d478a, and
+the ``make signoff`` of commit 765451f passed that check against them.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +223,7 @@ come from their whole runs in one ``make signoff SIGNOFF_FLAGS=--record`` of com
    * - make signoff, clean checkout, arp_top
      - 00d478a
      - arp_top
-     - whole sign-off, SIGNOFF PASS
+     - whole sign-off, SIGNOFF PASS; --release passed
      - +85.5
      - 0
      - +6.2
@@ -233,13 +234,46 @@ come from their whole runs in one ``make signoff SIGNOFF_FLAGS=--record`` of com
    * - flat, both levels, make signoff
      - 00d478a
      - both
-     - flat timing
+     - flat timing, 1 boundary path over 50 ps worse (50.4, hold at SS)
      - +54.0
      - 0
      - +5.2
      - n/a
      - n/a
-     - 1 boundary path worse by over 50 ps (50.4, hold at SS)
+     - n/a
+     - :doc:`11-east-sram`
+   * - make signoff SIGNOFF_FLAGS=--release, clean checkout, arp_beam
+     - 765451f
+     - arp_beam
+     - whole sign-off, SIGNOFF PASS (--release, 29 checks)
+     - +46.6
+     - 0
+     - +8.0
+     - 7 edges at the first global route, 3 at detailed routing
+     - 0
+     - 6,894
+     - :doc:`12-output-budgets`
+   * - make signoff SIGNOFF_FLAGS=--release, clean checkout, arp_top
+     - 765451f
+     - arp_top
+     - whole sign-off, SIGNOFF PASS (--release, 31 checks)
+     - +85.5
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 4,211
+     - :doc:`12-output-budgets`
+   * - flat, both levels, same make signoff
+     - 765451f
+     - both
+     - flat timing, 0 boundary paths over 50 ps worse
+     - +54.0
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - n/a
      - :doc:`flat-timing`
 
 .. toctree::
@@ -256,4 +290,5 @@ come from their whole runs in one ``make signoff SIGNOFF_FLAGS=--record`` of com
    09-top-repeat-scan
    10-whole-signoff
    11-east-sram
+   12-output-budgets
    flat-timing

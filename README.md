@@ -19,9 +19,10 @@ specification, the interface, the integration notes and the design review table 
 
 ## Targets and measured results
 
-Every figure comes from one `make signoff SIGNOFF_FLAGS=--record` of commit 00d478a from a clean
-checkout: the whole sign-off runs `arp_beam` and `arp_top`, and `make flat-top` and `make checks`
-in the same build. Figures that rest on the SRAM's typical-only view are estimates.
+Every figure comes from one `make signoff SIGNOFF_FLAGS=--release` of commit 765451f from a
+clean checkout: the whole sign-off runs `arp_beam` and `arp_top`, and `make flat-top` and
+`make checks` in the same build. Figures that rest on the SRAM's typical-only view are
+estimates.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -30,7 +31,7 @@ in the same build. Figures that rest on the SRAM's typical-only view are estimat
 | scan shift mode | 100 MHz, `scan_en` at 1 | met at both levels; eight chains of 9,102 and 9,111 flops shifted in simulation | sign-off slack, `make check-scan-top` |
 | port budgets | 530 ps on `s_axis`, 470 ps on `m_axis`, 650 ps on `ft_in`, 590 ps on `ft_out` | constrained as stated; top setup met | sign-off sdc and slack |
 | feedthrough | within three cycles edge to edge | two register stages (ft_out two cycles after ft_in), checked every cycle of every bench run | bench |
-| boundary paths, flat against partition | no path more than 50 ps worse, in any instance | not met: 1 at SS in both modes, `u_beam4` `mom_last` hold worse by 50.4 ps (127.4 ps flat); 0 at FF (6,682 compared pins in functional mode, 6,736 in shift) | `make flat-top` |
+| boundary paths, flat against partition | no path more than 50 ps worse, in any instance | met: 0 in every mode and corner (6,682 compared pins in functional mode, 6,736 in shift); worst 37.2 ps, `u_beam4` `mom_last` hold at SS | `make flat-top` |
 | skew across both levels | at most 100 ps | 67.0 ps at SS, 39.6 ps at FF over 69,284 clock pins, SRAMs included | `make check-skew` |
 | SLVT share | at most 25% of cells | 0% of 403,173 cells (LVT 7.6%) | `make check-slvt` |
 | static IR drop | 2.5% per rail: 0.75% partition, 1.75% top | partition 0.61% VDD, 0.51% VSS; top 0.95% VDD, 1.05% VSS (estimates: the SRAMs are taken at 2 mW each) | sign-off ir |
@@ -46,25 +47,24 @@ in the same build. Figures that rest on the SRAM's typical-only view are estimat
 
 ## Status
 
-Both levels have SIGNOFF PASS from one `make signoff SIGNOFF_FLAGS=--record` of commit 00d478a
-from a clean checkout, the partition on 28 checks and the top on 30, `levels` among them. The
-run was made with `--record` because the partition's layout had changed, and the rows that it
-wrote to `runs/signoff.csv` are committed, so a later `make signoff` of the same layout compares
-its figures with them. The partition also passed `signoff run --release` on the same build. In
-the same run the project's own checks (scan shift through every chain, the four-state reset
-check, the SLVT share and the skew across both levels) passed, and flat timing met setup and
-hold in both modes, but the flat comparison of boundary paths failed on one pin by 0.4 ps, so
-`make signoff` ended in an error. A second build of the same commit gave the same DEF at every
-stage of both levels.
+Both levels have SIGNOFF PASS from one `make signoff SIGNOFF_FLAGS=--release` of commit 765451f
+from a clean checkout, the partition on 29 checks and the top on 31, `levels` and `record` among
+them. In the same run the project's own checks (scan shift through every chain, the four-state
+reset check, the SLVT share and the skew across both levels) passed, flat timing met setup and
+hold in both modes with no boundary path more than 50 ps worse than at partition level, and
+`make signoff` ended with exit status 0. The layout is that of commit 00d478a, whose
+`--record` run wrote `runs/signoff.csv`. Commit 765451f changed only how the partition's output
+budgets are timed in sessions of one corner, and a rebuild of it gave the same DEF at every
+stage of both levels and the same partition views.
 
-**Release 1.1** is the commit tagged `v1.1`. Its layout, constraint and sign-off files are those
-of commit 00d478a, and every figure in the table comes from the run above. `make handoff` built
-and checked every hand-off view from the same layouts (16 checks of the partition's views, 14 of
-the top's).
+**Release 1.2** is the commit tagged `v1.2`. Its layout, constraint and sign-off files are those
+of commit 765451f, and every figure in the table comes from the run above. `make handoff` built
+and checked every hand-off view from the same build (16 checks of the partition's views, 14 of the top's).
 
 Closed:
 
-- Setup and hold at every corner in both modes, at both levels and flat across them.
+- Setup and hold at every corner in both modes, at both levels and flat across them, with no
+  boundary path more than 50 ps worse flat than at partition level.
 - DRC (no rule beyond those that stock blocks break) and LVS at both levels.
 - Equivalence and the RTL comparison at both levels, the bench with coverage and mutants.
 - Static IR drop at both levels.
@@ -75,11 +75,6 @@ Closed:
 Open, with their figures (see [signoff/pending](signoff/pending), [tb/README.rst](tb/README.rst)
 and the run records):
 
-- One boundary path of the flat run is more than 50 ps worse than at partition level:
-  `u_beam4` `mom_last` hold at SS, 127.4 ps flat against 177.9 ps alone (50.4 ps). Of that,
-  36.1 ps is clock reconvergence credit that the partition-level figure takes against the
-  reference register of the output budget, which shares the launching register's clock branch
-  in this layout (run record *East SRAM facing the datapath*).
 - Global routing of the partition does not reach zero overflow: 7 gcell edges over capacity at
   the first global route and 3 where detailed routing starts (304 and 363 before the east SRAM
   was turned to face the datapath), each over by one track. Detailed routing converges to no
@@ -90,7 +85,10 @@ and the run records):
   testbench notes.
 - Power and IR figures rest on the SRAMs at 2 mW each with typical-only views, so they are
   estimates.
-- CI passed in 24 minutes at commit 00d478a beside the sign-off runs, against its 20-minute aim.
+- The partition's input budgets still count from a reference register and take the clock
+  reconvergence credit that it shares with the capturing register. The worst input is 33.0 ps
+  worse flat than alone (run record *Output budgets from the mean clock arrival*).
+- CI passed in 24 minutes at commit 736d113, against its 20-minute aim.
 
 ## Building and testing
 
