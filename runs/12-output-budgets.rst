@@ -116,3 +116,10 @@ four join register-file read multiplexers in the south band under the east pair 
 y 8 to 14 um) with datapath cells east of the column at y 25 to 32 um. One trial moved the bus's
 port buffers 6 um further east, to clear the column's edge: 6 edges, hold on global routes
 -3.8 ps against +1.2 ps, and the edges moved north along the same two gcells. It was not taken.
+
+The share of the bus sets how little is left. Its 512 bits enter at every second M6 track from
+y 24.6 to 94.8 um and run straight over the whole column, so of the 6 tracks that a gcell edge
+over an SRAM holds after the reserve, about 4.5 carry the bus and about 1.5 are left for every
+other net that crosses ``u_sram3`` in those rows. A smaller reserve over the SRAMs alone would
+clear the count, and could be argued for, since the bus wires run straight with no via over the
+column. It was not tried, because it would change the count and not a single wire.
