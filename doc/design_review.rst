@@ -171,16 +171,18 @@ configuration and the tests, not in the RTL.
        beside the bus, so ``u_sram3`` is turned to face the datapath, the channel registers'
        enable multiplexers are fenced with them, and the register file's read multiplexers are
        spread: 7 edges at the first global route and 3 where detailed routing starts, each over
-       by one track. Not zero
-     - the floorplan check (nets over ``u_sram3`` against its tracks), run record *East SRAM
-       facing the datapath*, listed as open
+       by one track. Not zero, since the 512-bit bus takes about 4.5 of the 6 tracks of every
+       gcell edge over the column
+     - the floorplan check (nets over ``u_sram3`` against its tracks), run records *East SRAM
+       facing the datapath* and *Output budgets from the mean clock arrival*, listed as open
    * - L6
      - The top's whole sign-off run had not finished its DRC after 35 minutes
      - low
      - The top's configuration gives its checks four times the usual time-outs. Its DRC then
-       finished on 448 windows in 61 to 95 minutes and passed
-     - the top's whole sign-off runs of commits c4553d6, 77eb769 and 00d478a (run records
-       *Whole sign-off of both levels* and *East SRAM facing the datapath*)
+       finished on 448 windows in 45 to 95 minutes and passed
+     - the top's whole sign-off runs of commits c4553d6, 77eb769, 00d478a and 765451f (run
+       records *Whole sign-off of both levels*, *East SRAM facing the datapath* and *Output
+       budgets from the mean clock arrival*)
    * - L7
      - Coverage was not part of CI after the RTL froze
      - low
