@@ -46,10 +46,11 @@ set outside [at_mean_arrival clk]
 # Outputs count from the mean arrival as a number in a session of one corner (sign-off and flat
 # timing). Counted from the register nearest the mean, they take the clock reconvergence credit of
 # the branches that it shares with the port registers, which the top's capturing registers, on
-# branches of their own, do not have. The layout's sessions hold two corners and keep the register.
+# branches of their own, do not have. The layout's sessions hold two corners and keep the register,
+# and so does a written SDC (output_budgets_at_register), whose numbers would hold at one corner.
 proc set_output_budget {side delay ports} {
   upvar 1 outside outside
-  if {[catch {mean_clock_arrival clk} mean]} {
+  if {[info exists ::output_budgets_at_register] || [catch {mean_clock_arrival clk} mean]} {
     set_output_delay {*}$outside $side $delay $ports
   } else {
     set_output_delay -clock clk $side [expr {$delay - $mean}] $ports
