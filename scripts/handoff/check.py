@@ -369,6 +369,10 @@ def check_sdc(path, def_pins, netlist_path):
     delays = len(re.findall(r"^set_(input|output)_delay ", text, re.M))
     if delays == 0:
         problems.append("no port delays")
+    # a budget resolved to a number holds the clock arrival of the corner it was written at
+    loose = len(re.findall(r"^set_(?:input|output)_delay (?!.*-reference_pin ).*", text, re.M))
+    if loose:
+        problems.append(f"{loose} port delays name no reference pin, so they hold at one corner only")
     period = clocks[0][0] if clocks else "?"
     return problems, f"{mode} mode, clk {period} ps, {delays} port delays, {len(names)} ports and {len(pins)} pins found"
 
