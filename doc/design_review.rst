@@ -180,7 +180,7 @@ configuration and the tests, not in the RTL.
      - low
      - The top's configuration gives its checks four times the usual time-outs. Its DRC then
        finished on 448 windows in 45 to 95 minutes and passed
-     - the top's whole sign-off runs of commits c4553d6, 77eb769, 00d478a and 765451f (run
+     - the top's whole sign-off runs of commits c4553d6, 77eb769, 00d478a, 765451f and 3b84766 (run
        records *Whole sign-off of both levels*, *East SRAM facing the datapath* and *Output
        budgets from the mean clock arrival*)
    * - L7
@@ -214,5 +214,5 @@ configuration and the tests, not in the RTL.
      - In sessions of one corner the partition's output budgets count from the mean clock
        arrival as a number, so no credit is taken: 37.2 ps worse at most, and 0 boundary paths
        over 50 ps worse in every mode and corner. The layout did not change
-     - the flat run of ``make signoff`` of commit 765451f (run record *Output budgets from the
-       mean clock arrival*)
+     - the flat runs of ``make signoff`` of commits 765451f and 3b84766 (run record *Output
+       budgets from the mean clock arrival*)

@@ -61,13 +61,16 @@ both levels (103,395 um2), not the die's.
 
 The SDC files hold the sign-off constraints of each mode with the port budgets resolved on the
 routed clock tree, each as a ``-reference_pin`` on one register's clock pin, so they need none
-of the sign-off's procedures. The kit's extraction rules have one model, so the three SPEF files
+of the sign-off's procedures and one file serves every corner. The hand-off check fails a file
+with a port delay that names no reference pin. The sign-off's own sessions, which hold one
+corner each, time the partition's output budgets from that corner's mean clock arrival as a
+number instead, so that they take no clock reconvergence credit that the top does not have. The kit's extraction rules have one model, so the three SPEF files
 of a level carry the same extraction. The kit's SRAM has no layout, and the
 ``fakeram_256x128`` cell is empty in both GDS files. The obstructions of ``arp_top.lef``, like
 the layout, reach 23 nm past the south and north edges of the outline, where the supply rails
 lie on the die's edge.
 
-In the run of ``make handoff`` on the signed-off build of commit 765451f, after its sign-off
+In the run of ``make handoff`` on the signed-off build of commit 3b84766, after its sign-off
 runs, the slow model of ``arp_top`` was within 1.6 ps of flat timing at every port but ``rst_n``
 (5,300 values of input setup and hold and of clock to output, against a tolerance of 10 ps), and
 every other view passed its check (16 checks of ``arp_beam``, 14 of ``arp_top``).
@@ -334,7 +337,7 @@ specifies in full:
 Open items
 ----------
 
-Both levels have passed the whole sign-off command in one ``make signoff`` of commit 765451f,
+Both levels have passed the whole sign-off command in one ``make signoff`` of commit 3b84766,
 with the release bars on, and the same run's flat timing and project checks passed. The flat
 run's least hold slack is +5.2 ps at FF in functional mode, on ``ft_in`` into the feedthrough
 flops of ``u_beam0``, so the chip's drivers must keep the minimum input delay of 0 ps. No

@@ -552,7 +552,7 @@ documents only, and a change of the RTL from here on is an ECO with its own sign
 configuration.
 
 Both levels were built from this RTL to GDS at full size and passed the whole sign-off command
-in both modes, in one ``make signoff`` of commit 765451f from a clean checkout, with the release
+in both modes, in one ``make signoff`` of commit 3b84766 from a clean checkout, with the release
 bars on. The partition
 passed with +46.6 ps setup slack at SS, +8.0 ps hold slack at FF, 0.61% static drop on VDD and
 0.51% on VSS, and 40.6 mW at the workload. The top passed with +85.5 ps setup slack, +6.2 ps

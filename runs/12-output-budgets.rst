@@ -104,6 +104,38 @@ worst input's is 33.0 ps as before (``u_beam0`` ``ft_in[1]`` hold at SS).
 top's, with the top's slow model within 1.6 ps of flat timing at every port but ``rst_n``. Not
 run: a second whole sign-off of the commit.
 
+Hand-off constraints
+--------------------
+
+The hand-off's SDC files are written in a session of one corner, the slow one, so the change of
+commit 765451f wrote the partition's output budgets there as numbers that hold the slow corner's
+mean arrival (314.6 ps, for example ``set_output_delay -354.637 -min`` on ``ft_out[0]`` in place
+of -40 ps against the register). Read at the fast corner, whose mean arrival is about 135 ps
+earlier, every output hold would have been checked against an arrival about 135 ps too late.
+The hand-off check did not see it. Commit 8dbc14b makes the writer ask for the register form,
+as the layout does, and commit 3b84766 adds a check that fails any port delay without a
+reference pin: it failed 1,318 port delays in each of the three files written before the fix,
+and passed on the files written after it. The sign-off's own sessions are unchanged by either.
+
+A second ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` from a clean checkout, of
+commit 3b84766, which holds both, ended with exit status 0 after 63 minutes:
+SIGNOFF PASS at ``arp_beam`` (29 checks) and ``arp_top`` (31 checks) with every figure as in the
+table above, the same DEF at 6_place and 9_final of both levels and the same partition views, the
+same flat figures with 0 boundary slacks over 50 ps worse, and the project's checks passed.
+``make handoff`` on that build passed 16 checks of the partition's views and 14 of the top's,
+the new SDC check among them. ``runs/flat-timing.rst`` is that run's excerpt.
+
+The verdicts and checks of that run, from its console::
+
+    SIGNOFF PASS arp_beam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    passed: lock, placement, size, structure, grid, design, crossings, macros, lvs, equiv,
+      bench, rtl, routing, coverage, parasitics, electrical, corners, slack, power, drc,
+      gatesim, ir, mutants, exceptions, clocks, constrained, sdc, goals, record
+    SIGNOFF PASS arp_top: 31 passed; not applicable: frozen, antenna, faults
+    passed: lock, rebuilt, size, placement, structure, design, parasitics, electrical, slack,
+      corners, equiv, crossings, grid, coverage, rtl, constrained, exceptions, clocks, sdc,
+      bench, macros, power, gatesim, routing, lvs, ir, mutants, drc, levels, goals, record
+
 Overflow
 --------
 

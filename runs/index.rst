@@ -274,6 +274,29 @@ the ``make signoff`` of commit 765451f passed that check against them.
      - n/a
      - n/a
      - n/a
+     - :doc:`12-output-budgets`
+   * - make signoff SIGNOFF_FLAGS=--release, clean checkout, both levels
+     - 3b84766
+     - both
+     - whole sign-off, SIGNOFF PASS at arp_beam (29 checks) and arp_top (31 checks), figures as
+       at 765451f
+     - +46.6, +85.5
+     - 0
+     - +8.0, +6.2
+     - 7 edges at the first global route, 3 at detailed routing
+     - 0
+     - 6,894, 4,211
+     - :doc:`12-output-budgets`
+   * - flat, both levels, same make signoff
+     - 3b84766
+     - both
+     - flat timing, 0 boundary paths over 50 ps worse
+     - +54.0
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - n/a
      - :doc:`flat-timing`
 
 .. toctree::

@@ -19,7 +19,7 @@ specification, the interface, the integration notes and the design review table 
 
 ## Targets and measured results
 
-Every figure comes from one `make signoff SIGNOFF_FLAGS=--release` of commit 765451f from a
+Every figure comes from one `make signoff SIGNOFF_FLAGS=--release` of commit 3b84766 from a
 clean checkout: the whole sign-off runs `arp_beam` and `arp_top`, and `make flat-top` and
 `make checks` in the same build. Figures that rest on the SRAM's typical-only view are
 estimates.
@@ -47,18 +47,19 @@ estimates.
 
 ## Status
 
-Both levels have SIGNOFF PASS from one `make signoff SIGNOFF_FLAGS=--release` of commit 765451f
+Both levels have SIGNOFF PASS from one `make signoff SIGNOFF_FLAGS=--release` of commit 3b84766
 from a clean checkout, the partition on 29 checks and the top on 31, `levels` and `record` among
 them. In the same run the project's own checks (scan shift through every chain, the four-state
 reset check, the SLVT share and the skew across both levels) passed, flat timing met setup and
 hold in both modes with no boundary path more than 50 ps worse than at partition level, and
 `make signoff` ended with exit status 0. The layout is that of commit 00d478a, whose
 `--record` run wrote `runs/signoff.csv`. Commit 765451f changed only how the partition's output
-budgets are timed in sessions of one corner, and a rebuild of it gave the same DEF at every
-stage of both levels and the same partition views.
+budgets are timed in sessions of one corner, and commits 8dbc14b and 3b84766 kept the hand-off's
+SDC files in the register form and check it. Builds of both commits gave the same DEF at every
+stage of both levels and the same partition views, and the same sign-off figures.
 
 **Release 1.2** is the commit tagged `v1.2`. Its layout, constraint and sign-off files are those
-of commit 765451f, and every figure in the table comes from the run above. `make handoff` built
+of commit 3b84766, and every figure in the table comes from the run above. `make handoff` built
 and checked every hand-off view from the same build (16 checks of the partition's views, 14 of the top's).
 
 Closed:
@@ -71,6 +72,8 @@ Closed:
 - Two builds of one commit give the same DEF at every stage of both levels.
 - The scan chains run along the floorplan, and every chain shifts in simulation.
 - The hand-off views (`make handoff`), each checked once against the layout.
+- CI (`.ci/run`) passed in 16 minutes at commit cceac74, from a clean clone with an empty home
+  folder and partly beside a sign-off run, within its 20-minute aim.
 
 Open, with their figures (see [signoff/pending](signoff/pending), [tb/README.rst](tb/README.rst)
 and the run records):
@@ -88,7 +91,6 @@ and the run records):
 - The partition's input budgets still count from a reference register and take the clock
   reconvergence credit that it shares with the capturing register. The worst input is 33.0 ps
   worse flat than alone (run record *Output budgets from the mean clock arrival*).
-- CI passed in 24 minutes at commit 736d113, against its 20-minute aim.
 
 ## Building and testing
 
