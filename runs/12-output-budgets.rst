@@ -70,7 +70,8 @@ The record check of both levels passed against the rows of ``runs/signoff.csv`` 
 00d478a, since the layout is the same. The project's own checks passed in the same run: scan
 shift through all eight chains at both levels, the four-state reset check, SLVT 0% of 403,173
 cells, and skew across both levels of 67.0 ps at SS and 39.6 ps at FF. The run changed only
-``runs/flat-timing.rst``, which is committed from it.
+``runs/flat-timing.rst``, which was committed from it and later replaced by the second run's
+below, with the same figures.
 
 =====================================  ============================  ============================
 figure                                 arp_beam                      arp_top
