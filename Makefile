@@ -26,6 +26,10 @@ cell_lefs = $(LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,$1,$(LEF_DIR)/asap7sc7p5t_28_$(call vt_short,$(vt))_1x_220121a.lef) \
 	$(LEF_DIR)/$(SRAM).lef
 
+# sign-off configurations
+BEAM_CONFIG ?= arp_beam
+TOP_CONFIG ?= arp_top
+
 # arp_beam
 BEAM_BUILD := build/arp_beam
 MULTIPLIERS ?= 4
@@ -317,15 +321,11 @@ ci-units:
 		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# the functional checks of both levels of release 1.2 and of the gate window ECO's patched copy, side
-# by side. With mutants at all four, beside a sign-off run, they ran this machine (47 GB) out of
-# memory, since a top's mutant proofs take about 7 GB each, so release 1.2's mutants are left to
-# the whole runs of make signoff.
-CI_FUNCTION_RUNS := arp_beam:ci_beam:lock,design,bench,coverage arp_top:ci_top:lock,design,bench,coverage \
-	arp_beam_eco:ci_beam_eco:lock,design,bench,coverage,mutants arp_top_eco:ci_top_eco:lock,design,bench,coverage,mutants
+# the functional checks of both levels, side by side
+CI_FUNCTION_RUNS := $(BEAM_CONFIG):ci_beam:lock,design,bench,coverage,mutants $(TOP_CONFIG):ci_top:lock,design,bench,coverage,mutants
 CI_FUNCTION_CORES ?= 8
 
-ci-function: eco-source
+ci-function:
 	@mkdir -p build/signoff
 	@status=0; pids=; \
 	for run in $(CI_FUNCTION_RUNS); do \
@@ -338,143 +338,28 @@ ci-function: eco-source
 	exit $$status
 
 ci-early: $(BEAM_BUILD)/6_place.odb ci-top-early
-	signoff run signoff/arp_beam.toml --early $(BEAM_BUILD)/6_place.def -j $(CI_CORES) --out build/signoff/ci_beam_early
-	signoff run signoff/arp_top.toml --early $(TOP_BUILD)/synth.v -j $(CI_CORES) --out build/signoff/ci_top_early
+	signoff run signoff/$(BEAM_CONFIG).toml --early $(BEAM_BUILD)/6_place.def -j $(CI_CORES) --out build/signoff/ci_beam_early
+	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP_BUILD)/synth.v -j $(CI_CORES) --out build/signoff/ci_top_early
 
 .PHONY: ci ci-model ci-units ci-function ci-early
 
 include scripts/checks/checks.mk
 
-# ECO of release 1.3, the reported gate window. Release 1.2's sources stay as they are: the
-# patches in eco/gate_window apply to a copy, and the patched model writes the cases into it
-ECO := eco/gate_window
-ECO_BUILD := build/eco/gate_window
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard $(ECO)/*.patch))
-ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*))
-
-$(ECO_BUILD)/source.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ -- $(ECO_PATCHES) $(ECO_COPIED)
-
-$(ECO_BUILD)/source.done: $(ECO_BUILD)/source.stamp
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new/tests
-	cp -r rtl tb model $(ECO_SRC).new/ && cp -r tests/cases $(ECO_SRC).new/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; done
-	$(PYTHON) $(ECO_SRC).new/model/gen_cases.py $(ECO_SRC).new/tests/cases
-	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
-	touch $@
-
-.PHONY: eco-source
-eco-source: $(ECO_BUILD)/source.done
-
-# mutant survivors proved unobservable on the RTL of both releases
+# mutant survivors proved unobservable on the RTL of this checkout and of release 1.2, whose RTL
+# comes from its tag
 PROOF_JOBS ?= 8
+PROOF_BUILD := build/proofs
 .PHONY: proofs
-proofs: eco-source
-	$(PYTHON) scripts/survivor_proofs.py --release-1.3 $(ECO_SRC) --jobs $(PROOF_JOBS) --build build/proofs
+proofs:
+	rm -rf $(PROOF_BUILD)/release-1.2 && mkdir -p $(PROOF_BUILD)/release-1.2
+	git archive v1.2 rtl | tar -x -C $(PROOF_BUILD)/release-1.2
+	$(PYTHON) scripts/survivor_proofs.py --release-1.2 $(PROOF_BUILD)/release-1.2 --release-1.3 . \
+		--jobs $(PROOF_JOBS) --build $(PROOF_BUILD)
 
-# the patched RTL's synthesis, which equivalence compares the ECO's layout with
-ECO_BEAM := $(ECO_BUILD)/arp_beam
-ECO_BEAM_RTL := $(addprefix $(ECO_SRC)/,$(BEAM_RTL))
-
-$(ECO_BEAM)/synth.stamp: $(ECO_BUILD)/source.done FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(MULTIPLIERS) '$(BEAM_DONT_USE)' $(BEAM_VT) -- \
-		tools/synth.tcl tools/make.mk $(ECO_BEAM_RTL) $(BEAM_SDC_ALL)
-
-$(ECO_BEAM)/synth.v: $(ECO_BEAM)/synth.stamp
-	rm -rf $(ECO_BEAM)/synth_stages
-	SYNTH_RTL='$(ECO_BEAM_RTL)' SYNTH_SDC=$(BEAM_SDC) SYNTH_DONT_USE='$(BEAM_DONT_USE)' \
-		$(call synthesize,arp_beam,$@.new,$(ECO_BEAM)/synth_stages,$(ECO_BEAM)/synth.log)
-	mv $@.new $@
-	$(PYTHON) scripts/netlist_count.py $@ $(ECO_BEAM)/cells.txt
-
-.PHONY: eco-synth-beam
-eco-synth-beam: $(ECO_BEAM)/synth.v
-
-# the ECO's layout: the script changes release 1.2's routed partition, and release 1.2's last stage
-# then fills and checks it
-ECO_BEAM_COMMON := $(BEAM_FLOW_COMMON) $(BEAM_SDC_ALL)
-
-$(ECO_BEAM)/10_eco.stamp: $(BEAM_BUILD)/9_final.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(BEAM_VT) -- $(ECO)/eco.tcl $(ECO_BEAM_COMMON) $(BEAM_BUILD)/9_final.def
-
-$(ECO_BEAM)/10_eco.odb: $(ECO_BEAM)/10_eco.stamp
-	mkdir -p $(ECO_BEAM)
-	BEAM_BUILD=$(ECO_BEAM) STAGE=10_eco STAGE_IN=$(BEAM_BUILD)/9_final.odb \
-		$(call layout,$(ECO)/eco.tcl,$(ECO_BEAM)/10_eco.log)
-	grep -E '^(last-pulse flag|egress push|cells added|filler and decap|release 1.2 nets)' $(ECO_BEAM)/10_eco.log
-
-$(ECO_BEAM)/11_final.stamp: $(ECO_BEAM)/10_eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(BEAM_VT) -- flow/arp_beam/final.tcl $(ECO_BEAM_COMMON) $(ECO_BEAM)/10_eco.def
-
-$(ECO_BEAM)/11_final.odb: $(ECO_BEAM)/11_final.stamp
-	BEAM_BUILD=$(ECO_BEAM) STAGE=11_final STAGE_IN=$(ECO_BEAM)/10_eco.odb \
-		$(call layout,flow/arp_beam/final.tcl,$(ECO_BEAM)/11_final.log)
-
-$(ECO_BEAM)/11_final.gds: $(ECO_BEAM)/11_final.odb scripts/def_to_gds.py
-	cd $(ECO_BEAM) && klayout -zz -r $(CURDIR)/scripts/def_to_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd lefs="$(BEAM_LEFS)" -rd gds="$(foreach vt,$(BEAM_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_short,$(vt))_220121a.gds)" \
-		-rd design=11_final.def -rd out=11_final.gds > gds.log 2>&1 || { tail -20 gds.log; false; }
-
-# timing views, a corner in each session
-ECO_BEAM_VIEWS := $(foreach corner,ss tt ff,$(ECO_BEAM)/views/arp_beam_$(corner).lib)
-$(ECO_BEAM)/views/arp_beam_%.lib: $(ECO_BEAM)/11_final.odb flow/arp_beam/views.tcl $(BEAM_SDC_ALL)
-	mkdir -p $(@D)
-	BEAM_BUILD=$(ECO_BEAM) VIEW_CORNER=$* STAGE=views STAGE_IN=$< \
-		$(call layout,flow/arp_beam/views.tcl,$(ECO_BEAM)/views/$*.log)
-
-# timing of the partition, of the rewired pins and of the new registers, before and after, each
-# corner in a session of its own
-ECO_TIMING := $(foreach stage,before after,$(foreach corner,ss ff,$(ECO_BEAM)/timing_$(stage)_$(corner).txt))
-eco_timing_db = $(if $(filter before,$1),$(BEAM_BUILD)/9_final.odb,$(ECO_BEAM)/11_final.odb)
-
-$(ECO_BEAM)/timing_%.txt: $(ECO_BEAM)/11_final.odb $(ECO)/timing.tcl
-	BEAM_BUILD=$(ECO_BEAM) VIEW_CORNER=$(lastword $(subst _, ,$*)) STAGE=timing \
-		STAGE_IN=$(call eco_timing_db,$(firstword $(subst _, ,$*))) ECO_CELLS=$(ECO_BEAM)/10_eco.cells.txt TIMING_REPORT=$@ \
-		$(call layout,$(ECO)/timing.tcl,$(ECO_BEAM)/timing_$*.log)
-
-.PHONY: eco-timing
-eco-timing: $(ECO_TIMING)
-
-.PHONY: eco-beam
-eco-beam: $(ECO_BEAM)/11_final.gds $(ECO_BEAM_VIEWS) $(ECO_BEAM)/synth.v $(ECO_TIMING)
-
-# the top keeps release 1.2's own layout, which holds only while the partition's abstract is the same;
-# its GDS draws in the changed partition
-ECO_TOP := $(ECO_BUILD)/arp_top
-
-$(ECO_TOP)/9_final.def: $(TOP_BUILD)/9_final.odb $(ECO_BEAM_VIEWS)
-	cmp $(BEAM_VIEW_DIR)/arp_beam.lef $(ECO_BEAM)/views/arp_beam.lef \
-		|| { echo "the partition's abstract changed, so the top's layout must be built again"; false; }
-	mkdir -p $(@D) && cp $(TOP_BUILD)/9_final.def $@
-
-$(ECO_TOP)/9_final.gds: $(ECO_TOP)/9_final.def $(ECO_BEAM)/11_final.gds scripts/def_to_gds.py
-	cd $(ECO_TOP) && klayout -zz -r $(CURDIR)/scripts/def_to_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd lefs="$(TOP_LEFS) $(abspath $(ECO_BEAM)/views/arp_beam.lef)" \
-		-rd gds="$(TOP_GDS_CELLS) $(abspath $(ECO_BEAM)/11_final.gds)" \
-		-rd design=9_final.def -rd out=9_final.gds > gds.log 2>&1 || { tail -20 gds.log; false; }
-
-.PHONY: eco-top
-eco-top: $(ECO_TOP)/9_final.gds
-
-# flat timing and the project's own checks on the ECO's layout
-ECO_FLAT_VARS := FLAT_DIR=$(ECO_BUILD)/flat FLAT_BEAM_DB=$(ECO_BEAM)/11_final.odb FLAT_BEAM_NETLIST=$(ECO_BEAM)/final.v
-ECO_CHECK_VARS := CHECK_BUILD=$(ECO_BUILD)/checks XPROP_RTL="$(ECO_BEAM_RTL) $(filter-out $(BEAM_RTL),$(TOP_RTL))" \
-	XPROP_NETLIST=$(ECO_BEAM)/synth.v SCAN_BEAM_NETLIST=$(ECO_BEAM)/final.v SLVT_BEAM=$(ECO_BEAM)/11_final.def \
-	SKEW_REPORT="$(ECO_BUILD)/flat/clock_arrivals_func_ss.txt $(ECO_BUILD)/flat/clock_arrivals_func_ff.txt"
-
-.PHONY: eco-flat eco-checks
-eco-flat: eco-top
-	$(MAKE) flat-top $(ECO_FLAT_VARS)
-
-eco-checks: eco-top
-	$(MAKE) checks $(ECO_CHECK_VARS)
-
-# sign-off of release 1.2's two levels and the gate window ECO's two levels, after rebuilding every
-# stage whose inputs changed. The partitions run side by side with the ECO's flat timing and own
-# checks, and then each top after its partition, whose verdict its levels check reads. The tops run
-# one after the other: a top's mutant proofs take about 7 GB each, and two tops' together ran this
-# machine (47 GB) out of memory. A run that fails stops nothing, and the target fails at the end.
+# sign-off of both levels, after rebuilding every stage whose inputs changed. The partition runs
+# side by side with the top's build, flat timing and own checks, and the top after its partition,
+# whose verdict its levels check reads. A run that fails stops nothing, and the target fails at the
+# end.
 SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
@@ -488,48 +373,36 @@ BEAM_VIEW_VARS := BEAM_LEF=$(BEAM_VIEW_DIR)/arp_beam.lef BEAM_LIB_SS=$(BEAM_VIEW
 signoff:
 	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/*
 	@status=0; \
-	$(MAKE) -j3 signoff-beam signoff-eco-beam signoff-eco-checks $(BEAM_VIEW_VARS) || status=1; \
-	$(MAKE) signoff-eco-top $(BEAM_VIEW_VARS) || status=1; \
+	$(MAKE) -j2 signoff-beam signoff-checks $(BEAM_VIEW_VARS) || status=1; \
 	$(MAKE) signoff-top $(BEAM_VIEW_VARS) || status=1; \
 	cat $(SIGNOFF_STATUS)/*.log; \
-	for name in arp_beam arp_top arp_beam_eco arp_top_eco eco_checks; do \
+	for name in $(BEAM_CONFIG) $(TOP_CONFIG) checks; do \
 		test -f $(SIGNOFF_STATUS)/$$name.pass || { echo "$$name did not pass"; status=1; }; \
 	done; \
 	exit $$status
 
 signoff-beam: final-beam gds-beam views-beam
-	signoff run signoff/arp_beam.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/arp_beam.log 2>&1 \
-		&& touch $(SIGNOFF_STATUS)/arp_beam.pass || true
+	signoff run signoff/$(BEAM_CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/$(BEAM_CONFIG).log 2>&1 \
+		&& touch $(SIGNOFF_STATUS)/$(BEAM_CONFIG).pass || true
 
 signoff-top-build: final-beam gds-beam views-beam
 	$(MAKE) final-top gds-top $(BEAM_VIEW_VARS)
 
 signoff-top: signoff-top-build
-	signoff run signoff/arp_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/arp_top.log 2>&1 \
-		&& touch $(SIGNOFF_STATUS)/arp_top.pass || true
+	signoff run signoff/$(TOP_CONFIG).toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/$(TOP_CONFIG).log 2>&1 \
+		&& touch $(SIGNOFF_STATUS)/$(TOP_CONFIG).pass || true
 
-signoff-eco-beam: eco-beam
-	signoff run signoff/arp_beam_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/arp_beam_eco.log 2>&1 \
-		&& touch $(SIGNOFF_STATUS)/arp_beam_eco.pass || true
+signoff-checks: signoff-top-build
+	{ $(MAKE) flat-top $(BEAM_VIEW_VARS) && $(MAKE) checks $(BEAM_VIEW_VARS); } > $(SIGNOFF_STATUS)/checks.log 2>&1 \
+		&& touch $(SIGNOFF_STATUS)/checks.pass || true
 
-signoff-eco-top: signoff-top-build
-	$(MAKE) eco-top $(BEAM_VIEW_VARS)
-	signoff run signoff/arp_top_eco.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS)/arp_top_eco.log 2>&1 \
-		&& touch $(SIGNOFF_STATUS)/arp_top_eco.pass || true
-
-signoff-eco-checks: signoff-top-build eco-beam
-	{ $(MAKE) eco-flat $(BEAM_VIEW_VARS) && $(MAKE) eco-checks $(BEAM_VIEW_VARS); } > $(SIGNOFF_STATUS)/eco_checks.log 2>&1 \
-		&& touch $(SIGNOFF_STATUS)/eco_checks.pass || true
-
-.PHONY: signoff signoff-beam signoff-top-build signoff-top signoff-eco-beam signoff-eco-top signoff-eco-checks handoff
+.PHONY: signoff signoff-beam signoff-top-build signoff-top signoff-checks handoff
 
 # hand-off views of both levels from the final databases as they stand
 # The GDS files and the partition's LEF and Liberty come from their own targets, and each must be
 # newer than its source, so that a stale view is never handed off and no stage is started here.
 HANDOFF := build/handoff
-# release 1.3: the partition from the gate window ECO, and the top's own layout of release 1.2 with
-# that partition drawn in
-HANDOFF_BEAM_DB := $(ECO_BEAM)/11_final
+HANDOFF_BEAM_DB := $(BEAM_BUILD)/9_final
 HANDOFF_BEAM := $(HANDOFF)/arp_beam
 HANDOFF_TOP := $(HANDOFF)/arp_top
 HANDOFF_WORK := $(HANDOFF)/work
@@ -558,12 +431,12 @@ $(HANDOFF_BEAM)/arp_beam.gds: $(HANDOFF_BEAM_DB).odb
 	@$(handoff_record)
 
 $(HANDOFF_TOP)/arp_top.gds: $(TOP_BUILD)/9_final.odb $(HANDOFF_BEAM)/arp_beam.gds
-	@test $(ECO_TOP)/9_final.gds -nt $(HANDOFF_BEAM_DB).gds || { echo "$(ECO_TOP)/9_final.gds is older than the partition's"; false; }
-	@$(call handoff_take,$(ECO_TOP)/9_final.gds,$(TOP_BUILD)/9_final.def)
+	@test $(TOP_BUILD)/9_final.gds -nt $(HANDOFF_BEAM_DB).gds || { echo "$(TOP_BUILD)/9_final.gds is older than the partition's"; false; }
+	@$(call handoff_take,$(TOP_BUILD)/9_final.gds,$(TOP_BUILD)/9_final.def)
 	@$(handoff_record)
 
 $(HANDOFF_BEAM)/arp_beam.lef: $(HANDOFF_BEAM_DB).odb
-	@$(call handoff_take,$(ECO_BEAM)/views/arp_beam.lef,$(HANDOFF_BEAM_DB).odb)
+	@$(call handoff_take,$(BEAM_VIEW_DIR)/arp_beam.lef,$(HANDOFF_BEAM_DB).odb)
 	@$(handoff_record)
 
 $(HANDOFF_TOP)/arp_top.lef: $(TOP_BUILD)/9_final.odb flow/arp_top/block_lef.tcl
@@ -573,7 +446,7 @@ $(HANDOFF_TOP)/arp_top.lef: $(TOP_BUILD)/9_final.odb flow/arp_top/block_lef.tcl
 
 # netlists and parasitics
 $(HANDOFF_BEAM)/arp_beam.v: $(HANDOFF_BEAM_DB).odb
-	@$(call handoff_take,$(ECO_BEAM)/final.v,$(ECO_BEAM)/10_eco.odb)
+	@$(call handoff_take,$(BEAM_BUILD)/final.v,$(BEAM_BUILD)/8_route.odb)
 	@$(handoff_record)
 
 $(HANDOFF_TOP)/arp_top.v: $(TOP_BUILD)/9_final.odb
@@ -595,11 +468,11 @@ $(HANDOFF_TOP)/arp_top_%.spef: $(TOP_BUILD)/9_final.odb
 
 # timing models, the partition's from its own target and the top's from the flat design
 $(HANDOFF_BEAM)/arp_beam_%.lib: $(HANDOFF_BEAM_DB).odb
-	@$(call handoff_take,$(ECO_BEAM)/views/arp_beam_$*.lib,$(HANDOFF_BEAM_DB).odb)
+	@$(call handoff_take,$(BEAM_VIEW_DIR)/arp_beam_$*.lib,$(HANDOFF_BEAM_DB).odb)
 	@$(handoff_record)
 
 handoff_flat = VIEW_WORK=$(HANDOFF_WORK) VIEW_LEFS="$(FLAT_LEFS)" VIEW_LIBS="$(call flat_libs,$1)" \
-	BEAM_NETLIST=$(ECO_BEAM)/final.v BEAM_SPEF=$(HANDOFF_BEAM)/arp_beam_$1.spef \
+	BEAM_NETLIST=$(BEAM_BUILD)/final.v BEAM_SPEF=$(HANDOFF_BEAM)/arp_beam_$1.spef \
 	TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef
 HANDOFF_FLAT_INPUTS := $(HANDOFF_FINALS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BEAM)/arp_beam_$(corner).spef) \
 	flow/arp_top/flat.tcl constraints/arp_top/func.sdc
@@ -620,7 +493,7 @@ $(HANDOFF_BEAM)/arp_beam_%.sdc: $(HANDOFF_BEAM_DB).odb $(HANDOFF_BEAM)/arp_beam_
 
 $(HANDOFF_TOP)/arp_top_%.sdc: $(TOP_BUILD)/9_final.odb flow/handoff/sdc.tcl $(TOP_SDC_ALL)
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	SDC_LIBS="$(TOP_SS_LIBS) $(ECO_BEAM)/views/arp_beam_ss.lib" STAGE_IN=$< SDC_SPEF=$(TOP_BUILD)/final.spef \
+	SDC_LIBS="$(TOP_SS_LIBS) $(BEAM_VIEW_DIR)/arp_beam_ss.lib" STAGE_IN=$< SDC_SPEF=$(TOP_BUILD)/final.spef \
 		SDC_IN=constraints/arp_top/$*.sdc SDC_BUDGETS= SDC_OUT=$@ \
 		$(call layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/arp_top_$*_sdc.log)
 	@$(handoff_record)

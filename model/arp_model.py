@@ -15,6 +15,7 @@ FIRST = 1 << 0
 LAST = 1 << 1
 RESTART = 1 << 2
 CONFIGURATION = 1 << 3
+WINDOW_ENABLE = 1 << 16
 
 PIVOT_BIT = 504
 FRAMING_BIT = 505
@@ -186,6 +187,10 @@ def config_beats(beam, steering, lam, delta):
             Beat((lam & 0xFFFFFF) | ((delta & 0xFFFFFF) << 24), CONFIGURATION | (1 << 4), beam, 1)]
 
 
+def window_beat(beam, first, last, enable=True):
+    return Beat(first | (last << 8) | (WINDOW_ENABLE if enable else 0), CONFIGURATION | (2 << 4), beam, 0)
+
+
 def moment_data(gate, lag0, lag1, y):
     return gate | (lag0 << 8) | (lag1[0] << 32) | (lag1[1] << 56) | (y[0] << 80) | (y[1] << 104)
 
@@ -218,6 +223,7 @@ class Beam:
         self.lam = fp24.ZERO
         self.delta = fp24.ZERO
         self.steering = [fp24.ZERO] * 8
+        self.window = (0, GATES - 1)
         self.words = [pack_state(ZERO_STATE) for _ in range(GATES)]
         self.gate = 0
         self.overrun = 0
@@ -229,6 +235,9 @@ class Beam:
         elif index == 1:
             self.lam = beat.data & 0xFFFFFF
             self.delta = (beat.data >> 24) & 0xFFFFFF
+        elif index == 2:
+            enabled = beat.data & WINDOW_ENABLE
+            self.window = (beat.data & 0xFF, (beat.data >> 8) & 0xFF) if enabled else (0, GATES - 1)
 
     def accept(self, beat):
         if beat.user & CONFIGURATION:
@@ -263,12 +272,15 @@ class Beam:
         framing |= framing_now
         count = min(count + 1, COUNT_LIMIT)
 
-        # emission and write-back
+        # emission inside the window, write-back of every gate
         moment = None
         if beat.user & LAST:
-            data = moment_data(gate, new[16], (new[17], new[18]), y)
-            user = pivot | (framing << 1) | (count << 2)
-            moment = Beat(data, user, self.index, beat.last)
+            first_gate, last_gate = self.window
+            if first_gate <= gate <= last_gate:
+                data = moment_data(gate, new[16], (new[17], new[18]), y)
+                user = pivot | (framing << 1) | (count << 2)
+                tlast = beat.last or (gate == last_gate and last_gate < GATES - 1)
+                moment = Beat(data, user, self.index, int(tlast))
             new = new[:16] + [fp24.ZERO] * 3 + new[19:]
             pivot = framing = count = 0
         self.words[gate] = pack_state(StateWord(new, pivot, framing, count))

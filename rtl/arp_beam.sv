@@ -64,6 +64,8 @@ module arp_beam #(
   logic [23:0]  cfg_lambda;
   logic [23:0]  cfg_delta;
   logic [191:0] cfg_steer;
+  logic [7:0]   window_first;
+  logic [7:0]   window_last;
 
   beam_config u_config (
     .clk(clk),
@@ -73,7 +75,9 @@ module arp_beam #(
     .cfg_data(cfg_data),
     .cfg_lambda(cfg_lambda),
     .cfg_delta(cfg_delta),
-    .cfg_steer(cfg_steer)
+    .cfg_steer(cfg_steer),
+    .window_first(window_first),
+    .window_last(window_last)
   );
 
   // state memory
@@ -137,6 +141,8 @@ module arp_beam #(
     .cfg_lambda(cfg_lambda),
     .cfg_delta(cfg_delta),
     .cfg_steer(cfg_steer),
+    .window_first(window_first),
+    .window_last(window_last),
     .state_ready(state_ready),
     .state_rd_en(state_rd_en),
     .state_rd_addr(state_rd_addr),

@@ -13,6 +13,7 @@ package arp_pkg;
   // configuration word index
   localparam logic [1:0] CONFIG_STEER = 2'd0;
   localparam logic [1:0] CONFIG_SCALARS = 2'd1;
+  localparam logic [1:0] CONFIG_WINDOW = 2'd2;
 
   // credits, each equal to the buffer behind it
   localparam int SAMPLE_CREDITS = 4;

@@ -16,6 +16,8 @@ module beam_engine #(
   input  logic [23:0]  cfg_lambda,
   input  logic [23:0]  cfg_delta,
   input  logic [191:0] cfg_steer,
+  input  logic [7:0]   window_first,
+  input  logic [7:0]   window_last,
 
   input  logic         state_ready,
   output logic         state_rd_en,
@@ -83,6 +85,8 @@ module beam_engine #(
     .head_last(head_last),
     .head_pop(head_pop),
     .cfg_write(cfg_write),
+    .window_first(window_first),
+    .window_last(window_last),
     .state_ready(state_ready),
     .state_rd_en(state_rd_en),
     .state_rd_addr(state_rd_addr),

@@ -17,6 +17,8 @@ module beam_sequencer #(
   input  logic                    head_last,
   output logic                    head_pop,
   output logic                    cfg_write,
+  input  logic [7:0]              window_first,
+  input  logic [7:0]              window_last,
 
   input  logic                    state_ready,
   output logic                    state_rd_en,
@@ -115,6 +117,7 @@ module beam_sequencer #(
   logic [CONTEXTS-1:0] last;
   logic [CONTEXTS-1:0] restart;
   logic [CONTEXTS-1:0] tlast;
+  logic [CONTEXTS-1:0] emit;
   logic [CONTEXTS-1:0] framing_now;
   logic [CONTEXTS-1:0] pivot;
   logic [CONTEXTS-1:0] framing;
@@ -142,6 +145,8 @@ module beam_sequencer #(
   logic                gate_busy;
   logic                admit;
   logic                configure;
+  logic                emit_now;
+  logic                tlast_now;
 
   always_comb begin
     gate_busy = 1'b0;
@@ -151,12 +156,16 @@ module beam_sequencer #(
     end
   end
 
+  // reported gate window, decided at admission and carried with the context
+  assign emit_now = head_user[1] && gate_counter >= window_first && gate_counter <= window_last;
+  assign tlast_now = head_last || (gate_counter == window_last && window_last != 8'd255);
+
   assign admit = frame_cycle == '0 && head_valid && !head_user[3] && state_ready && (valid & frame_select) == '0
-                 && (!head_user[1] || egress_slot_free) && !gate_busy;
+                 && (!emit_now || egress_slot_free) && !gate_busy;
   assign configure = head_valid && head_user[3] && valid == '0;
   assign head_pop = admit || configure;
   assign cfg_write = configure;
-  assign egress_reserve = admit && head_user[1];
+  assign egress_reserve = admit && emit_now;
   assign state_rd_en = admit;
   assign state_rd_addr = gate_counter;
 
@@ -201,6 +210,7 @@ module beam_sequencer #(
   logic       write_back;
   logic       store_last;
   logic       store_tlast;
+  logic       store_emit;
   logic       store_pivot;
   logic       store_framing;
   logic [7:0] store_gate;
@@ -220,6 +230,7 @@ module beam_sequencer #(
   assign write_back = frame_cycle == CYCLE_BITS'(WRITE_SLOT) && (valid & store_select) != '0;
   assign store_last = (last & store_select) != '0;
   assign store_tlast = (tlast & store_select) != '0;
+  assign store_emit = (emit & store_select) != '0;
   assign store_pivot = (pivot & store_select) != '0;
   assign store_framing = (framing & store_select) != '0;
 
@@ -235,6 +246,7 @@ module beam_sequencer #(
       last <= '0;
       restart <= '0;
       tlast <= '0;
+      emit <= '0;
       framing_now <= '0;
       pivot <= '0;
       framing <= '0;
@@ -251,7 +263,8 @@ module beam_sequencer #(
           first[index] <= head_user[0];
           last[index] <= head_user[1];
           restart[index] <= head_user[2];
-          tlast[index] <= head_last;
+          tlast[index] <= tlast_now;
+          emit[index] <= emit_now;
           framing_now[index] <= overrun;
           age[index] <= 8'd1;
         end else if (valid[index]) begin
@@ -285,8 +298,8 @@ module beam_sequencer #(
     state_wr_data[511:506] = store_last ? 6'd0 : store_count;
   end
 
-  // moment beat
-  assign egress_push = write_back && store_last;
+  // moment beat, sent only for gates inside the window
+  assign egress_push = write_back && store_emit;
   assign egress_data = {stored[20], stored[19], stored[18], stored[17], stored[16], store_gate};
   assign egress_user = {store_count, store_framing, store_pivot};
   assign egress_last = store_tlast;
