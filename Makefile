@@ -27,8 +27,8 @@ cell_lefs = $(LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(LEF_DIR)/$(SRAM).lef
 
 # sign-off configurations
-BEAM_CONFIG ?= arp_beam
-TOP_CONFIG ?= arp_top
+BEAM_CONFIG ?= arp_beam_1g
+TOP_CONFIG ?= arp_top_1g
 
 # arp_beam
 BEAM_BUILD := build/arp_beam
@@ -153,6 +153,18 @@ equiv-beam: checks-beam
 floorplan-check-beam: $(BEAM_BUILD)/6_place.odb
 	$(PYTHON) scripts/floorplan_check.py --def $(BEAM_BUILD)/6_place.def --settings flow/arp_beam/settings.tcl \
 		--lef $(BEAM_LEFS) | tee $(BEAM_BUILD)/floorplan_check.txt; exit $${PIPESTATUS[0]}
+
+# setup slack of a stage's database at SS by path class: make path-classes-beam PATH_STAGE=7_cts
+PATH_STAGE ?= 6_place
+PATH_CLASSES := $(BEAM_BUILD)/path_classes_$(PATH_STAGE).txt
+$(PATH_CLASSES): $(BEAM_BUILD)/$(PATH_STAGE).odb scripts/path_classes.tcl
+	VIEW_CORNER=ss PATH_CLOCK_TREE=$(if $(filter 6_place,$(PATH_STAGE)),0,1) STAGE=classes STAGE_IN=$< \
+		$(call layout,scripts/path_classes.tcl,$(BEAM_BUILD)/path_classes_$(PATH_STAGE).log)
+	sed -n '/^path classes/,$$p' $(BEAM_BUILD)/path_classes_$(PATH_STAGE).log > $@
+	cat $@
+
+.PHONY: path-classes-beam
+path-classes-beam: $(PATH_CLASSES)
 
 # arp_top
 TOP_BUILD := build/arp_top

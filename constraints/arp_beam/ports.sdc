@@ -37,8 +37,8 @@ if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
 }
 set_load 3 [concat $samples_out $moments_out $feedthrough_out $scan_out]
 
-# budgets from the mean clock arrival at the registers: version 2, or the one that
-# port_budgets names
+# budgets from the mean clock arrival at the registers: the 1 GHz grade's version 1, or the
+# one that port_budgets names
 if {[info commands at_mean_arrival] eq ""} {
   source $::env(SIGNOFF_HOME)/sdc.tcl
 }
@@ -56,5 +56,5 @@ proc set_output_budget {side delay ports} {
     set_output_delay -clock clk $side [expr {$delay - $mean}] $ports
   }
 }
-set budget_version [expr {[info exists ::port_budgets] ? $::port_budgets : 2}]
-source [file join [file dirname [info script]] budgets_v$budget_version.sdc]
+set budget_version [expr {[info exists ::port_budgets] ? $::port_budgets : 1}]
+source [file join [file dirname [info script]] budgets_1g_v$budget_version.sdc]

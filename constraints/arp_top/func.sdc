@@ -1,7 +1,7 @@
 set_units -time ps -capacitance fF
 
 # clock
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -34,22 +34,22 @@ set outside [at_mean_arrival clk]
 
 # samples and configuration
 set s_axis_in [get_ports s_axis_* -filter "direction == input"]
-set_input_delay {*}$outside -max 530 $s_axis_in
+set_input_delay {*}$outside -max 455 $s_axis_in
 set_input_delay {*}$outside -min 0 $s_axis_in
-set_output_delay {*}$outside -max 530 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max 455 [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
 # moments
 set m_axis_out [get_ports m_axis_* -filter "direction == output"]
-set_output_delay {*}$outside -max 470 $m_axis_out
+set_output_delay {*}$outside -max 400 $m_axis_out
 set_output_delay {*}$outside -min 0 $m_axis_out
-set_input_delay {*}$outside -max 470 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max 400 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # feedthrough
-set_input_delay {*}$outside -max 650 [get_ports ft_in*]
+set_input_delay {*}$outside -max 555 [get_ports ft_in*]
 set_input_delay {*}$outside -min 0 [get_ports ft_in*]
-set_output_delay {*}$outside -max 590 [get_ports ft_out*]
+set_output_delay {*}$outside -max 505 [get_ports ft_out*]
 set_output_delay {*}$outside -min 0 [get_ports ft_out*]
 
 # scan ports carry no function in this mode and keep the share of a register beside the pin
@@ -62,5 +62,5 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # rst_n is asynchronous and enters the two-flop synchronizer in top_reset. Its wire to the
 # first stage is bounded to one cycle, and hold is left out because the synchronizer takes
 # an arrival at any time.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,6 +1,6 @@
-include = ["signoff/arp_top.limits.toml", "signoff/arp_top.power.toml"]
+include = ["signoff/arp_top_1g.limits.toml", "signoff/arp_top.power.toml"]
 design = "designs/arp_top.json"
-# the top's DRC of the 219,350 um2 die runs past the default time-outs
+# the top's DRC of the whole die runs past the default time-outs
 patience = 4
 
 [files]
@@ -45,8 +45,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
