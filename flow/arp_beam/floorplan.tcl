@@ -32,6 +32,15 @@ foreach more {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
 }
 set rows [expr {$rows + $more}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# the 850 MHz outline while the netlist has grown by less than the bound
+set kept_core_area [expr {$kept_rows * $row_height * $kept_sites * $site_width}]
+set growth [expr {($cell_area - $kept_cell_area) / $kept_core_area}]
+set outline_kept [expr {$growth < $kept_growth_bound}]
+if {$outline_kept} {
+  set rows $kept_rows
+  set sites $kept_sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -47,9 +56,11 @@ set record [open $build/outline.txt w]
 puts $record [format "cell_area_um2 %.1f" $cell_area]
 puts $record [format "macro_area_um2 %.1f" $macro_area]
 puts $record [format "utilization %.2f" $core_utilization]
-puts $record [format "core_area_um2 %.1f" $core_area]
+puts $record [format "core_area_at_utilization_um2 %.1f" $core_area]
 puts $record [format "aspect %.2f" $core_aspect]
 puts $record [format "height_bound_by_srams %d" $height_bound]
+puts $record [format "growth_over_kept_outline %.2f%% kept %d" [expr {100 * $growth}] $outline_kept]
+puts $record [format "start_utilization %.3f" [expr {($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]]
 puts $record [format "core_um %.3f x %.3f" $core_width $core_height]
 puts $record [format "die_um %.3f x %.3f" $die_width $die_height]
 puts $record [format "rows %d sites %d" $rows $sites]

@@ -2,6 +2,12 @@
 set core_utilization 0.52
 set core_aspect 1.5
 set core_margin 1.08
+# the 850 MHz outline and the cell area that it was drawn for; it is kept while the netlist
+# grows by less than 0.5% of that core
+set kept_cell_area 5218.4
+set kept_rows 432
+set kept_sites 3309
+set kept_growth_bound 0.005
 set site_width 0.054
 set row_height 0.27
 
