@@ -8,43 +8,23 @@ above and provides its clock, reset and scan. The ports and their rules are spec
 *Primrose-ARP interface*, and the floorplan, clocking and budgets are derived in *Primrose-ARP
 specification*.
 
-
-Release 1.3
------------
-
-Release 1.3 adds the reported gate window (*Primrose-ARP interface*, section Reported gate
-window) as an ECO on the routed partition of release 1.2. For chip integration it changes the
-following, and nothing else:
-
-- ``m_axis`` carries a beam's moment beats only for gates inside its window, so a narrow window
-  sends fewer beats and a pulse whose gates all lie outside it sends none. ``tlast`` also marks
-  the beat of gate L when L is below 255. A source that never sends a configuration beat of
-  index 2 sees release 1.2's traffic.
-- The partition's GDS, netlist, SPEF and Liberty views change. Its LEF abstract, pins and outline
-  are those of release 1.2 (the ECO's top rule compares the two abstracts), and the top's own
-  layout, netlist and constraints are unchanged, so ``arp_top.gds`` differs only inside the
-  partitions. The top's timing models are written again from the flat design.
-- Each partition has 18 more scan flops, 8 in its chain 5 and 10 in its chain 6, which now hold
-  1,044 and 1,046 flops. Chains 5 and 6 of the top are 9,166 and 9,182 flops long, and the other
-  six keep 9,102 and 9,111 flops.
-- The budgets, the port timing and the clock tree are unchanged. The new flops hang on the
-  leaves of their nearest registers, and the skew across both levels was 66.9 ps at SS and
-  39.6 ps at FF over 69,428 clock pins in the ECO's flat run of the ``make signoff`` of commit
-  a8cdcdf, as in that of commit 1fc5844.
+The block delivered is release 1.3. Its pins, its outline, the partition's LEF abstract, the
+top's own layout and constraints and the budgets are those of release 1.2, which is why some
+figures below come from runs on release 1.2's layout.
 
 
 Views
 -----
 
-``make handoff`` writes the views of both levels of release 1.3 from their final databases into
-``build/handoff``, in one folder a level: the partition's from the ECO's ``11_final`` stage, and
-the top's from release 1.2's own layout with the ECO's partition in its GDS.
-``build/handoff/MANIFEST`` gives each file's level, corner or mode, size and SHA-256 digest, and
-the commit that built it with the state of the tree. The target then checks every view once against
-the layout and fails on any fault, with its report in ``build/handoff/work/check.txt``. No layout
-stage is started. The GDS files and the partition's LEF and Liberty are taken as the layout's own
-targets wrote them, and the target stops if one of them is older than the database it was made
-from. They come from ``make eco-beam eco-top``.
+``make handoff`` writes the views of both levels from their final databases into
+``build/handoff``, in one folder a level. ``build/handoff/MANIFEST`` gives each file's level,
+corner or mode, size and SHA-256 digest, and the commit that built it with the state of the
+tree. The target then checks every view once against the layout and fails on any fault, with its
+report in ``build/handoff/work/check.txt``. No layout stage is started. The GDS files and the
+partition's LEF and Liberty are taken as the layout's own targets wrote them, and the target
+stops if one of them is older than the database it was made from. They come from ``make
+signoff``, which builds them with ``make final-beam gds-beam views-beam`` and ``make final-top
+gds-top``.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +153,9 @@ The gated feedthrough flops of ``u_beam1`` to ``u_beam7`` have no clock in funct
 are not counted. With the 5% derates the earliest arrival at any register is 724.8 ps at SS and
 394.3 ps at FF, and the latest is 892.0 ps at SS and 487.4 ps at FF. The project's skew check
 measured 67.0 ps at SS and 39.6 ps at FF over both levels on the same build, against a limit of
-100 ps.
+100 ps. The layout of release 1.3 has 18 more flip-flops in each partition, clocked from the
+leaves of their nearest registers. On it the skew check measured 66.9 ps at SS and 39.6 ps at FF
+over 69,428 clock pins, in the ``make signoff`` of commit a8cdcdf.
 
 
 Constraints and budgets
@@ -316,31 +298,35 @@ of each partition in floorplan order, so that every hop joins neighbours. Both e
 chain are at the south end of the spine, beside the scan ports. The scan flip-flops shift their
 inverted output, so a chain with an odd number of flip-flops returns its input inverted.
 
-=====  ==========================  ==================================  ===================
-order  segment of chain k          place                               flip-flops
-=====  ==========================  ==================================  ===================
-1      top                         spine lane, north and back south    814 (815 in 3, 7)
-2      ``u_beam0``                 west side, south row                1,036 (1,037)
-3      ``u_beam1``                 west side, second row               1,036 (1,037)
-4      ``u_beam2``                 west side, third row                1,036 (1,037)
-5      ``u_beam3``                 west side, north row                1,036 (1,037)
-6      ``u_beam7``                 east side, north row                1,036 (1,037)
-7      ``u_beam6``                 east side, third row                1,036 (1,037)
-8      ``u_beam5``                 east side, second row               1,036 (1,037)
-9      ``u_beam4``                 east side, south row                1,036 (1,037)
-=====  ==========================  ==================================  ===================
+=====  ==========================  ==================================
+order  segment of chain k          place
+=====  ==========================  ==================================
+1      top                         spine lane, north and back south
+2      ``u_beam0``                 west side, south row
+3      ``u_beam1``                 west side, second row
+4      ``u_beam2``                 west side, third row
+5      ``u_beam3``                 west side, north row
+6      ``u_beam7``                 east side, north row
+7      ``u_beam6``                 east side, third row
+8      ``u_beam5``                 east side, second row
+9      ``u_beam4``                 east side, south row
+=====  ==========================  ==================================
 
-=============  ===========  ========
-chains         flip-flops   inverted
-=============  ===========  ========
-0-2 and 4-6    9,102        no
-3 and 7        9,111        yes
-=============  ===========  ========
+=============  ===========  ==============  ===========  ========
+chains         top segment  each partition  whole chain  inverted
+=============  ===========  ==============  ===========  ========
+0-2 and 4      814          1,036           9,102        no
+3 and 7        815          1,037           9,111        yes
+5              814          1,044           9,166        no
+6              814          1,046           9,182        no
+=============  ===========  ==============  ===========  ========
 
-A load takes 9,111 cycles, or 91.1 us. The lengths are those that ``make check-scan-top``
-traced in the routed netlists of both levels of the final build in the run record *Top
-repeatability, scan order and broadcast registers*, and the same run shifted every chain in
-simulation.
+The gate window's 18 flip-flops in each partition are stitched after their nearest registers,
+8 in chain 5 and 10 in chain 6.
+
+A load takes 9,182 cycles, or 91.8 us. The lengths are those of the routed netlists of both
+levels of release 1.3, whose every chain ``make check-scan-top`` traced and shifted in simulation
+in the ``make signoff`` of commit a8cdcdf.
 
 
 Rules for the source and sink
@@ -358,20 +344,22 @@ specifies in full:
 - delta is set against the noise power and lambda as *Primrose-ARP specification*, section
   Clutter-to-noise range and diagonal loading, describes,
 - the sink sorts moment beats by ``tid``, because the order across beams is free while the order
-  within a beam is kept (section Where requests meet).
+  within a beam is kept (section Where requests meet),
+- the sink expects moment beats only for gates inside each beam's gate window, with ``tlast``
+  also on the beat of gate L when L is below 255, so a beam whose window holds no gate of a pulse
+  sends nothing for it (section Gate window).
 
 
 Open items
 ----------
 
-Both levels have passed the whole sign-off command in one ``make signoff`` of commit 3b84766,
-with the release bars on, and the same run's flat timing and project checks passed. The flat
-run's least hold slack is +5.2 ps at FF in functional mode, on ``ft_in`` into the feedthrough
-flops of ``u_beam0``, so the chip's drivers must keep the minimum input delay of 0 ps. No
-boundary path is more than 50 ps worse than at partition level. The partition's output budgets
-are timed from the mean clock arrival as a number, and its input budgets from a reference
-register, so an input can still show up to the clock reconvergence credit that the reference
-register shares with the capturing one (33.0 ps at most in that run, ``u_beam0`` ``ft_in[1]``
-hold at SS). Global routing
-of the partition still ends with 7 gcell edges over capacity at the first global route and 3
-where detailed routing starts, although detailed routing is clean.
+Both levels of release 1.3 have passed the whole sign-off command in one ``make signoff`` of
+commit a8cdcdf, with the release bars on, and the same run's flat timing and project checks
+passed. The flat run's least hold slack is +5.0 ps at FF in functional mode, on ``ft_in`` into
+the feedthrough flops of ``u_beam0``, so the chip's drivers must keep the minimum input delay of
+0 ps. No boundary path is more than 50 ps worse than at partition level. The partition's output
+budgets are timed from the mean clock arrival as a number, and its input budgets from a
+reference register, so an input can still show up to the clock reconvergence credit that the
+reference register shares with the capturing one (33.5 ps at most in that run, on ``u_beam0``
+``ft_in[1]``). Global routing of the partition still ends with 7 gcell edges over capacity at
+the first global route and 3 where detailed routing starts, although detailed routing is clean.

@@ -110,9 +110,9 @@ index ``tuser[5:4]``  ``tdata`` bits    field
 1                     [23:0]            lambda, fp24
 1                     [47:24]           delta, fp24
 1                     [127:48]          0
-2                     [7:0]             first reported gate F (release 1.3)
-2                     [15:8]            last reported gate L (release 1.3)
-2                     [16]              window enable (release 1.3)
+2                     [7:0]             first reported gate F
+2                     [15:8]            last reported gate L
+2                     [16]              window enable
 2                     [127:17]          ignored
 ====================  ================  ==========================================================
 
@@ -120,13 +120,9 @@ index ``tuser[5:4]``  ``tdata`` bits    field
 The second beat carries ``tlast``, but ``tlast`` and ``tuser[2:0]`` are ignored on configuration
 beats, and they do not count as gates. Each beat is written on its own, so a beat of index 0
 changes only the steering vector, a beat of index 1 only lambda and delta, and a beat of index 2
-only the window (section Reported gate window). A beat of index 2 is optional and may be sent
-alone at any time. Index 3 is reserved. A beat with it changes nothing, but like every
-configuration beat it takes a FIFO entry and a credit and waits for the contexts to empty.
-
-Release 1.2 has no window, and index 2 is reserved there like index 3. A source that never
-sends index 2 sees the same moments from both releases. A zero beat of index 2, which release 1.2
-ignores, reports every gate in release 1.3.
+only the window (section Gate window). A beat of index 2 is optional and may be sent alone at
+any time. Index 3 is reserved. A beat with it changes nothing, but like every configuration beat
+it takes a FIFO entry and a credit and waits for the contexts to empty.
 
 TUSER of samples
 ~~~~~~~~~~~~~~~~
@@ -150,9 +146,9 @@ Moments
 -------
 
 A gate-pulse whose sample carries the last-pulse flag emits one moment beat on ``m_axis``, with
-the beam in ``tid``, when its gate is inside the beam's reported gate window. ``m_axis`` leaves
-from a two-entry buffer whose ``tvalid`` is a register. Once ``m_axis_tvalid`` is high, it stays
-high with the beat unchanged until the beat is taken, except in reset.
+the beam in ``tid``, when its gate is inside the beam's gate window (section Gate window).
+``m_axis`` leaves from a two-entry buffer whose ``tvalid`` is a register. Once ``m_axis_tvalid``
+is high, it stays high with the beat unchanged until the beat is taken, except in reset.
 
 .. table:: Moment beat
 
@@ -179,18 +175,19 @@ high with the beat unchanged until the beat is taken, except in reset.
    ==============  ==========================================
 
 
-``tlast`` is set on the moment beat whose sample carried ``tlast``, and in release 1.3 also on
-the moment beat of gate L when L is below 255. R0, R1, the flags and the count are the values
-after this gate-pulse's update, and y is its output.
+``tlast`` is set on the moment beat whose sample carried ``tlast``, and also on the moment beat
+of gate L when L is below 255. R0, R1, the flags and the count are the values after this
+gate-pulse's update, and y is its output.
 
-Reported gate window
-~~~~~~~~~~~~~~~~~~~~
+Gate window
+~~~~~~~~~~~
 
-In release 1.3 each partition holds a window of reported gates for its beam, from the first
-reported gate F to the last reported gate L. A beat of index 2 with ``tdata[16]`` = 1 sets F and
-L from ``tdata[7:0]`` and ``tdata[15:8]``. With ``tdata[16]`` = 0 it sets F = 0 and L = 255
-whatever the other bits hold. Every reset also sets F = 0 and L = 255, which reports every gate
-as release 1.2 does.
+Each partition holds a window of reported gates for its beam, from the first reported gate F to
+the last reported gate L. A beat of index 2 with ``tdata[16]`` = 1 sets F and L from
+``tdata[7:0]`` and ``tdata[15:8]``. With ``tdata[16]`` = 0 it sets F = 0 and L = 255 whatever
+the other bits hold. Every reset also sets F = 0 and L = 255, which reports every gate. A source
+that never sends a beat of index 2 therefore gets a moment beat at every gate that carries the
+last-pulse flag, as it does after a zero beat of index 2.
 
 A gate-pulse emits its moment beat when its sample carries the last-pulse flag and
 F <= gate <= L. The gate is the gate index of the sample beat (section Gate index and framing),
@@ -213,9 +210,9 @@ the egress FIFO.
 
 A pulse without an overrun that sends any beat therefore ends on ``m_axis`` with a ``tlast``
 beat. So does an overrun pulse when L is below 255, because each pass through the gates that
-reports a gate stops reporting at gate L or at the sample with ``tlast``. With L = 255 the rule
-is that of release 1.2, so an overrun pulse whose sample with ``tlast`` falls on a wrapped gate
-below F ends without a ``tlast`` beat.
+reports a gate stops reporting at gate L or at the sample with ``tlast``. With L = 255, gate L
+carries no ``tlast`` of its own, so an overrun pulse whose sample with ``tlast`` falls on a
+wrapped gate below F ends without a ``tlast`` beat.
 
 The window changes only which beats are emitted and their ``tlast``. The state update, the
 dwell flags and the write-back are the same at every gate inside the window and outside it.
@@ -363,16 +360,16 @@ Where requests meet
      - The beat is held, the moment credits run out, and gate-pulses that would emit stop being
        admitted once the egress FIFO has no free slot. Gate-pulses outside the window take no
        slot and are still admitted in turn. No beat is lost
-   * - a window beat behind gate-pulses in flight in its partition (release 1.3)
+   * - a window beat behind gate-pulses in flight in its partition
      - The beat waits like any configuration beat. The gate-pulses admitted before it are
        reported by the old window, and every sample beat after it on ``s_axis`` by the new one
-   * - a window that excludes the gate carrying ``tlast`` (release 1.3)
+   * - a window that excludes the gate carrying ``tlast``
      - That gate sends nothing. If the pulse ends before F, the pulse sends nothing at all.
        Otherwise L is below that gate, and the beat of gate L carries ``tlast`` instead
-   * - F > L (release 1.3)
+   * - F > L
      - No gate of the beam is reported until the next window beat or reset. Every gate is still
        updated and written back
-   * - a reset between a window beat and the samples it was meant for (release 1.3)
+   * - a reset between a window beat and the samples it was meant for
      - The window is lost with the rest of the configuration, so those samples are reported at
        every gate, as with F = 0 and L = 255
    * - a SRAM read and write in one cycle
@@ -408,9 +405,9 @@ for every beam.
 Configuration is lost at every reset. lambda, delta and the steering vector are zero until a
 configuration packet for the beam is written, and the source must send a complete packet to
 every beam after every reset, before the beam's first sample. Samples processed without one use
-the zero values, and their outputs are still exactly those of the model. In release 1.3 the
-window returns to F = 0 and L = 255, and a beam that needs a narrower window must get its beat
-of index 2 again after the reset.
+the zero values, and their outputs are still exactly those of the model. The window returns to
+F = 0 and L = 255, and a beam that needs a narrower window must get its beat of index 2 again
+after the reset.
 
 Every state word is zero after a reset, so the first pulse after a reset needs no restart flag.
 

@@ -229,7 +229,8 @@ of the sample covariance estimate (*Space-Time Adaptive Processing in FPGA*, sec
 
 The dwell flags on the sample beat decide which parts of the state word are taken as zero
 before the update and when the moments are emitted (*Primrose-ARP interface*, section Dwell
-flags).
+flags). Of the gate-pulses that emit, only those whose gate lies in the beam's gate window send
+a moment beat (*Primrose-ARP interface*, section Gate window).
 
 Operation order
 ~~~~~~~~~~~~~~~
@@ -325,16 +326,30 @@ A gate-pulse can start only at cycle 0 of a frame, and only when every one of th
 - the beat at the head of the sample FIFO is a sample beat,
 - the zero-fill after reset is complete,
 - the register context of this frame is free,
-- an egress slot is free, if the gate-pulse carries the last-pulse flag and will emit a
-  moment beat,
+- an egress slot is free, if the gate-pulse will send a moment beat (section Gate window),
 - no gate-pulse in flight has the same gate.
 
 Contexts are used in turn, one for each frame. A configuration beat at the head of the FIFO
 waits until no context is in use, is then written into the configuration registers, and leaves
 the FIFO in the same cycle. Once a gate-pulse is admitted, nothing stops it.
 
-In release 1.3 a gate-pulse emits only when its gate also lies inside the beam's reported gate
-window, and admission decides this (section Release 1.3).
+Gate window
+~~~~~~~~~~~
+
+The window's first and last gates, F and L, are two 8-bit registers of ``beam_config``. A
+configuration beat of index 2 writes them, and a reset sets them to 0 and 255. The sequencer
+decides at admission, where the gate index, the last-pulse flag and ``tlast`` of the head sample
+are known, whether the gate-pulse sends a moment beat (last-pulse flag and F <= gate <= L) and
+whether that beat carries ``tlast`` (``tlast``, or gate = L with L below 255). Both decisions
+travel with the context. The send decision sets the egress slot condition of admission, the slot
+reservation and the push into the egress FIFO. The write-back follows the last-pulse flag alone,
+so a gate outside the window is written back like any other. The window cannot change while a
+gate-pulse is in flight, because a configuration beat waits for the contexts to empty.
+
+The comparisons lie on the admission path, through the slot condition. In the netlist of
+release 1.3 they are LVT carry chains over the low four bits, joined by the strict comparison
+and equality of the high four bits, and they take 253 ps of the 356 ps of setup slack at SS
+that the slot condition has without the window.
 
 State access
 ~~~~~~~~~~~~
@@ -510,16 +525,16 @@ second free M6 track over the SRAM column. M5 carries the SRAMs' supply over the
 supply straps alternate between VDD and VSS every 12 um, with a keep-out of 0.4 um each side
 of a strap's centre line for the pins.
 
-==================================================================  ======  ===================
-quantity                                                            figure  basis
-==================================================================  ======  ===================
-M6 tracks over 84 um at a pitch of 64 nm                            1,312   kit
-tracks in the keep-outs of 7 straps (12.5 each)                     88      12 um strap spacing
-free tracks                                                         1,224   derived
-tracks spanned by the feedthrough (512 bits at every second track)  1,023   derived
+===================================================================  ======  ===================
+quantity                                                             figure  basis
+===================================================================  ======  ===================
+M6 tracks over 84 um at a pitch of 64 nm                             1,312   kit
+tracks in the keep-outs of 7 straps (12.5 each)                      88      12 um strap spacing
+free tracks                                                          1,224   derived
+tracks spanned by the feedthrough (512 bits at every second track)   1,023   derived
 usable M6 tracks over ``u_sram3``, after every strap and the derate  826     floorplan check
-nets over ``u_sram3`` in the column's rows, in the placed design      565     floorplan check
-==================================================================  ======  ===================
+nets over ``u_sram3`` in the column's rows, in the placed design     565     floorplan check
+===================================================================  ======  ===================
 
 The east SRAM ``u_sram3`` is the narrowest point, since everything that the datapath
 exchanges with the column in the column's rows crosses it. The plan counted about 540
@@ -547,47 +562,22 @@ nets within the usable tracks and the placed utilization within 52% to 64%, and 
 the router's congestion over the column after routing. The attempts and their figures are
 recorded in *Runs*.
 
-Release 1.3
------------
-
-Release 1.3 adds the reported gate window of *Primrose-ARP interface*, section Reported gate
-window, as an ECO on release 1.2's routed partition. The window's first and last gates, F and L,
-are two 8-bit registers of ``beam_config``, written by a configuration beat of index 2 and reset
-to 0 and 255. The sequencer decides at admission, where the head sample's gate index, last-pulse
-flag and ``tlast`` are known, whether the gate-pulse emits (last-pulse flag, F <= gate <= L) and
-whether its beat carries ``tlast`` (``tlast``, or gate = L below 255). Both decisions travel with
-the context. The emit decision replaces the last-pulse flag in the egress slot condition, in the
-slot reservation and in the push into the egress FIFO. The last-pulse flag keeps its meaning for
-the write-back, which is unchanged. The window cannot change while a gate-pulse is in flight,
-because a configuration beat waits for the contexts to empty.
-
-The comparisons lie on the admission path. Release 1.2 had 356 ps of slack at SS through the
-slot condition, and the window decision takes 253 ps of it, with LVT carry chains over the low
-four bits joined by the high four bits' strict comparison and equality.
-
-The RTL, model and bench changes are patches that make applies to a copy, and a script on the
-routed database places the 18 new flops and 109 gates in sites that only filler and decap cells
-held, removes those, stitches the flops into the nearest scan chains and routes the touched nets
-incrementally. No other cell of release 1.2 moves, and the pins, the outline and the top's own
-layout are unchanged. Each level has its own sign-off configuration with the same limits, a
-frozen table against release 1.2's final layout, and targets on the cells added, moved, removed
-and resized and the nets routed again. The run is recorded in *Runs*, record *Gate window ECO*.
-
 Status
 ------
 
-The RTL is frozen at commit 1fb3acc. Later changes touch constraints, layout scripts, tests and
-documents only, and a change of the RTL from here on is an ECO with its own sign-off
-configuration.
+Releases 1.2 and 1.3 are the commits tagged ``v1.2`` and ``v1.3``, and each is rebuilt in a clean
+checkout of its own. Release 1.3 is the signed-off product at 850 MHz. Its partition is that of
+release 1.2 with the 18 flip-flops and 109 gates of the gate window placed in sites that held
+only filler and decap cells. No other cell moved, and the pins, the outline and the top's own
+layout are those of release 1.2 (run record *Gate window ECO*).
 
-Both levels were built from this RTL to GDS at full size and passed the whole sign-off command
-in both modes, in one ``make signoff`` of commit 3b84766 from a clean checkout, with the release
-bars on. The partition
-passed with +46.6 ps setup slack at SS, +8.0 ps hold slack at FF, 0.61% static drop on VDD and
-0.51% on VSS, and 40.6 mW at the workload. The top passed with +85.5 ps setup slack, +6.2 ps
-hold slack, 0.95% and 1.05% static drop and 337.2 mW for the whole block. Flat timing across
-both levels met setup (+54.0 ps at SS) and hold (+5.2 ps at FF) in functional mode, with 67.0 ps
-of skew over both levels, and no boundary path was more than 50 ps worse than at partition
-level (37.2 ps at most). These runs are recorded in *Runs*.
-The partition's global routing still ends with a few edges over capacity, as section Tracks
-over the SRAMs describes.
+Both levels of release 1.3 were built to GDS at full size and passed the whole sign-off command
+in both modes, in one ``make signoff`` of commit a8cdcdf from a clean checkout, with the release
+bars on. The partition passed with +46.1 ps setup slack at SS, +8.0 ps hold slack at FF, 0.61%
+static drop on VDD and 0.51% on VSS, and 40.6 mW at the workload. The top passed with +85.5 ps
+setup slack, +6.2 ps hold slack, 0.95% and 1.05% static drop and 337.4 mW for the whole block.
+Flat timing across both levels met setup (+54.0 ps at SS) and hold (+5.0 ps at FF) in functional
+mode, with 66.9 ps of skew over both levels, and no boundary path was more than 50 ps worse than
+at partition level (37.1 ps at most). Release 1.2's two levels passed in the same run. These
+runs are recorded in *Runs*. The partition's global routing still ends with a few edges over
+capacity, as section Tracks over the SRAMs describes.
