@@ -93,6 +93,7 @@ set summary [open $reports/boundary_${mode}_$corner.txt w]
 puts $summary "instance compared worse difference pin worst_setup worst_hold"
 set worse 0
 set compared 0
+set pin_worst [dict create]
 foreach instance $instances {
     set worst_setup INF
     set worst_hold INF
@@ -112,6 +113,10 @@ foreach instance $instances {
             if {$flat < $own - $margin} {
                 puts [format "  worse %s/%s %s: %.1f ps flat, %.1f ps alone" $instance $name $label $flat $own]
                 incr own_worse
+            }
+            set key [list $name $label]
+            if {![dict exists $pin_worst $key] || $own - $flat > [lindex [dict get $pin_worst $key] 0]} {
+                dict set pin_worst $key [list [expr {$own - $flat}] $instance $flat $own]
             }
             if {$difference eq "" || $own - $flat > $difference} {
                 set difference [expr {$own - $flat}]
@@ -134,6 +139,15 @@ foreach instance $instances {
         $worst_setup $worst_hold]
     puts "flat timing: $instance boundary worst setup $worst_setup ps, hold $worst_hold ps"
 }
+# each pin's largest difference over the instances, which a rebudget reads
+set pins [open $reports/pins_${mode}_$corner.txt w]
+puts $pins "pin check difference instance flat alone"
+dict for {key value} $pin_worst {
+    lassign $key name label
+    lassign $value difference instance flat own
+    puts $pins [format "%s %s %.1f %s %.1f %.1f" $name $label $difference $instance $flat $own]
+}
+close $pins
 close $summary
 
 # clock arrivals at every register and memory clock pin, for the skew check across both levels

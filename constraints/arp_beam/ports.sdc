@@ -37,24 +37,48 @@ if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
 }
 set_load 3 [concat $samples_out $moments_out $feedthrough_out $scan_out]
 
-# budgets from the mean clock arrival at the registers: the 1 GHz grade's version 1, or the
+# budgets from the mean clock arrival at the registers: the 1 GHz grade's version 2, or the
 # one that port_budgets names
 if {[info commands at_mean_arrival] eq ""} {
   source $::env(SIGNOFF_HOME)/sdc.tcl
 }
 set outside [at_mean_arrival clk]
-# Outputs count from the mean arrival as a number in a session of one corner (sign-off and flat
-# timing). Counted from the register nearest the mean, they take the clock reconvergence credit of
-# the branches that it shares with the port registers, which the top's capturing registers, on
-# branches of their own, do not have. The layout's sessions hold two corners and keep the register,
-# and so does a written SDC (output_budgets_at_register), whose numbers would hold at one corner.
+# Budgets count from the mean clock arrival as a number. Counted from the register nearest the
+# mean, they would take the clock reconvergence credit of the branches that it shares with the
+# port registers, which the top's registers, on branches of their own, do not have. A session of
+# two corners (the layout's) takes the mean at SS for the maximum figures, where setup is tight,
+# and keeps the register for the minimum ones, since the mean at FF would time hold at SS about
+# 170 ps early. A written SDC (budgets_at_register) keeps the register, whose figures hold at
+# every corner.
+proc budget_mean {side} {
+  if {[info exists ::budgets_at_register]} {
+    return ""
+  }
+  if {![catch {mean_clock_arrival clk} mean]} {
+    return $mean
+  }
+  if {$side eq "-max"} {
+    return [mean_clock_arrival clk ss]
+  }
+  return ""
+}
+proc set_input_budget {side delay ports} {
+  upvar 1 outside outside
+  set mean [budget_mean $side]
+  if {$mean eq ""} {
+    set_input_delay {*}$outside $side $delay $ports
+  } else {
+    set_input_delay -clock clk $side [expr {$delay + $mean}] $ports
+  }
+}
 proc set_output_budget {side delay ports} {
   upvar 1 outside outside
-  if {[info exists ::output_budgets_at_register] || [catch {mean_clock_arrival clk} mean]} {
+  set mean [budget_mean $side]
+  if {$mean eq ""} {
     set_output_delay {*}$outside $side $delay $ports
   } else {
     set_output_delay -clock clk $side [expr {$delay - $mean}] $ports
   }
 }
-set budget_version [expr {[info exists ::port_budgets] ? $::port_budgets : 1}]
+set budget_version [expr {[info exists ::port_budgets] ? $::port_budgets : 2}]
 source [file join [file dirname [info script]] budgets_1g_v$budget_version.sdc]

@@ -9,8 +9,8 @@ set ::clock_tree_built 1
 if {$::env(SDC_BUDGETS) ne ""} {
     set ::port_budgets $::env(SDC_BUDGETS)
 }
-# outputs against the register as well, so that one file serves every corner
-set ::output_budgets_at_register 1
+# budgets against the register, so that one file serves every corner
+set ::budgets_at_register 1
 read_sdc $::env(SDC_IN)
 set out $::env(SDC_OUT)
 write_sdc -digits 3 $out
