@@ -10,7 +10,11 @@ from conftest import ROOT
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["workload", "contiguous", "config_change", "reset_before", "reset_after",
               "short_first", "framing", "one_gate", "clutter", "singular", "steering", "twin_channel",
-              "config_split", "config_lost", "long_dwell"]
+              "config_split", "config_lost", "long_dwell", "saturation", "every_beam", "workload_window",
+              "window_cut", "window_dwell", "window_edge", "window_hold", "window_overrun", "window_zero",
+              "window_stall", "window_before", "window_after"]
+CONFIGURATION = 0x08
+WINDOW_INDEX = 2
 UNIT_FILES = ["fp_mul.hex", "fp_add.hex", "fp_rsqrt.hex", "fp_from_int.hex"]
 
 
@@ -54,15 +58,24 @@ def test_case_format(name):
     expected = read_case(os.path.join(CASES, name + ".expect.hex"))
     assert all(word >> 140 == 0 for word in stimulus + expected)
 
-    # every emitting sample gives exactly one moment beat of its beam
+    # every emitting sample gives exactly one moment beat of its beam, and a beam that was
+    # sent a window beat gives at most one
     emitting = {}
+    windowed = set()
     for word in stimulus:
         user = (word >> 128) & 0xFF
-        if not user & 0x08 and user & 0x02:
-            beam = (word >> 136) & 0x7
+        beam = (word >> 136) & 0x7
+        if user & CONFIGURATION and (user >> 4) & 0x3 == WINDOW_INDEX:
+            windowed.add(beam)
+        if not user & CONFIGURATION and user & 0x02:
             emitting[beam] = emitting.get(beam, 0) + 1
     counted = {}
     for word in expected:
         beam = (word >> 136) & 0x7
         counted[beam] = counted.get(beam, 0) + 1
-    assert counted == emitting
+    assert set(counted) <= set(emitting)
+    for beam in emitting:
+        if beam in windowed:
+            assert counted.get(beam, 0) <= emitting[beam], beam
+        else:
+            assert counted.get(beam, 0) == emitting[beam], beam
