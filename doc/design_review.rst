@@ -12,8 +12,13 @@ configuration and the tests, not in the RTL.
 The change for release 1.3, the reported gate window, was reviewed in the same way from the
 requirements, the plan's change section and release 1.2's interface and specification. Rows E1
 to E4 come from that review, the fourth from reading release 1.2's test cases against the change.
-The fixes are in the RTL, model and test patches of ``eco/gate_window``, in the ECO's layout
-script and in its sign-off configuration.
+Their fixes were made for release 1.3 as patches to the RTL, the model and the tests, with the
+ECO's layout script and sign-off configuration, and the patches are now part of the sources.
+
+The plan of the 1 GHz grade was reviewed against the measured figures of releases 1.2 and 1.3,
+and rows G1 to G4 come from that review. Their fixes are in the grade's sign-off configurations,
+its partition budgets, the floorplan script and *Primrose-ARP specification*, section 1 GHz
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +270,46 @@ script and in its sign-off configuration.
        interface says which release gives which outcome
      - the steering case on both releases, and the release 1.3 case ``window_zero`` (zero and
        disabled beats of index 2)
+   * - G1
+     - The partition draws 40.6 mW at 850 MHz, 8 mW of it in the SRAMs. Scaled with the clock, it
+       draws about 46.4 mW at 1 GHz, so its static drop at 850 MHz is at least 0.876 of that at
+       1 GHz. A drop of 0.95% passes the grade and reads about 0.83% at 850 MHz, which fails the
+       partition's 0.75%
+     - medium
+     - The sign-off of the grade's layout at 850 MHz is dropped, so the grade's own split of 1.0%
+       for the partition and 1.5% for the top binds
+     - the grade's sign-off IR check at both levels (run record *First full pass of the 1 GHz
+       grade*)
+   * - G2
+     - Release 1.2's budgets version 2 leave 591 ps inside the partition from ``smp_data`` at
+       850 MHz, and the grade's version 1 leaves 765 ps. A reset tree of 630 ps inside
+       ``u_beam7`` meets the grade and fails 850 MHz on the same layout. Hold minimums do not
+       scale with the period
+     - medium
+     - The grade is signed off at its own period only, with its own budgets version 1 and
+       version 2 from its own first assembly
+     - the grade's flat timing with the 50 ps boundary comparison (run record *First full pass of
+       the 1 GHz grade*). Against version 1, 469 boundary slacks were more than 50 ps worse in
+       functional mode at SS, and against version 2, 178, all on the hold of ``ft_in`` at SS,
+       which is still open
+   * - G3
+     - Release 1.3's flat run had an adder stage at +54.0 ps and the multiplier's first stage at
+       +61.2 ps in every instance, about -122 and -115 ps at 1.000 ns. The lower bounds on the
+       dependent chain are 103, 115, 119 and 131 cycles with the multiplier and adder at two and
+       two, three and two, two and three, and three and three cycles
+     - medium
+     - At most one of the two units takes a third cycle, and only when the schedule generator
+       keeps the chain within 128 cycles. SLVT goes first to the unit that stays at two cycles
+     - run record *Trial netlist at 1.000 ns* (path classes at placement, and the generator's
+       chains of 107 and 119 cycles and none for a three-cycle adder, so both units stay at two
+       cycles), and the grade's sign-off slack
+   * - G4
+     - Release 1.2's outline gives exactly 52.0% ((5,217 + 5,618) / 20,837 um^2). A register
+       between the sample FIFO's head and the register file adds about 43 um^2, and 10% more
+       cell area would start at 54.5%
+     - low
+     - The grade's outline follows the same rule on its own netlist, and the 850 MHz outline is
+       kept only while the netlist grows by less than 0.5% of the core
+     - the floorplan stage's rule and the floorplan check at the grade's first floorplan. The
+       grade's netlist grew by 0.31%, so the 850 MHz outline is kept. The die-area goal joins the
+       grade's limits at RTL freeze

@@ -562,6 +562,136 @@ nets within the usable tracks and the placed utilization within 52% to 64%, and 
 the router's congestion over the column after routing. The attempts and their figures are
 recorded in *Runs*.
 
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the same function at a shorter clock period. It has the ports, modes, pin
+sides and floorplan rules of the 850 MHz design described above, and only the figures of this
+section differ. Its sign-off configurations are ``arp_beam_1g`` and ``arp_top_1g``.
+
+Clock and top budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.000 ns in functional mode and at 10 ns in scan shift. As at 850 MHz, setup is
+timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and a clock uncertainty of 35 ps for
+setup and 8 ps for hold. Each port budget of the top is the 850 MHz figure's share of the period, rounded
+up to 5 ps, and a stream's budget also holds its ready signal. The minimum figures and the scan
+ports' budgets do not change. ``rst_n`` is bounded by a maximum delay of one cycle, 1,000 ps,
+and its hold is not checked.
+
+.. table:: Maximum port budgets of the top (ps)
+
+   ==========================================  =======  ==============  =====
+   ports                                       850 MHz  x 1000 / 1176   1 GHz
+   ==========================================  =======  ==============  =====
+   ``s_axis_*`` in, ``s_axis_tready`` out      530      450.7           455
+   ``m_axis_tready`` in, ``m_axis_*`` out      470      399.7           400
+   ``ft_in``                                   650      552.7           555
+   ``ft_out``                                  590      501.7           505
+   ==========================================  =======  ==============  =====
+
+The static IR drop limit of 2.5% is split into 1.0% for the partition and 1.5% for the top,
+against 0.75% and 1.75% at 850 MHz. The grade's sign-off times its layout at 1 GHz only.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition's budgets count from the mean clock arrival at its registers, taken as a number,
+for inputs and outputs alike. No clock reconvergence credit is then taken from a reference
+register, which the register at the other end, on a branch of the top's tree, does not have.
+This applies in sessions of one corner. The layout's sessions hold SS and FF together. They take
+the mean at SS for the maximum figures and keep the register nearest the mean for the minimum
+figures, because the mean at FF would time hold at SS about 170 ps early. A hand-off SDC written
+from a session also keeps the register.
+
+Version 1 of the grade is the 850 MHz version 1, which assumes a spine register beside every
+pin. It gives 200 ps maximum and 20 ps minimum on inputs, 200 and -10 ps on outputs, and
+4,000 ps on the scan ports in scan shift. ``ft_in`` takes 681 ps, the grade's 555 ps outside the block plus the 126 ps of
+spine input buffer that the 850 MHz version 1 counted (776 - 650). Version 2 takes the figures
+below from the flat timing of the grade's first assembly, and the constraints read it. Every
+port not listed keeps version 1. The method and the evidence are given in *Port budgets of
+arp_beam*, section 1 GHz grade.
+
+.. table:: Partition budgets of version 2 that differ from version 1 (ps)
+
+   ============================  ============  ============
+   port                          v1 max, min   v2 max, min
+   ============================  ============  ============
+   ``smp_data``                  200, 20       340, 20
+   ``smp_user``                  200, 20       330, 20
+   ``smp_last``                  200, 20       305, 20
+   ``mom_credit``                200, 20       240, 20
+   ``rst_n``                     200, 20       215, 20
+   ``ft_in``                     681, 10       775, -10
+   ``scan_in``, functional       200, 20       520, 20
+   ``smp_credit``                200, -10      200, -20
+   ``mom_data``, ``mom_user``    200, -10      200, -75
+   ``mom_last``                  200, -10      200, -35
+   ``mom_valid``                 200, -10      200, -25
+   ``ft_out``                    200, -10      200, -70
+   ``scan_out``, functional      200, -10      435, -10
+   ``scan_out``, scan shift      4000, -10     5205, -10
+   ============================  ============  ============
+
+Unit depths
+~~~~~~~~~~~
+
+``fp_mul`` and ``fp_add`` stay two cycles deep, and ``fp_rsqrt`` is unchanged. The schedule
+generator was run at 4 multipliers for each mix of unit depths. Its chains below are in cycles
+from the state read to the write-back, and each schedule found has II 64 and 2 contexts.
+
+.. table:: Chain length by unit depth
+
+   ==========================  ===========  =================  =========  ===========
+   multiplier, adder (cycles)  lower bound  generator's chain  registers  largest mux
+   ==========================  ===========  =================  =========  ===========
+   2, 2                        103          107                127        15
+   3, 2                        115          119                142        16
+   2, 3                        119          none
+   3, 3                        131          none
+   ==========================  ===========  =================  =========  ===========
+
+The 142 registers of 24 bits are 3,408 flops. With a three-cycle adder the generator finds no
+modulo schedule within 128 cycles, so only the multiplier could take a third cycle. At the trial
+placement the multiplier's first stage was not limiting (+24.8 ps), while the adder's second
+stage was (-20.0 ps at placement, and +36.1 ps for the whole partition after the clock tree stage's repair). A third multiplier cycle
+does not shorten the adder's stage, so both units stay at two cycles (run record *Trial netlist
+at 1.000 ns*).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT, with no limit on LVT. SLVT is not in the layout's libraries, so
+no stage can place an SLVT cell, and the SLVT share is 0% at every stage. The grade's flat timing
+run reports 0.0% SLVT and 17.7% LVT over both levels. If SLVT is ever needed, it goes first to the adder's
+second stage and then to the result-to-operand loop, and it must stay below 25% of the cells.
+
+Sizes and outline
+~~~~~~~~~~~~~~~~~
+
+.. table:: Synthesized partition
+
+   ====================  ====================  ====================
+   item                  release 1.2, 850 MHz  1 GHz grade
+   ====================  ====================  ====================
+   cells                 36,708                37,370
+   flip-flops                                  8,308
+   LVT cells             3,938 (10.7%)         6,551 (17.5%)
+   standard-cell area    5,218.4 um^2          5,283.4 um^2
+   SRAM area             5,617.9 um^2          5,617.9 um^2
+   ====================  ====================  ====================
+
+The outline follows the rule of section Partition outline, 52% starting utilization at about
+1.5 to 1, with one addition. The 850 MHz outline is kept while the netlist's cell area exceeds
+that of the 850 MHz netlist by less than 0.5% of the 850 MHz core (178.686 x 116.640 um,
+20,842 um^2). The grade's netlist is 65.0 um^2 larger, 0.31% of that core, so the die stays
+180.846 x 118.800 um (21,485 um^2, 432 rows of 3,309 sites) and the partition starts at 52.3%.
+The floorplan script applies the rule from the settings ``kept_cell_area``, ``kept_rows``,
+``kept_sites`` and ``kept_growth_bound`` and records it in the build's ``outline.txt``. The
+top's outline is unchanged at 423.792 x 517.590 um.
+
+
 Status
 ------
 
@@ -570,6 +700,9 @@ checkout of its own. Release 1.3 is the signed-off product at 850 MHz. Its parti
 release 1.2 with the 18 flip-flops and 109 gates of the gate window placed in sites that held
 only filler and decap cells. No other cell moved, and the pins, the outline and the top's own
 layout are those of release 1.2 (run record *Gate window ECO*).
+
+The main branch holds the 1 GHz grade (section 1 GHz grade), and release 1.3 remains the
+signed-off 850 MHz product until release 2.0.
 
 Both levels of release 1.3 were built to GDS at full size and passed the whole sign-off command
 in both modes, in one ``make signoff`` of commit a8cdcdf from a clean checkout, with the release
