@@ -43,24 +43,18 @@ if {[info commands at_mean_arrival] eq ""} {
   source $::env(SIGNOFF_HOME)/sdc.tcl
 }
 set outside [at_mean_arrival clk]
-# Budgets count from the mean clock arrival as a number. Counted from the register nearest the
-# mean, they would take the clock reconvergence credit of the branches that it shares with the
-# port registers, which the top's registers, on branches of their own, do not have. A session of
-# two corners (the layout's) takes the mean at SS for the maximum figures, where setup is tight,
-# and keeps the register for the minimum ones, since the mean at FF would time hold at SS about
-# 170 ps early. A written SDC (budgets_at_register) keeps the register, whose figures hold at
-# every corner.
+# Budgets count from the mean clock arrival as a number in a session of one corner (sign-off and
+# flat timing). Counted from the register nearest the mean, they take the clock reconvergence
+# credit of the branches that it shares with the port registers, which the top's registers, on
+# branches of their own, do not have. The layout's sessions hold two corners and keep the register,
+# because the number is taken when the constraints are read, before the wires are extracted (the
+# mean at SS read 211 ps there against 319 ps at sign-off), and so does a written SDC
+# (budgets_at_register), whose numbers would hold at one corner.
 proc budget_mean {side} {
-  if {[info exists ::budgets_at_register]} {
+  if {[info exists ::budgets_at_register] || [catch {mean_clock_arrival clk} mean]} {
     return ""
   }
-  if {![catch {mean_clock_arrival clk} mean]} {
-    return $mean
-  }
-  if {$side eq "-max"} {
-    return [mean_clock_arrival clk ss]
-  }
-  return ""
+  return $mean
 }
 proc set_input_budget {side delay ports} {
   upvar 1 outside outside
