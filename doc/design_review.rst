@@ -290,8 +290,7 @@ grade.
        version 2 from its own first assembly
      - the grade's flat timing with the 50 ps boundary comparison (run record *First full pass of
        the 1 GHz grade*). Against version 1, 469 boundary slacks were more than 50 ps worse in
-       functional mode at SS, and against version 2, 178, all on the hold of ``ft_in`` at SS,
-       which is still open
+       functional mode at SS, and against version 2 none in any mode or corner
    * - G3
      - Release 1.3's flat run had an adder stage at +54.0 ps and the multiplier's first stage at
        +61.2 ps in every instance, about -122 and -115 ps at 1.000 ns. The lower bounds on the

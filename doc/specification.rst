@@ -600,10 +600,10 @@ Partition budgets
 The partition's budgets count from the mean clock arrival at its registers, taken as a number,
 for inputs and outputs alike. No clock reconvergence credit is then taken from a reference
 register, which the register at the other end, on a branch of the top's tree, does not have.
-This applies in sessions of one corner. The layout's sessions hold SS and FF together. They take
-the mean at SS for the maximum figures and keep the register nearest the mean for the minimum
-figures, because the mean at FF would time hold at SS about 170 ps early. A hand-off SDC written
-from a session also keeps the register.
+This applies in sessions of one corner (sign-off and flat timing). The layout's sessions hold SS
+and FF together and keep the register nearest the mean, because a number would be taken when the
+constraints are read, before the wires are extracted. A hand-off SDC written from a session also
+keeps the register.
 
 Version 1 of the grade is the 850 MHz version 1, which assumes a spine register beside every
 pin. It gives 200 ps maximum and 20 ps minimum on inputs, 200 and -10 ps on outputs, and
