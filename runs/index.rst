@@ -8,7 +8,8 @@ one whose committed files the run was made from. Records of the runs follow the 
 come from its whole runs in one ``make signoff SIGNOFF_FLAGS=--record`` of commit 00d478a, and
 the ECO's rows from whole runs of ``arp_beam_eco`` and ``arp_top_eco`` with ``--record`` (commit
 1fc5844 holds them). The ``make signoff`` of commits 1fc5844, 6b3a09d and a8cdcdf passed that
-check at all four levels.
+check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g``) come from one
+``make signoff SIGNOFF_FLAGS=--record`` of commit f3407e5.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +473,39 @@ check at all four levels.
      - n/a
      - n/a
      - :doc:`14-survivor-proofs`
+   * - 1 GHz grade: trial netlist at 1.000 ns, 850 MHz flow unchanged
+     - 369e86f
+     - arp_beam
+     - placement
+     - -20.0
+     - -170.7
+     - -6.3
+     - n/a
+     - n/a
+     - 37,370 cells, 58% utilization
+     - :doc:`15-grade-trial`
+   * - 1 GHz grade: first assembly, budgets v1
+     - c9c69e1
+     - arp_beam, arp_top, flat
+     - GDS, partition sign-off, flat timing
+     - +29.8 (partition sign-off), +37.6 (flat)
+     - 0
+     - +9.1, +6.0 (flat)
+     - 3 edges (global), 1 where detailed routing starts
+     - 0
+     - 6,845.7
+     - :doc:`16-grade-first-pass`
+   * - 1 GHz grade: first full pass, budgets v2, RTL freeze
+     - f3407e5
+     - arp_beam, arp_top, flat
+     - GDS, sign-off of both levels, flat timing
+     - +36.8 (partition sign-off), +28.9 (flat)
+     - 0
+     - -28.0 (partition, ``ft_in`` at FF), +0.7 (flat)
+     - 3 edges (global), 1 where detailed routing starts
+     - 0
+     - 6,873.8
+     - :doc:`16-grade-first-pass`
 
 .. toctree::
    :hidden:
@@ -490,4 +524,6 @@ check at all four levels.
    12-output-budgets
    13-gate-window-eco
    14-survivor-proofs
+   15-grade-trial
+   16-grade-first-pass
    flat-timing

@@ -1,133 +1,124 @@
 # Primrose-ARP
 
 Primrose-ARP is the adaptive range filter of one polarization of a phased-array weather radar
-processor, taken from RTL to GDS in the ASAP7 kit at 850 MHz. Eight copies of one hardened
-partition, `arp_beam`, each filtering one receive beam, stand four on each side of a spine, the
-top level `arp_top`. A partition keeps a 4 x 4 Hermitian range covariance of every gate in four
-256 x 128 SRAMs, factors it by Cholesky with reciprocal square roots in a 24-bit float, whitens
-the sample and the steering vector, and forms the minimum-variance output and its lag-0 and
-lag-1 moments. The top broadcasts one 128-bit AXI4-Stream of samples down the spine, merges the
-moments onto another, and carries the beamformer's 512-bit feedthrough bus.
+processor, taken from RTL to GDS in the ASAP7 kit. Eight copies of one hardened partition,
+`arp_beam`, each filtering one receive beam, stand four on each side of a spine, the top level
+`arp_top`. A partition keeps a 4 x 4 Hermitian range covariance of every gate in four 256 x 128
+SRAMs, factors it by Cholesky with reciprocal square roots in a 24-bit float, whitens the sample
+and the steering vector, and forms the minimum-variance output and its lag-0 and lag-1 moments
+over a window of reported gates that each beam's configuration sets. The top broadcasts one
+128-bit AXI4-Stream of samples down the spine, merges the moments onto another, and carries the
+beamformer's 512-bit feedthrough bus.
 
-Release 1.3 adds a window of reported gates to each beam, set by a configuration beat, so that
-the moment processor receives no moments of the blind range or of gates beyond the instrumented
-range. It is made as an ECO on the routed partition of release 1.2, whose sources and layout
-scripts are unchanged: the RTL, model and bench changes are patches in
-[eco/gate_window](eco/gate_window), and the layout change is a script on release 1.2's routed
-database.
+This checkout holds the **1 GHz grade**: release 1.3's function, implemented again from RTL at
+1.000 ns, with its own limits (`signoff/arp_beam_1g.limits.toml`, `signoff/arp_top_1g.limits.toml`),
+budgets and sign-off configurations (`arp_beam_1g`, `arp_top_1g`). It is at its first full pass
+and RTL freeze, not signed off. **Release 1.3, at 850 MHz, stays the signed-off product** until
+release 2.0 of the grade.
 
-<img src="doc/images/arp_top.png" alt="arp_top, routed" width="360">
+<img src="doc/images/arp_top.png" alt="arp_top of the 1 GHz grade, routed" width="360">
 
-The routed top above shows each partition's SRAM column (blue, with its two channels), its
-feedthrough strip on the outer edge (orange) and its cells (grey), and the spine's own cells
-(green). The partition alone is in [doc/images/arp_beam.png](doc/images/arp_beam.png). The
-specification, the interface, the integration notes and the design review table are in
-[doc/](doc/index.rst), and the runs that decided something are recorded in [runs/](runs/index.rst).
+The routed top of the grade above shows each partition's SRAM column (blue, with its two
+channels), its feedthrough strip on the outer edge (orange) and its cells (grey), and the spine's
+own cells (green), drawn by `make image-overview` from the build of commit f3407e5. The
+partition alone is in [doc/images/arp_beam.png](doc/images/arp_beam.png). The specification
+(with the grade's section), the interface, the integration notes and the design review table
+are in [doc/](doc/index.rst), and the runs that decided something are recorded in
+[runs/](runs/index.rst).
 
-## Targets and measured results
+## Releases
 
-Every figure of release 1.3 comes from one `make signoff SIGNOFF_FLAGS=--release` of commit
-a8cdcdf from a clean checkout. That run signs off release 1.2's two levels and the ECO's two
-levels (`arp_beam_eco`, `arp_top_eco`), and runs flat timing and the project's own checks on the
-ECO's layout. Figures that rest on the SRAM's typical-only view are estimates.
-
-| target | limit | release 1.3 | measured by |
+| release | clock | state | how to build it |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C, 5% OCV, hold at FF, uncertainty 35 / 8 ps | partition setup +46.1 ps, hold +8.0 ps; top setup +85.5 ps, hold +6.2 ps | sign-off slack, runs `arp_beam_eco`, `arp_top_eco` |
-| flat timing across both levels | every path met, in both modes | func: setup +54.0 ps (SS), hold +5.0 ps (FF); shift: +1135.5 ps, +5.9 ps | `make eco-flat`, [runs/flat-timing.rst](runs/flat-timing.rst) |
-| scan shift mode | 100 MHz, `scan_en` at 1 | met at both levels; eight chains of 9,102 to 9,182 flops shifted in simulation | sign-off slack, `make eco-checks` |
-| port budgets | 530 ps on `s_axis`, 470 ps on `m_axis`, 650 ps on `ft_in`, 590 ps on `ft_out` | constrained as stated; top setup met | sign-off sdc and slack |
-| feedthrough | within three cycles edge to edge | two register stages (ft_out two cycles after ft_in), checked every cycle of every bench run | bench |
-| boundary paths, flat against partition | no path more than 50 ps worse, in any instance | met: 0 in every mode and corner (6,682 compared pins in functional mode, 6,736 in shift) | `make eco-flat` |
-| skew across both levels | at most 100 ps | 66.9 ps at SS, 39.6 ps at FF over 69,428 clock pins, SRAMs included | `make eco-checks` |
-| SLVT share | at most 25% of cells | 0% of 404,189 cells (LVT 7.7%) | `make eco-checks` |
-| static IR drop | 2.5% per rail: 0.75% partition, 1.75% top | partition 0.61% VDD, 0.51% VSS; top 0.95% VDD, 1.05% VSS (estimates: the SRAMs are taken at 2 mW each) | sign-off ir |
-| state read to write-back | within 128 cycles | 107 cycles (schedule), asserted in the RTL | schedule generator, bench |
-| gate-pulse rate | one per 64 cycles per partition | `FIGURE gate_pulse_cycles 64`, with a window on beam 6 | bench, workload run |
-| partition shape | about 1.5:1, short edge to the spine, 52% at the start | core 178.69 x 116.64 um (1.53:1), 52% at the floorplan, 60.6% after the ECO | floorplan check, sign-off placement |
-| partition layers | M1 to M6 | M1 to M6 | sign-off routing, floorplan check |
-| top layers, channels | M1 to M7, M8 and M9 for power; channels at most 12 um | as stated; channels 10.03 um | sign-off routing, top floorplan check |
-| sizes | about 27,000 cells a partition and 12,000 in the top, 32 SRAMs | 36,715 a partition at synthesis (limit 54,000 x 1.5), 14,311 in the top (limit 24,000 x 1.5), 32 SRAMs | synthesis, sign-off size |
-| die areas | partition 21,485 um2, top 219,351 um2 at most | 180.846 x 118.800 um (21,484.5 um2); 423.792 x 517.590 um (219,350.5 um2) | sign-off goals |
-| power | at the workload | partition 40.6 mW; top 337.4 mW for the whole block (estimates) | sign-off power |
-| ECO, partition | no cell of release 1.2 moved, removed or resized; at most 130 cells added and 230 nets routed again | 0 moved, removed or resized; 127 added (18 flops, 109 gates); 218 nets routed again; pins and outline unchanged | sign-off frozen and goals, `arp_beam_eco` |
-| ECO, top | the top's own layout unchanged | no cell added, removed or resized; ports, netlist and logic unchanged; DEF equal to release 1.2's | sign-off frozen and goals, `arp_top_eco`; `make eco-top` |
-| clutter-to-noise range | stated in the specification | 0 to 40 dB with delta at 20 noise powers over (1 - lambda) | `python3 model/accuracy.py` |
+| 1.2 | 850 MHz | signed off (SIGNOFF PASS at both levels) | `git worktree add ../arp-1.2 v1.2`, then `make signoff` in that checkout |
+| 1.3 | 850 MHz | signed off, the product: the gate window as an ECO on release 1.2's routed partition | `git worktree add ../arp-1.3 v1.3`, then `make signoff SIGNOFF_FLAGS=--release` in that checkout (it rebuilds release 1.2 and the ECO, 93 minutes on 15 cores) |
+| 1 GHz grade | 1 GHz | first full pass, RTL frozen, not signed off | this checkout: `make signoff` |
+
+Each release builds in a clean checkout of its own tag. Its README gives its figures: those of
+release 1.3 come from one `make signoff SIGNOFF_FLAGS=--release` of commit a8cdcdf (SIGNOFF PASS
+at all four levels, flat +54.0 ps setup at SS and +5.0 ps hold at FF).
+
+## Targets and measured results of the 1 GHz grade
+
+Every figure comes from one `make signoff SIGNOFF_FLAGS=--record` of commit f3407e5 (the
+sign-off runs of both levels, flat timing and the project's own checks), unless the row says
+otherwise. Figures that rest on the SRAM's typical-only view are estimates.
+
+| target | limit | measured | measured by |
+|---|---|---|---|
+| clock | 1 GHz (1.000 ns) at SS 0.63 V 100 C, 5% OCV, hold at FF, uncertainty 35 / 8 ps | partition setup +36.8 ps, hold -28.0 ps at FF (`ft_in` into the strip, open); top setup +7.1 ps, hold +12.1 ps | sign-off slack, `arp_beam_1g`, `arp_top_1g` |
+| flat timing across both levels | every path met, in both modes | func: setup +28.9 ps (SS), hold +0.7 ps (FF, `s_axis_tdata` into the top's skid register); shift: +957.3 ps, +1.1 ps | `make flat-top`, [runs/flat-timing.rst](runs/flat-timing.rst) |
+| boundary paths, flat against partition | no path more than 50 ps worse, in any instance | 0 in every mode and corner (6,628 compared pins in functional mode, 6,736 in shift), against budgets v2 | `make flat-top` |
+| scan shift mode | 100 MHz, `scan_en` at 1 | eight chains of 9,118 to 9,127 flops shifted in simulation; sign-off slack in shift as in func | `make checks`, sign-off slack |
+| port budgets | 455 ps on `s_axis`, 400 ps on `m_axis`, 555 ps on `ft_in`, 505 ps on `ft_out` | constrained as stated | sign-off sdc and slack |
+| feedthrough | within three cycles edge to edge | two register stages, checked every cycle of every bench run | bench |
+| skew across both levels | at most 100 ps | 68.3 ps at SS, 43.2 ps at FF | `make checks` |
+| SLVT share | at most 25% of cells | 0% (LVT 17.3% over both levels) | `make checks` |
+| static IR drop | 2.5% per rail: 1.0% partition, 1.5% top | partition 0.75% VDD, 0.60% VSS; top 1.08% VDD, 1.19% VSS (estimates: the SRAMs are taken at 2 mW each) | sign-off ir |
+| state read to write-back | within 128 cycles | 107 cycles (schedule), both float units at two cycles | schedule generator, bench |
+| gate-pulse rate | one per 64 cycles per partition | `FIGURE gate_pulse_cycles 64` | bench, workload run |
+| partition shape | about 1.5:1, short edge to the spine, 52% at the start | the 850 MHz outline kept by the grade's rule (netlist 0.31% of the core larger): core 178.69 x 116.64 um, 52.3% at the floorplan | floorplan stage, floorplan check |
+| partition and top layers | M1 to M6; M1 to M7 with M8 and M9 for power, channels at most 12 um | as stated; channels 10.03 um | sign-off routing, floorplan checks |
+| sizes | the sign-off's size check: the synthesized netlist has at most 1.5 times the planned cells (54,000 a partition, 24,000 in the top's own logic) | 37,370 cells a partition (bar 81,000), 14,282 in the top (bar 36,000), 32 SRAMs | synthesis, sign-off size |
+| die areas | joins the grade's limits at RTL freeze | partition 180.846 x 118.800 um (21,485 um2); top 423.792 x 517.590 um | floorplan stages |
+| power | at the workload | partition 46.0 mW; top 383.3 mW for the whole block (estimates) | sign-off power |
 
 ## Status
 
-All four levels have SIGNOFF PASS from one `make signoff SIGNOFF_FLAGS=--release` of commit
-a8cdcdf from a clean checkout: release 1.2's partition and top (`arp_beam`, `arp_top`) and the
-ECO's (`arp_beam_eco`, `arp_top_eco`), `levels`, `frozen`, `goals` and `record` among the checks.
-In the same run flat timing on the ECO's layout met setup and hold in both modes with no boundary
-path more than 50 ps worse than at partition level, the project's own checks (scan shift through
-every chain, the four-state reset check, the SLVT share and the skew across both levels) passed,
-and `make signoff` ended with exit status 0. Release 1.2's layout came out the same as before,
-DEF for DEF at every stage from placement on, and so did the ECO's layout and views, on another
-machine than the run of commit 1fc5844. Every figure came out as in that run and in the run of
-commit 6b3a09d.
+The grade has been through the whole flow and `signoff run` at both levels in both modes, with
+flat timing across both levels at 1.000 ns (run record *First full pass of the 1 GHz grade*).
+`arp_beam_1g` ended SIGNOFF FAIL with 27 checks passed and `slack` failed: hold on the
+feedthrough inputs into the strip registers at the partition alone (the open item below).
+`arp_top_1g` ended SIGNOFF FAIL with 29 checks passed and only `levels` failed, because it reads
+the partition's verdict. Flat timing met setup and hold in both modes with no boundary path more
+than 50 ps worse than alone, and the project's own checks passed. The grade is therefore not
+signed off. The flat excerpt in `runs/flat-timing.rst` says "with uncommitted changes": those were
+generated records and documents, while the RTL, constraints and layout scripts were the
+commit's own.
 
-**Release 1.3** is the ECO's layout, and the commit tagged `v1.3`. Its sources, scripts and
-sign-off files are those of commit a8cdcdf, and every figure in the table comes from the run
-above. Commits 6b3a09d and a8cdcdf add the cases saturation and every_beam to release 1.3's
-bench, for mutant survivors of second draws; the layout and every other source are those of
-commit 1fc5844. `make handoff` built and checked every hand-off view of it from the same build
-(16 checks of the partition's views, 14 of the top's). The ECO is recorded in run record *Gate
-window ECO*.
+**RTL freeze.** The RTL of this checkout is frozen for the grade: the first full pass's reports
+call for no RTL change (no unit-stage or loop path fails at either level or flat, and the one
+open timing item is a clock-tree and budget matter of the feedthrough strip). The frozen netlist
+of the partition has 37,370 cells at synthesis, and by the outline rule it keeps the 850 MHz
+outline of 180.846 x 118.800 um (21,485 um2) with a top of 423.792 x 517.590 um, which can join
+the grade's limits. A later RTL change needs a reason from a report, a review or a failing test.
+Coverage and mutants of the grade's design run in CI against the testbench of release 1.3.
 
-**Release 1.2** is the commit tagged `v1.2`. At commit a8cdcdf, `make final-beam final-top`
-still built its layout DEF for DEF, and `make signoff` signed it off again in the run above.
+Closed in the first pass:
 
-Closed:
+- Setup at every corner in both modes at both levels and flat, with no boundary path more than
+  50 ps worse flat than at partition level against the grade's budgets v2.
+- DRC and LVS, equivalence, the RTL comparison, the bench with coverage and mutants, static IR
+  drop and power, at both levels (every check of `arp_beam_1g` but `slack`, every check of
+  `arp_top_1g` but `levels`).
+- The scan chains run along the floorplan and every chain shifts in simulation; the four-state
+  reset check passes on RTL and netlist; SLVT 0%; skew within 100 ps.
+- CI (`.ci/run`) passed at commit cb6321b from a clean clone with an empty home folder, beside
+  the partition's sign-off run.
 
-- Setup and hold at every corner in both modes, at both levels and flat across them, with no
-  boundary path more than 50 ps worse flat than at partition level.
-- DRC (no rule beyond those that stock blocks break) and LVS at both levels.
-- Equivalence and the RTL comparison at both levels, the bench with coverage and mutants.
-- Static IR drop at both levels.
-- Builds give the same DEF at every stage compared: release 1.2's 6_place to 9_final at both
-  levels, as at commit 3b84766, and the ECO's 10_eco and 11_final at four and at eight threads.
-- The scan chains run along the floorplan, and every chain shifts in simulation.
-- The hand-off views (`make handoff`), each checked once against the layout.
-- CI (`.ci/run`) passed in 16 minutes (929 s) at commit a8cdcdf, from a clean clone with an
-  empty home folder and beside the top's DRC of the sign-off run above, within its 20-minute
-  aim. It runs release 1.2's functional checks without mutants, which its whole sign-off runs in
-  `make signoff` cover, since four mutant runs side by side ran the machine out of memory beside
-  a sign-off run. At commit 9468435 it passed in 13.5 minutes (809 s) on an idle machine.
+Open, with their figures (the pending list [tb/pending](tb/pending), the run records):
 
-Open, with their figures (see [signoff/pending](signoff/pending), [tb/README.rst](tb/README.rst)
-and the run records):
-
-- Global routing of the partition does not reach zero overflow: 7 gcell edges over capacity at
-  the first global route and 3 where detailed routing starts, each over by one track. Detailed
-  routing converges to no violations. The ECO did not route the partition again globally.
-- Hold margins are thin: +6.2 ps at the top's sign-off, +8.0 ps at the partition's, +5.0 ps in
-  the flat run at FF (`ft_in` into `u_beam0`'s strip).
-- Mutant survivors: four of release 1.3's draw and five of release 1.2's, and of second draws
-  (`--seed 2`) one at release 1.3's partition (30 of 30 and 19 of 20 caught), five at its top
-  (28 of 30, 17 of 20), two at release 1.2's partition (29 of 30, 19 of 20) and six at release
-  1.2's top (28 of 30, 16 of 20, run on commit a072567). Release 1.2's bench is frozen without
-  the cases saturation and every_beam, which catch one of those at its partition and two at its
-  top in release 1.3's draws. For every other survivor the testbench notes give the reason why
-  no port sequence shows it. Six of those reasons are proved: the adder's by a SAT query, and
-  five by `make proofs` on the RTL of both releases (run record *Survivor proofs*), where the
-  merge's step takes the merge's own buffer assertions as assumptions. The write enable of SRAM 1
-  and the sequencer's `next_row` rest on arguments from the RTL, and the merge's round-robin
-  orders on the order across beams that the interface leaves free.
-- With L at 255, an overrun pulse whose sample with `tlast` falls on a wrapped gate below F ends
-  without a `tlast` beat, as the interface states. The rule follows the specification's "with L
-  at 255 the rule is release 1.2's, during an overrun too".
-- The top's frozen table compares ports, netlist and logic only, because the sign-off command
-  refuses a start layout equal to the final one; the ECO's top rule checks that the top's DEF is
-  release 1.2's and that the partition's abstract is unchanged. The partition's frozen table has
-  no exception for the 150 filler and decap cells that the ECO removed, because the command's
-  placement comparison leaves those cells out and an exception that matches nothing fails; the
-  ECO's script lists them.
-- Power and IR figures rest on the SRAMs at 2 mW each with typical-only views, so they are
-  estimates.
-- The partition's input budgets still count from a reference register and take the clock
-  reconvergence credit that it shares with the capturing register (run record *Output budgets
-  from the mean clock arrival*).
+- The partition's own hold on the feedthrough inputs: -28.0 ps at FF (508 ends) and -15.1 ps
+  at TT (370 ends) in both modes, so `slack` fails at `arp_beam_1g` and `levels` at `arp_top_1g`.
+  The strip's clock branch runs round the SRAM column and is clocked 13 ps before the mean at SS
+  and 54 ps after it at FF, which leaves too narrow a window between version 2's 775 ps maximum
+  and -10 ps minimum; flat timing meets these ends. The fix belongs to the clock tree of the
+  next pass (run record *First full pass of the 1 GHz grade*).
+- Thin margins at the grade: top setup +7.1 ps at its sign-off, flat hold +0.7 ps at FF
+  (`s_axis_tdata` into the top's skid register, which the top's own layout session reads at
+  +12.3 ps).
+- Global routing of the partition starts with 3 gcell edges over capacity and detailed routing
+  with 1, each over by one track, beside the south end of the feedthrough strip; detailed routing
+  is clean.
+- Mutant survivors of the grade's draws: 3 at the partition (28 of 30 and 19 of 20 caught): the
+  adder's leading-zero bit, SRAM 1's write enable stuck at 1 and the sequencer's `next_row`
+  reset term; 1 at the top (30 of 30 and 19 of 20): `gate[]`'s reset value stuck at 0. Each is a
+  survivor of release 1.2's or 1.3's draws with its reason in the testbench notes. The adder's
+  reason is proved by a SAT query and `gate[]`'s by `make proofs` (22 of 22 as expected on this
+  checkout's RTL), and SRAM 1's write enable and `next_row` still rest on arguments from the RTL.
+- `make handoff` was not run on the grade, and the die-area goals are not yet in the grade's
+  limits, which are locked.
+- Power and IR rest on the SRAMs at 2 mW each with typical-only views, so they are estimates.
 
 ## Building and testing
 
@@ -138,17 +129,15 @@ the committed files, and two builds of one commit give the same layout at every 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model, schedule and float-unit tests, the bench with coverage at both levels of both releases and with mutants at both levels of release 1.3 (release 1.2's mutants run in `make signoff`), the partition through placement with its equivalence proof and floorplan check, early sign-off runs of both levels, and the four-state reset check |
-| `make final-beam gds-beam views-beam` | release 1.2's partition from RTL to GDS and its views for the top |
-| `make final-top gds-top` | release 1.2's top with the eight partitions |
-| `make eco-source` | release 1.3's sources: copies rtl/, tb/, model/ and tests/cases/ to `build/eco/gate_window/src`, applies the patches of `eco/gate_window` and writes the cases with the patched model |
-| `make eco-beam` | release 1.3's partition: the patched RTL's synthesis, the ECO script on release 1.2's routed partition (`10_eco`), fill and checks (`11_final`), GDS, views and `make eco-timing` |
-| `make eco-top` | release 1.3's top: release 1.2's own layout, checked against the partition's abstract, with the changed partition in its GDS |
-| `make signoff` | both releases from a clean checkout, `signoff run` at the two levels of each, then `make eco-flat` and `make eco-checks`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make eco-flat`, `make flat-top` | flat timing across both levels of release 1.3 or 1.2, with each instance's boundary compared with the partition alone, and the excerpt in `runs/flat-timing.rst` |
-| `make eco-checks`, `make checks` | the project's own checks on release 1.3 or 1.2: four-state reset, scan shift through every chain, SLVT share, skew across both levels |
-| `make proofs` | the survivor proofs of [proofs/](proofs/README.rst) on the RTL of both releases, in 4 min 19 s on 12 cores; not part of `make ci`, which it would take to 18 to 20 minutes |
-| `make handoff` | release 1.3's hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff`, with a manifest and a check of each view, after `make signoff` |
+| `make ci` | the test command: model, schedule and float-unit tests, the bench with coverage and mutants at both levels of the grade, the partition through placement with its equivalence proof and floorplan check, early sign-off runs of both levels, and the four-state reset check |
+| `make final-beam gds-beam views-beam` | the partition from RTL to GDS and its views for the top |
+| `make final-top gds-top` | the top with the eight partitions |
+| `make path-classes-beam PATH_STAGE=6_place` | the partition's setup slack at SS sorted by path class |
+| `make flat-top` | flat timing across both levels, with each instance's boundary compared with the partition alone, the excerpt in `runs/flat-timing.rst` and each pin's largest difference for a rebudget |
+| `make checks` | the project's own checks: four-state reset, scan shift through every chain, SLVT share, skew across both levels |
+| `make signoff` | every level from a clean checkout, `signoff run` at both levels, flat timing and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make proofs` | the survivor proofs of [proofs/](proofs/README.rst) on this checkout's RTL and on release 1.2's from tag v1.2; not part of `make ci` |
+| `make handoff` | hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff`, with a manifest and a check of each view, after `make signoff` |
 | `make image-beam image-overview` | the layout pictures |
 
 `build/` holds every generated file. It is never committed; a link to a cache folder keeps it
