@@ -203,6 +203,11 @@ def main():
           f"{100 * utilization:.1f}% of the core, window {100 * UTILIZATION_WINDOW[0]:.0f} to {100 * UTILIZATION_WINDOW[1]:.0f}%")
     check("start utilization", float(settings["core_utilization"]) == 0.52,
           f"floorplan set for {settings['core_utilization']}")
+    # the outline frozen with the RTL: the 850 MHz core, kept by the floorplan's growth rule
+    kept_width = int(settings["kept_sites"]) * float(settings["site_width"])
+    kept_height = int(settings["kept_rows"]) * float(settings["row_height"])
+    check("outline", abs(right - left - kept_width) < 0.001 and abs(top - bottom - kept_height) < 0.001,
+          f"core {right - left:.3f} x {top - bottom:.3f} um, frozen at {kept_width:.3f} x {kept_height:.3f} um")
     aspect = (right - left) / (top - bottom)
     check("aspect", ASPECT_WINDOW[0] <= aspect <= ASPECT_WINDOW[1],
           f"core {right - left:.2f} x {top - bottom:.2f} um, {aspect:.2f}:1 with the short edges east and west")
