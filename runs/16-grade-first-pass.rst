@@ -154,6 +154,13 @@ partition's run took 23 minutes and the top's 49 minutes, 45 of them in DRC. Its
      - 
      - 
 
+Hold at FF by level: the partition's worst ends are the feedthrough inputs above. The top's own
+worst is +12.1 ps, ``u_ingress.broadcast[1][14]`` to ``u_ingress.broadcast[1][12]``, two
+registers of the broadcast stage next to each other. Flat, the worst is +0.7 ps from
+``s_axis_tdata[111]`` into ``u_ingress.skid[0][111]``: the skid register sits beside its pin with
+the top's minimum input budget of 0 ps, and the top's own layout session, which times the partitions
+by their views, ends with no hold slack below +12.3 ps. No hold margin was given up for setup.
+
 The own checks passed: scan shift through the eight chains of 9,118 to 9,127 flops, the
 four-state reset check on RTL and netlist, SLVT 0.0% of 403,113 cells (LVT 17.3%), and skew
 68.3 ps at SS and 43.2 ps at FF over both levels. The partition's three mutant survivors

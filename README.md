@@ -105,8 +105,8 @@ Open, with their figures (the pending list [tb/pending](tb/pending), the run rec
   and -10 ps minimum; flat timing meets these ends. The fix belongs to the clock tree of the
   next pass (run record *First full pass of the 1 GHz grade*).
 - Thin margins at the grade: top setup +7.1 ps at its sign-off, flat hold +0.7 ps at FF
-  (`s_axis_tdata` into the top's skid register, which the top's own layout session reads at
-  +12.3 ps).
+  (`s_axis_tdata` into the top's skid register; the top's own layout session ends with no hold
+  slack below +12.3 ps).
 - Global routing of the partition starts with 3 gcell edges over capacity and detailed routing
   with 1, each over by one track, beside the south end of the feedthrough strip; detailed routing
   is clean.
