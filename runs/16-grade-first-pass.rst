@@ -185,5 +185,9 @@ and the 850 MHz outline of 180.846 x 118.800 um kept by the grade's rule.
 What was not run
 ----------------
 
-``make handoff`` was not run on the grade. The partition's record figures were written by
+``make handoff`` was not run on the grade. Releases 1.2 and 1.3 were built again from their tags
+in worktrees of their own, and their DEFs came out with the recorded checksums (release 1.2's
+partition ``6_place`` b9c77b621b2f, ``9_final`` ff7a3065c658, top ``9_final`` 91f54b47292f;
+release 1.3's ``10_eco`` 90a82a933a81, ``11_final`` 34ca20d786f4); their sign-off runs were not
+repeated. The partition's record figures were written by
 ``--record`` for the grade's configurations. Hold at TT is reported by the sign-off only.

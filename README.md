@@ -36,7 +36,12 @@ are in [doc/](doc/index.rst), and the runs that decided something are recorded i
 
 Each release builds in a clean checkout of its own tag. Its README gives its figures: those of
 release 1.3 come from one `make signoff SIGNOFF_FLAGS=--release` of commit a8cdcdf (SIGNOFF PASS
-at all four levels, flat +54.0 ps setup at SS and +5.0 ps hold at FF).
+at all four levels, flat +54.0 ps setup at SS and +5.0 ps hold at FF). Both tags were built again
+in worktrees of their own beside the grade's first pass, and their layouts came out DEF for DEF
+as recorded: release 1.2's partition at `6_place` b9c77b621b2f and `9_final` ff7a3065c658 and its
+top at `9_final` 91f54b47292f (`make final-beam gds-beam views-beam final-top`), and release 1.3's
+`10_eco` 90a82a933a81 and `11_final` 34ca20d786f4 (`make eco-beam`). Their sign-off runs were not
+repeated then.
 
 ## Targets and measured results of the 1 GHz grade
 
@@ -93,8 +98,9 @@ Closed in the first pass:
   `arp_top_1g` but `levels`).
 - The scan chains run along the floorplan and every chain shifts in simulation; the four-state
   reset check passes on RTL and netlist; SLVT 0%; skew within 100 ps.
-- CI (`.ci/run`) passed at commit cb6321b from a clean clone with an empty home folder, beside
-  the partition's sign-off run.
+- CI (`.ci/run`) passed at commit acb45d5 in 753 s (12.5 minutes) from a clean clone with an
+  empty home folder, beside rebuilds of the release tags, within its 20-minute aim. It runs the
+  bench with coverage and mutants at both levels of the grade.
 
 Open, with their figures (the pending list [tb/pending](tb/pending), the run records):
 
