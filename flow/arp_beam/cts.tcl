@@ -1,4 +1,5 @@
 source flow/arp_beam/setup.tcl
+source flow/arp_beam/strip_clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -11,6 +12,9 @@ foreach inst [$block getInsts] {
     $pin disconnect
   }
 }
+
+# the strip's clock gate off the tree too: its branch is drawn below
+lassign [detach_strip_clock $block] strip_gate strip_gate_net
 
 clock_tree_synthesis -root_buf $clock_buffer -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
@@ -48,10 +52,20 @@ foreach {pin root} $sram_clocks {
   puts "sram [[$pin getInst] getName] clock on [$best getName], [expr {$best_distance / $dbu}] um from its driver"
 }
 
-# constraints again with the tree in place, so that the port budgets follow it
+# the strip's branch from the root buffer, the buffer that the clock port drives
+set root_loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {$iterm getInst}]
+if {[llength $root_loads] != 1} {
+  error "clock port drives [llength $root_loads] cells, expected the root buffer alone"
+}
+build_strip_clock $block $strip_gate [lindex $root_loads 0]
+global_connect
+
+# constraints again with the tree in place and its wires estimated, so that the port budgets
+# follow the mean at each corner
 set ::clock_tree_built 1
-read_sdc $::env(BEAM_SDC)
 estimate_parasitics -placement
+set ::budgets_follow_mean 1
+read_sdc $::env(BEAM_SDC)
 
 # insertion delay and skew for the top
 set record [open $build/clock.txt w]
@@ -60,6 +74,7 @@ foreach corner {ss ff} {
 }
 close $record
 puts [exec cat $build/clock.txt]
+report_strip_clock $block tree
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
