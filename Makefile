@@ -82,7 +82,7 @@ $(eval $(call beam_stage,3_pins,$(BEAM_BUILD)/2_macros.odb))
 $(eval $(call beam_stage,4_scan,$(BEAM_BUILD)/3_pins.odb))
 $(eval $(call beam_stage,5_grid,$(BEAM_BUILD)/4_scan.odb))
 $(eval $(call beam_stage,6_place,$(BEAM_BUILD)/5_grid.odb,flow/arp_beam/stitch.tcl))
-$(eval $(call beam_stage,7_cts,$(BEAM_BUILD)/6_place.odb))
+$(eval $(call beam_stage,7_cts,$(BEAM_BUILD)/6_place.odb,flow/arp_beam/strip_clock.tcl))
 $(eval $(call beam_stage,8_route,$(BEAM_BUILD)/7_cts.odb))
 $(eval $(call beam_stage,9_final,$(BEAM_BUILD)/8_route.odb))
 
@@ -93,8 +93,13 @@ cts-beam: $(BEAM_BUILD)/7_cts.odb
 route-beam: $(BEAM_BUILD)/8_route.odb
 final-beam: $(BEAM_BUILD)/9_final.odb $(BEAM_BUILD)/congestion.txt
 
+# gcell edges over capacity at the first global route, at the start of detailed routing and at
+# the start of the routing after repair on extracted wires
 $(BEAM_BUILD)/congestion.txt: $(BEAM_BUILD)/8_route.odb scripts/congestion_summary.py
-	$(PYTHON) scripts/congestion_summary.py $(BEAM_BUILD)/congestion.rpt $(BEAM_BUILD)/8_route.def $(SRAM) > $@
+	set -o pipefail; for route in global detailed repair; do \
+		$(PYTHON) scripts/congestion_summary.py $(BEAM_BUILD)/congestion_$$route.rpt $(BEAM_BUILD)/8_route.def $(SRAM) \
+			| sed "s/^/$$route /" || exit 1; \
+	done > $@
 	cat $@
 
 # first global route on the clock tree stage, without the route stage's repair and detailed routing
@@ -165,6 +170,37 @@ $(PATH_CLASSES): $(BEAM_BUILD)/$(PATH_STAGE).odb scripts/path_classes.tcl
 
 .PHONY: path-classes-beam
 path-classes-beam: $(PATH_CLASSES)
+
+# port groups' worst setup at SS and hold at FF on a stage's database, in the layout's session of
+# two corners (budgets following the mean from the reference register) against sessions of one
+# corner with the mean as a number, as sign-off counts: make port-figures-beam PORT_STAGE=9_final
+PORT_STAGE ?= 9_final
+PORT_FIGURES := $(BEAM_BUILD)/port_figures_$(PORT_STAGE).txt
+$(PORT_FIGURES): $(BEAM_BUILD)/$(PORT_STAGE).odb scripts/port_figures.tcl scripts/port_figures.py
+	@for session in layout ss ff; do \
+		corner=; [ $$session = layout ] || corner="VIEW_CORNER=$$session"; \
+		env $$corner STAGE=ports STAGE_IN=$< $(call layout,scripts/port_figures.tcl,$(BEAM_BUILD)/port_figures_$(PORT_STAGE)_$$session.log) || exit 1; \
+	done
+	grep -h "^port figures" $(foreach session,layout ss ff,$(BEAM_BUILD)/port_figures_$(PORT_STAGE)_$(session).log) \
+		| $(PYTHON) scripts/port_figures.py > $@
+	cat $@
+
+.PHONY: port-figures-beam strip-clock-beam
+port-figures-beam: $(PORT_FIGURES)
+
+# the feedthrough strip's mean clock arrival against every register's, at SS, TT and FF in
+# sessions of their own: make strip-clock-beam STRIP_STAGE=7_cts
+STRIP_STAGE ?= 9_final
+STRIP_CLOCK := $(BEAM_BUILD)/strip_clock_$(STRIP_STAGE).txt
+$(STRIP_CLOCK): $(BEAM_BUILD)/$(STRIP_STAGE).odb scripts/strip_clock.tcl flow/arp_beam/strip_clock.tcl
+	@for corner in ss tt ff; do \
+		VIEW_CORNER=$$corner STAGE=strip STAGE_IN=$< $(call layout,scripts/strip_clock.tcl,$(BEAM_BUILD)/strip_clock_$(STRIP_STAGE)_$$corner.log) || exit 1; \
+	done
+	grep -h "^strip clock" $(foreach corner,ss tt ff,$(BEAM_BUILD)/strip_clock_$(STRIP_STAGE)_$(corner).log) > $@.new
+	test $$(wc -l < $@.new) -eq 3 || { echo "strip clock: expected a line for each of three corners"; false; }
+	mv $@.new $@
+	cat $@
+strip-clock-beam: $(STRIP_CLOCK)
 
 # arp_top
 TOP_BUILD := build/arp_top

@@ -18,8 +18,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 drt::check_drc -output_file $build/final_drc.rpt
 
-# timing with extracted parasitics
+# timing with extracted parasitics, the port budgets following the mean on these wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::budgets_follow_mean 1
+read_sdc $::env(BEAM_SDC)
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
