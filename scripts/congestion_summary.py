@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Sum the global router's congestion report over the sram column and the east pair."""
+"""Sum the global router's congestion report over the sram column and the east pair.
+
+A report that says only 'no congestion' was written by the layout script where the router
+found no edge over capacity; any other report must hold violations that this script reads.
+"""
 import re
 import sys
 
@@ -32,7 +36,8 @@ for kind, comment, x0, y0, x1, y1 in re.findall(
         sys.exit(f"{report}: unread comment {comment}")
     over = max(0, int(usage.group(2)) - int(usage.group(1)))
     edges.append((kind, over, (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2))
-if content.strip() and not edges:
+clean = content.strip() == "no congestion"
+if not clean and not edges:
     sys.exit(f"{report}: no violation read")
 
 

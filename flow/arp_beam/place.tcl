@@ -26,8 +26,8 @@ foreach net [bus_nets $block] {
 }
 
 # the register file's read multiplexers are eight-input gates packed close, which crowds the
-# routing over them, so each gets a site of space on either side
-set_placement_padding -masters [get_lib_cells {*/AO332x* */OA332x*}] -left 1 -right 1
+# routing over them, so each gets space on either side (mux_padding sites)
+set_placement_padding -masters [get_lib_cells {*/AO332x* */OA332x*}] -left $mux_padding -right $mux_padding
 
 # global placement, timing driven under the SDC's derates and uncertainty
 global_placement -timing_driven -density $place_density

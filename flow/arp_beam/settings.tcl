@@ -42,6 +42,8 @@ set m6_outer_spacing 4.0
 
 # placement
 set place_density 0.55
+# sites of space each side of the register file's eight-input read multiplexers
+set mux_padding 2
 set bus_inverter INVx11_ASAP7_75t_R
 set scan_chains 8
 set scan_skip_pattern {*arp_sync*}
@@ -53,6 +55,14 @@ set clock_max_skew 40
 set clock_leaf_fanout 32
 # aim well under the 60 ps that sign-off allows at the clock pins, since routing adds to it
 set clock_max_sink_slew 40
+
+# the strip's own clock branch: repeaters between the root and the column's east edge, then
+# one in each pair channel, the gate, mid buffers and leaves in the strip
+set strip_clock_buffer BUFx12_ASAP7_75t_R
+set strip_clock_gate_master ICGx8DC_ASAP7_75t_R
+set strip_clock_east_repeaters 2
+set strip_leaf_fanout 32
+set strip_mid_fanout 16
 
 # routing
 set signal_layers M2-M6
