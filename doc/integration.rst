@@ -329,6 +329,67 @@ levels of release 1.3, whose every chain ``make check-scan-top`` traced and shif
 in the ``make signoff`` of commit a8cdcdf.
 
 
+1 GHz grade (release 2.0)
+-------------------------
+
+Release 2.0 is release 1.3's function laid out again from RTL at 1.000 ns. The outline, the pins,
+the supply grid, the scan chains and the port rules of the sections above stay as they are; what
+changes is listed here. Its figures come from the ``make signoff SIGNOFF_FLAGS=--record`` of
+commit d3b3b35 and its flat timing, whose layout the release build rebuilds DEF for DEF.
+
+``clk`` runs at 1 GHz (1000 ps) in functional mode, with the same 35 ps and 8 ps of uncertainty
+and 5% OCV, and at 100 MHz in scan shift. Insertion from ``clk`` to the registers of both levels,
+each register midway between its early and late arrival:
+
+======  ==============  =========  ========  ========
+corner  registers       mean (ps)  min (ps)  max (ps)
+======  ==============  =========  ========  ========
+SS      top, 6,516      778.8      758.9     798.0
+SS      all, 69,428     766.1      754.2     798.0
+TT      top, 6,516      552.8      539.7     567.0
+TT      all, 69,428     544.0      537.5     567.0
+FF      top, 6,516      421.3      411.9     432.9
+FF      all, 69,428     415.7      410.3     432.9
+======  ==============  =========  ========  ========
+
+The skew check measured 45.6 ps at SS and 23.8 ps at FF (late arrivals) over both levels. Inside
+each partition the mean insertion from its ``clk`` pin is 306.5 ps at SS and 164.7 ps at FF in
+the layout's final session. The feedthrough strip has its own branch from the partition's root
+buffer through the pair channels, and its registers are clocked within 5 ps of the partition's
+mean at SS, TT and FF (run record *Feedthrough strip clock branch*). The strip's clock gate is
+enabled by ``ft_enable`` as before.
+
+The top's port budgets at 1 GHz count from the mean clock arrival at the top's registers, as at
+850 MHz:
+
+========================================  =======================  =======================
+ports                                     functional, max / min    scan shift, max / min
+========================================  =======================  =======================
+``s_axis_*`` in, ``s_axis_tready`` out    455 / 0 ps               455 / 0 ps
+``m_axis_tready`` in, ``m_axis_*`` out    400 / 0 ps               400 / 0 ps
+``ft_in``                                 555 / 0 ps               555 / 0 ps
+``ft_out``                                505 / 0 ps               505 / 0 ps
+``scan_in``, ``scan_out``                 200 / 0 ps               5,000 / 0 ps
+========================================  =======================  =======================
+
+At SS, for example, ``s_axis_tdata`` launched at edge n must be at its pin 1,233.8 ps after it
+(778.8 ps of insertion and 455 ps). The partition's budgets at 1 GHz are versions 1 and 2 of
+*Port budgets of arp_beam*, section 1 GHz grade; the top and the partitions are signed off
+against version 2.
+
+What the chip must hold at the top:
+
+- the minimum input delays of 0 ps, since the flat run's least hold slack on a top port is about
+  11 ps at FF,
+- the clock's insertion above at each corner, because every budget counts from it,
+- ``scan_en`` at 0 in functional mode, as at 850 MHz.
+
+Against release 1.3 the changes seen by the chip are the period, the budgets above (each smaller
+in proportion to the period), a clock insertion 39.7 ps lower at SS at the top's registers (778.8 ps against 818.5 ps), and
+the views' figures.
+The outline (423.792 x 517.590 um) and every pin position are those of release 1.3.
+
+
 Rules for the source and sink
 -----------------------------
 

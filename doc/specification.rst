@@ -601,9 +601,9 @@ The partition's budgets count from the mean clock arrival at its registers, take
 for inputs and outputs alike. No clock reconvergence credit is then taken from a reference
 register, which the register at the other end, on a branch of the top's tree, does not have.
 This applies in sessions of one corner (sign-off and flat timing). The layout's sessions hold SS
-and FF together and keep the register nearest the mean, because a number would be taken when the
-constraints are read, before the wires are extracted. A hand-off SDC written from a session also
-keeps the register.
+and FF together and keep the register nearest the mean, and once the tree is built they move each
+figure by that register's offset from the mean at the corner that binds it (SS for maximum
+figures, FF for minimum ones). A hand-off SDC written from a session keeps the register.
 
 Version 1 of the grade is the 850 MHz version 1, which assumes a spine register beside every
 pin. It gives 200 ps maximum and 20 ps minimum on inputs, 200 and -10 ps on outputs, and
@@ -658,6 +658,19 @@ placement the multiplier's first stage was not limiting (+24.8 ps), while the ad
 stage was (-20.0 ps at placement, and +36.1 ps for the whole partition after the clock tree stage's repair). A third multiplier cycle
 does not shorten the adder's stage, so both units stay at two cycles (run record *Trial netlist
 at 1.000 ns*).
+
+Feedthrough strip clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The feedthrough inputs have the narrowest window of the grade. With ``ft_in`` at 775 ps and
+-10 ps, a strip register clocked at the mean leaves about 160 ps of path at SS for setup and
+asks for about 45 ps at FF for hold, and a buffer is about 2.5 times slower at SS than at FF.
+The strip's registers must therefore be clocked at the partition's mean arrival at every corner,
+with delay that scales as the rest of the tree does. The clock tree stage draws their branch
+from the floorplan: from the root buffer through two repeaters east of the SRAM column and one
+in each pair channel to the strip's clock gate at the strip's middle, which drives 16 leaf
+buffers of 32 registers each inside the strip. The strip then stands within 5 ps of the mean at
+SS, TT and FF (run record *Feedthrough strip clock branch*).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -54,9 +54,11 @@ that pass, ``ft_out[449]``, the register was clocked at 228.0 ps (late) against 
 Effect
 ------
 
-With the strip at the mean, the feedthrough inputs' window holds both checks. At the partition's
-sign-off (``signoff run --only slack`` of commit 550e76f's layout), the worst hold at FF is
-+0.6 ps and setup at SS +23.9 ps, where the first pass failed hold by -28.0 ps at FF (508 ends)
-and -15.1 ps at TT. The layout's first global route also lost its 3 gcell edges over capacity
+With the strip at the mean, the feedthrough inputs' window holds both checks. The partition's
+whole sign-off run on the layout of this branch with the constraints of commit 90e221f passed
+every check but ``record`` and the pending row it no longer needed, with hold +0.4 ps at FF
+(``ft_in[295]``) and setup +18.5 ps at SS. The first pass had failed hold by -28.0 ps at FF
+(508 ends) and -15.1 ps at TT. On the layout of commit 550e76f (``signoff run --only slack``)
+hold is +0.6 ps and setup +23.9 ps. The layout's first global route also lost its 3 gcell edges over capacity
 beside the strip's south end, where the 470 leaf buffers had stood (run record *Register file
 multiplexer padding* covers the edges that remained).

@@ -506,6 +506,39 @@ check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g`
      - 0
      - 6,873.8
      - :doc:`16-grade-first-pass`
+   * - strip clock branch
+     - e2ba716, with 90e221f
+     - arp_beam
+     - GDS, partition sign-off
+     - +18.5 (partition sign-off)
+     - 0
+     - +0.4 (partition sign-off, ``ft_in`` at FF)
+     - 8 edges (global), 5 where detailed routing starts
+     - 0
+     - 6,783.1
+     - :doc:`18-strip-clock-branch`
+   * - layout port figures
+     - 90e221f
+     - arp_beam
+     - GDS
+     - +15.0 (layout's final session)
+     - 0
+     - +2.7 (layout's final session)
+     - 8 edges (global), 5 where detailed routing starts
+     - 0
+     - 
+     - :doc:`19-layout-port-figures`
+   * - read multiplexer padding
+     - 550e76f
+     - arp_beam, arp_top, flat
+     - GDS, flat timing
+     - +20.5 (layout's final session), +11.7 (flat)
+     - 0
+     - +3.0 (layout's final session), +11.0 (flat)
+     - 0 at every global route
+     - 0
+     - 
+     - :doc:`20-read-mux-padding`
 
 .. toctree::
    :hidden:
@@ -526,4 +559,7 @@ check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g`
    14-survivor-proofs
    15-grade-trial
    16-grade-first-pass
+   18-strip-clock-branch
+   19-layout-port-figures
+   20-read-mux-padding
    flat-timing
