@@ -139,6 +139,8 @@ the committed files, and two builds of one commit give the same layout at every 
 | `make final-beam gds-beam views-beam` | the partition from RTL to GDS and its views for the top |
 | `make final-top gds-top` | the top with the eight partitions |
 | `make path-classes-beam PATH_STAGE=6_place` | the partition's setup slack at SS sorted by path class |
+| `make strip-clock-beam STRIP_STAGE=9_final` | the feedthrough strip's mean clock arrival against the partition's mean at SS, TT and FF |
+| `make port-figures-beam PORT_STAGE=9_final` | each port group's worst setup at SS and hold at FF in the layout's session against sessions of one corner, as sign-off counts |
 | `make flat-top` | flat timing across both levels, with each instance's boundary compared with the partition alone, the excerpt in `runs/flat-timing.rst` and each pin's largest difference for a rebudget |
 | `make checks` | the project's own checks: four-state reset, scan shift through every chain, SLVT share, skew across both levels |
 | `make signoff` | every level from a clean checkout, `signoff run` at both levels, flat timing and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
