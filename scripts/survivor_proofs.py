@@ -41,14 +41,17 @@ def prepare(proof, release, source, views, work):
     for change in proof.get("golden", []):
         mutate(golden, change)
 
-    # SRAM macros are cut at their pins: both sides read the same data and their inputs are compared
+    # SRAM macros are cut at their pins: both sides read the same data and their inputs are compared.
+    # A stub is cut the same way, so that a model's free values are inputs that both sides share.
     boxes = [f"read_liberty -lib {platform / lib}" for lib in proof.get("boxes", [])]
-    cut = ["expose -evert " + " ".join(f"t:{pathlib.Path(lib).name.split('.')[0]}" for lib in proof.get("boxes", []))] if boxes else []
+    cells = [pathlib.Path(name).name.split(".")[0] for name in proof.get("boxes", []) + proof.get("stubs", [])]
+    cut = ["expose -evert " + " ".join(f"t:{cell}" for cell in cells)] if cells else []
     defines = "-D GATE_WINDOW" if release == "1.3" else ""
     script = []
     for side, copy, top in (("gold", golden, proof["golden_top"]), ("gate", mutant, proof.get("mutant_top", proof["golden_top"]))):
         files = " ".join(str(copy / name) for name in proof["files"])
-        script += boxes + [
+        stubs = [f"read_verilog -lib {copy / name}" for name in proof.get("stubs", [])]
+        script += boxes + stubs + [
             f"read_slang {defines} --top {top} {files}",
             f"hierarchy -top {top}",
             "proc",
