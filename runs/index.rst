@@ -506,6 +506,18 @@ check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g`
      - 0
      - 6,873.8
      - :doc:`16-grade-first-pass`
+   * - survivors of SRAM 1's write enable and the sequencer's row reset
+     - e2ba716 (mutants), 62014c8 (proofs)
+     - arp_beam_1g, RTL of both releases
+     - 28 of 30 and 19 of 20 caught; SRAM 1's mutant shows with ``scan_en`` free, and neither
+       survivor proved with ``scan_en`` at 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`17-survivor-tests`
 
 .. toctree::
    :hidden:
@@ -526,4 +538,5 @@ check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g`
    14-survivor-proofs
    15-grade-trial
    16-grade-first-pass
+   17-survivor-tests
    flat-timing

@@ -120,8 +120,12 @@ Open, with their figures (the pending list [tb/pending](tb/pending), the run rec
   adder's leading-zero bit, SRAM 1's write enable stuck at 1 and the sequencer's `next_row`
   reset term; 1 at the top (30 of 30 and 19 of 20): `gate[]`'s reset value stuck at 0. Each is a
   survivor of release 1.2's or 1.3's draws with its reason in the testbench notes. The adder's
-  reason is proved by a SAT query and `gate[]`'s by `make proofs` (22 of 22 as expected on this
+  reason is proved by a SAT query and `gate[]`'s by `make proofs` (23 of 23 as expected on this
   checkout's RTL), and SRAM 1's write enable and `next_row` still rest on arguments from the RTL.
+  SRAM 1's write enable stuck at 1 shows at the partition's ports when `scan_en` rises in
+  functional operation, which the bench and the sign-off never do, and with `scan_en` at 0 its
+  proof gave no answer in 55 minutes (run record *SRAM 1's write enable and the sequencer's row
+  reset*).
 - `make handoff` was not run on the grade, and the die-area goals are not yet in the grade's
   limits, which are locked.
 - Power and IR rest on the SRAMs at 2 mW each with typical-only views, so they are estimates.
