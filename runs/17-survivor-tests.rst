@@ -46,13 +46,12 @@ the partition's ports whenever ``scan_en`` rises in functional operation, which 
 the sign-off never do (the sign-off holds ``scan_en`` at 0), so no case can reach it. The miter
 with ``scan_en`` free is now the fault ``fault_sram1_scan_free`` of ``make proofs``.
 
-The runs with ``scan_en`` held added an assumption to the harness, which was not kept. In the longer
-run PDR's last pass reached frame 279 on release 1.2 and 412 on release 1.3, each still widening
-its frames when the limit stopped it, past the zero-fill's 256 cycles before the first state
-read. A fault with the held miter and a
-macro that returns the new word on a write failed as it must, in 941 s and, on a later run,
-1,557 s. Without a proof to guard it, that fault was not kept either. The survivor stays an
-argument, now limited to ``scan_en`` low.
+The runs with ``scan_en`` held added an assumption to the harness, which was not kept. In the
+longer run PDR's last pass reached frame 279 on release 1.2 and 412 on release 1.3, each still
+widening its frames when the limit stopped it, past the zero-fill's 256 cycles before the first
+state read. A fault with the held miter and a macro that returns the new word on a write failed
+as it must, in 941 s and, on a later run, 1,557 s. Without a proof to guard it, that fault was
+not kept either. The survivor stays an argument, now limited to ``scan_en`` low.
 
 ``make proofs PROOF_JOBS=4`` of commit 62014c8 took 11 min 12 s, with every entry as expected::
 
