@@ -539,6 +539,18 @@ check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g`
      - 0
      - 
      - :doc:`20-read-mux-padding`
+   * - survivors of SRAM 1's write enable and the sequencer's row reset
+     - e2ba716 (mutants), 62014c8 (proofs)
+     - arp_beam_1g, RTL of both releases
+     - 28 of 30 and 19 of 20 caught; SRAM 1's mutant shows with ``scan_en`` free, and neither
+       survivor proved with ``scan_en`` at 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`17-survivor-tests`
 
 .. toctree::
    :hidden:
@@ -559,6 +571,7 @@ check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g`
    14-survivor-proofs
    15-grade-trial
    16-grade-first-pass
+   17-survivor-tests
    18-strip-clock-branch
    19-layout-port-figures
    20-read-mux-padding
