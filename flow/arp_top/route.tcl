@@ -9,6 +9,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+# the partitions' outputs drive long nets to the spine's registers, and a routed one read 1 ps
+# over the 250 ps slew limit at sign-off, so slew is repaired here with a margin
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
