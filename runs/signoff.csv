@@ -13,18 +13,18 @@ arp_beam,synth_cells,36708
 arp_beam,timed_endpoints,35542
 arp_beam,wire_length_um,430621
 arp_beam_1g,bench_gate_pulse_cycles,64
-arp_beam_1g,cell_area_um2,6873.78
+arp_beam_1g,cell_area_um2,6809.34
 arp_beam_1g,core_area_um2,20841.9
 arp_beam_1g,die_area_um2,21484.5
 arp_beam_1g,excepted_endpoints,0
 arp_beam_1g,exceptions,2
-arp_beam_1g,hold_slack_ns,-0.028047
+arp_beam_1g,hold_slack_ns,0.00062
 arp_beam_1g,period_ns,1
-arp_beam_1g,power_mw,46.0068
-arp_beam_1g,setup_slack_ns,0.036802
+arp_beam_1g,power_mw,43.1709
+arp_beam_1g,setup_slack_ns,0.023924
 arp_beam_1g,synth_cells,37370
 arp_beam_1g,timed_endpoints,35614
-arp_beam_1g,wire_length_um,432080
+arp_beam_1g,wire_length_um,417776
 arp_beam_eco,bench_gate_pulse_cycles,64
 arp_beam_eco,cell_area_um2,6911.27
 arp_beam_eco,core_area_um2,20841.9
@@ -53,19 +53,19 @@ arp_top,synth_cells,14311
 arp_top,timed_endpoints,30740
 arp_top,wire_length_um,340879
 arp_top_1g,bench_gate_pulse_cycles,64
-arp_top_1g,cell_area_um2,4315.56
+arp_top_1g,cell_area_um2,4286.37
 arp_top_1g,core_area_um2,219351
 arp_top_1g,die_area_um2,219351
 arp_top_1g,excepted_endpoints,4
 arp_top_1g,exceptions,6
-arp_top_1g,hold_slack_ns,0.012142
+arp_top_1g,hold_slack_ns,0.012527
 arp_top_1g,max_delays_ns,1
 arp_top_1g,period_ns,1
-arp_top_1g,power_mw,383.328
-arp_top_1g,setup_slack_ns,0.007141
-arp_top_1g,synth_cells,14282
+arp_top_1g,power_mw,360.48
+arp_top_1g,setup_slack_ns,0.047978
+arp_top_1g,synth_cells,14281
 arp_top_1g,timed_endpoints,30740
-arp_top_1g,wire_length_um,313003
+arp_top_1g,wire_length_um,340637
 arp_top_eco,bench_gate_pulse_cycles,64
 arp_top_eco,cell_area_um2,4210.53
 arp_top_eco,core_area_um2,219351
