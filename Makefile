@@ -403,6 +403,17 @@ proofs:
 	git archive v1.2 rtl | tar -x -C $(PROOF_BUILD)/release-1.2
 	$(PYTHON) scripts/survivor_proofs.py --release-1.2 $(PROOF_BUILD)/release-1.2 --release-1.3 . \
 		--jobs $(PROOF_JOBS) --build $(PROOF_BUILD)
+	$(MAKE) proofs-reset-taint
+
+# the sequencer's row reset term, by a taint simulation of the whole partition, and two variants
+# that the outputs show, each of which must fail
+ROW_ADMIT := assign admit = frame_cycle == '0 && head_valid && !head_user[3] && state_ready && (valid & frame_select) == '0
+.PHONY: proofs-reset-taint
+proofs-reset-taint:
+	$(PYTHON) scripts/reset_taint.py --build $(PROOF_BUILD)
+	$(PYTHON) scripts/reset_taint.py --build $(PROOF_BUILD) --name fault_row_reset_always --inject-always --expect fail
+	$(PYTHON) scripts/reset_taint.py --build $(PROOF_BUILD) --name fault_row_admit_in_fill --expect fail \
+		--mutate rtl/beam_sequencer.sv "$(ROW_ADMIT)" "$(subst state_ready && ,,$(ROW_ADMIT))"
 
 # sign-off of both levels, after rebuilding every stage whose inputs changed. The partition runs
 # side by side with the top's build, flat timing and own checks, and the top after its partition,

@@ -47,6 +47,9 @@ def prepare(proof, release, source, views, work):
     cells = [pathlib.Path(name).name.split(".")[0] for name in proof.get("boxes", []) + proof.get("stubs", [])]
     cut = ["expose -evert " + " ".join(f"t:{cell}" for cell in cells)] if cells else []
     defines = "-D GATE_WINDOW" if release == "1.3" else ""
+    if proof.get("kind") == "induction":
+        prepare_induction(proof, golden, boxes, cells, cut, defines, work)
+        return
     script = []
     for side, copy, top in (("gold", golden, proof["golden_top"]), ("gate", mutant, proof.get("mutant_top", proof["golden_top"]))):
         files = " ".join(str(copy / name) for name in proof["files"])
@@ -57,6 +60,10 @@ def prepare(proof, release, source, views, work):
             "proc",
             "chformal -assert -assert2assume" if proof.get("assertions_as_assumptions") else "chformal -remove",
             "flatten",
+        ] + [
+            # an internal signal compared as an output; it must exist, or nothing would be compared
+            step for wire in proof.get("expose", []) for step in (f"select -assert-count 1 w:{wire}", f"expose w:{wire}")
+        ] + [
             "memory",
             "opt_clean",
         ] + cut + [
@@ -78,6 +85,35 @@ def prepare(proof, release, source, views, work):
         "[options]\nmode prove\n\n[engines]\nabc scorr; dc2; pdr\n\n[script]\n"
         "read_rtlil miter.il\nread_verilog -formal proof_top.v\nhierarchy -top proof_top\nproc\n\n"
         "[files]\nmiter.il\nproof_top.v\n"
+    )
+
+
+def prepare_induction(proof, copy, boxes, cells, cut, defines, work):
+    # One design, whose top asserts a rule and the invariants that carry it, proved together by
+    # k-induction from the zero state. The RTL's own assertions are taken out, and the top must
+    # keep at least one of its own.
+    top = proof["golden_top"]
+    files = " ".join(str(copy / name) for name in proof["files"])
+    stubs = [f"read_verilog -lib {copy / name}" for name in proof.get("stubs", [])]
+    script = boxes + stubs + [
+        f"read_slang {defines} --top {top} {files}",
+        f"hierarchy -top {top}",
+        "proc",
+        "chformal -remove a:src=*/rtl/*",
+        "select -assert-min 1 t:$check t:$assert",
+        "flatten",
+        "memory",
+        "opt_clean",
+    ] + cut + [
+        "setundef -zero -init",
+        "async2sync",
+        "select -assert-min 1 t:$check t:$assert",
+        f"write_rtlil {work / 'miter.il'}",
+    ]
+    (work / "miter.ys").write_text("\n".join(script) + "\n")
+    (work / "prove.sby").write_text(
+        f"[options]\nmode prove\ndepth {int(proof['depth'])}\n\n[engines]\nsmtbmc yices\n\n[script]\n"
+        f"read_rtlil miter.il\nhierarchy -top {top}\n\n[files]\nmiter.il\n"
     )
 
 
@@ -126,7 +162,8 @@ def run(proof, release, source, views, build, limit):
     if built.returncode != 0:
         return name, proof["expect"], "error", time.monotonic() - start, "miter not built, see miter.log"
     try:
-        harness(proof, work)
+        if proof.get("kind") != "induction":
+            harness(proof, work)
     except SystemExit as error:
         return name, proof["expect"], "error", time.monotonic() - start, str(error)
     with open(work / "sby.log", "w") as log:
@@ -139,6 +176,18 @@ def run(proof, release, source, views, build, limit):
             proved.wait()
             return name, proof["expect"], "timeout", time.monotonic() - start, f"no answer within {limit} s"
     log = (work / "sby.log").read_text()
+    if proof.get("kind") == "induction":
+        # a pass is a proof by k-induction; a failed base case or induction step is no proof
+        base = re.findall(r"returned (\w+) for basecase", log)
+        step = re.findall(r"returned (\w+) for induction", log)
+        done = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)
+        if done == [("PASS", "0")] and "successful proof by k-induction" in log and proved.returncode == 0:
+            outcome = "pass"
+        elif base == ["FAIL"] or step == ["FAIL"]:
+            outcome = "fail"
+        else:
+            outcome = "error"
+        return name, proof["expect"], outcome, time.monotonic() - start, f"base case {base}, induction {step}, done {done}"
     engine = re.findall(r"summary: engine_0 \(abc [^)]*\) returned (\w+)", log)
     done = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)
     if engine == ["PASS"] and done == [("PASS", "0")] and proved.returncode == 0:
