@@ -300,8 +300,9 @@ image-overview: $(TOP_BUILD)/9_final.odb
 
 # flat timing across both levels, and each instance's boundary against the partition alone; it reads
 # both levels' final databases as they stand and never starts the partition's build. The worst
-# paths, boundary summaries, skew and clock insertion go to FLAT_DIR, and runs/flat-timing.rst is
-# written from them
+# paths, boundary summaries, skew and clock insertion go to FLAT_DIR, with the excerpt written from
+# them; make flat-excerpt copies that into runs/flat-timing.rst, so that a run leaves its checkout
+# as it found it
 FLAT_DIR := $(TOP_BUILD)/flat
 FLAT_BEAM_DB := $(BEAM_BUILD)/9_final.odb
 FLAT_BEAM_NETLIST := $(BEAM_BUILD)/final.v
@@ -341,8 +342,13 @@ flat-top: $(TOP_BUILD)/9_final.odb
 			|| { tail -20 $(FLAT_DIR)/clock_$${corner}.log; exit 1; }; \
 		grep "^clock insertion: $$corner all" $(FLAT_DIR)/clock_$${corner}.log; \
 	done; \
-	$(PYTHON) scripts/flat_excerpt.py $(FLAT_DIR) runs/flat-timing.rst || status=1; \
+	$(PYTHON) scripts/flat_excerpt.py $(FLAT_DIR) $(FLAT_DIR)/flat-timing.rst || status=1; \
 	exit $$status
+
+.PHONY: flat-excerpt
+flat-excerpt:
+	@test -f $(FLAT_DIR)/flat-timing.rst || { echo "no $(FLAT_DIR)/flat-timing.rst: run make flat-top"; false; }
+	cp $(FLAT_DIR)/flat-timing.rst runs/flat-timing.rst
 
 # what the early sign-off run reads at the top: the netlist, and the partition's stand-in abstract
 # where its views are not written, as in CI
@@ -557,9 +563,27 @@ $(HANDOFF_TOP)/arp_top_%.sdc: $(TOP_BUILD)/9_final.odb flow/handoff/sdc.tcl $(TO
 		$(call layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/arp_top_$*_sdc.log)
 	@$(handoff_record)
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_BEAM_VIEWS) $(HANDOFF_TOP_VIEWS) scripts/handoff/manifest.py
+# records beside the views: the partition's budgets and their record, and the flat run's excerpt,
+# which must come from the same final databases as the views
+HANDOFF_NOTES := $(HANDOFF)/records
+HANDOFF_NOTE_FILES := $(addprefix $(HANDOFF_NOTES)/,arp_beam_budgets.rst arp_beam_budgets_1g_v1.sdc \
+	arp_beam_budgets_1g_v2.sdc flat-timing.rst)
+
+$(HANDOFF_NOTES)/arp_beam_budgets.rst: constraints/arp_beam/budgets.rst
+	mkdir -p $(@D) && cp $< $@
+	@$(handoff_record)
+
+$(HANDOFF_NOTES)/arp_beam_budgets_1g_%.sdc: constraints/arp_beam/budgets_1g_%.sdc
+	mkdir -p $(@D) && cp $< $@
+	@$(handoff_record)
+
+$(HANDOFF_NOTES)/flat-timing.rst: $(HANDOFF_FINALS)
+	@$(call handoff_take,$(FLAT_DIR)/flat-timing.rst,$(TOP_BUILD)/9_final.def)
+	@$(handoff_record)
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_BEAM_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_NOTE_FILES) scripts/handoff/manifest.py
 	$(PYTHON) scripts/handoff/manifest.py write --records $(HANDOFF_RECORDS) --root $(HANDOFF) \
-		$(HANDOFF_BEAM_VIEWS) $(HANDOFF_TOP_VIEWS) > $@.new
+		$(HANDOFF_BEAM_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_NOTE_FILES) > $@.new
 	mv $@.new $@
 
 # flat timing at the top's ports for the check against the slow model, at the 5 fF outside load
@@ -577,7 +601,7 @@ $(HANDOFF_PORTS): $(HANDOFF_FLAT_INPUTS) flow/arp_top/port_timing.tcl
 # layout, so its cell stays empty in both GDS files. The model may differ from flat timing by 10 ps
 # at a port, under 1% of the period and a third of the 30 ps skew window of the port budgets.
 HANDOFF_TOLERANCE := 10
-handoff: $(HANDOFF)/MANIFEST $(HANDOFF_PORTS) scripts/handoff/check.py scripts/handoff/views.py
+handoff: $(HANDOFF)/MANIFEST $(HANDOFF_PORTS) scripts/handoff/check.py scripts/handoff/views.py scripts/handoff/records.py
 	@{ status=0; \
 	$(PYTHON) scripts/handoff/check.py arp_beam --def $(HANDOFF_BEAM_DB).def --manifest $(HANDOFF)/MANIFEST \
 		--lef $(HANDOFF_BEAM)/arp_beam.lef --liberty $(filter %.lib,$(HANDOFF_BEAM_VIEWS)) \
@@ -589,6 +613,8 @@ handoff: $(HANDOFF)/MANIFEST $(HANDOFF_PORTS) scripts/handoff/check.py scripts/h
 		--netlist $(HANDOFF_TOP)/arp_top.v --instances $(foreach index,0 1 2 3 4 5 6 7,u_beam$(index):arp_beam) \
 		--spef $(filter %.spef,$(HANDOFF_TOP_VIEWS)) --sdc $(filter %.sdc,$(HANDOFF_TOP_VIEWS)) \
 		--gds $(HANDOFF_TOP)/arp_top.gds --empty-cells $(SRAM) || status=1; \
+	$(PYTHON) scripts/handoff/records.py --manifest $(HANDOFF)/MANIFEST --flat $(HANDOFF_NOTES)/flat-timing.rst \
+		$(HANDOFF_NOTE_FILES) || status=1; \
 	exit $$status; } 2>&1 | tee $(HANDOFF_WORK)/check.txt; exit $${PIPESTATUS[0]}
 
 .NOTPARALLEL: handoff $(HANDOFF)/MANIFEST

@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 NAME = re.compile(r"(arp_beam|arp_top)(?:_(ss|tt|ff|func|shift)(?:_(budgets_v[12]))?)?\.(gds|lef|lib|v|spef|sdc)")
+RECORD = re.compile(r"arp_beam_budgets\.rst|arp_beam_budgets_1g_v[12]\.sdc|flat-timing\.rst")
 
 NOTES = """\
 # The kit's extraction rules hold one model, so the three SPEF files of a level carry the same
@@ -14,6 +15,8 @@ NOTES = """\
 # arp_top's Liberty is written from the flat design (both netlists, the top's SPEF and each
 # partition instance's SPEF) under func.sdc without drivers and with scan_en free.
 # arp_beam's GDS, LEF and Liberty are those that the partition's own targets wrote.
+# records/ holds the partition's budgets as the constraints read them, their record, and the excerpt
+# of the flat run of the same final databases.
 """
 
 
@@ -35,11 +38,14 @@ def write(root, views, folder):
     for view in views:
         name = os.path.basename(view)
         match = NAME.fullmatch(name)
-        if match is None:
+        if match is not None:
+            level, setting, budgets, kind = match.groups()
+            if budgets:
+                setting += "/" + budgets
+        elif RECORD.fullmatch(name) and os.path.basename(os.path.dirname(view)) == "records":
+            level, setting = "record", None
+        else:
             sys.exit(f"manifest: {name} does not follow the views' naming")
-        level, setting, budgets, kind = match.groups()
-        if budgets:
-            setting += "/" + budgets
         try:
             with open(os.path.join(folder, name)) as built:
                 commit, tree = built.read().split()

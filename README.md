@@ -145,11 +145,12 @@ the committed files, and two builds of one commit give the same layout at every 
 | `make path-classes-beam PATH_STAGE=6_place` | the partition's setup slack at SS sorted by path class |
 | `make strip-clock-beam STRIP_STAGE=9_final` | the feedthrough strip's mean clock arrival against the partition's mean at SS, TT and FF |
 | `make port-figures-beam PORT_STAGE=9_final` | each port group's worst setup at SS and hold at FF in the layout's session against sessions of one corner, as sign-off counts |
-| `make flat-top` | flat timing across both levels, with each instance's boundary compared with the partition alone, the excerpt in `runs/flat-timing.rst` and each pin's largest difference for a rebudget |
+| `make flat-top` | flat timing across both levels, with each instance's boundary compared with the partition alone, the excerpt in the flat folder and each pin's largest difference for a rebudget |
+| `make flat-excerpt` | copies the last flat run's excerpt into `runs/flat-timing.rst` |
 | `make checks` | the project's own checks: four-state reset, scan shift through every chain, SLVT share, skew across both levels |
 | `make signoff` | every level from a clean checkout, `signoff run` at both levels, flat timing and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make proofs` | the survivor proofs of [proofs/](proofs/README.rst) on this checkout's RTL and on release 1.2's from tag v1.2; not part of `make ci` |
-| `make handoff` | hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff`, with a manifest and a check of each view, after `make signoff` |
+| `make proofs` | the survivor proofs of [proofs/](proofs/README.rst) on this checkout's RTL and on release 1.2's from tag v1.2, and the reset-taint simulation of the row reset term (`make proofs-reset-taint`); not part of `make ci` |
+| `make handoff` | hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff`, with the partition's budgets and their record and the flat run's excerpt in `records/`, a manifest, and a check of each view and of the records (one commit, clean), after `make signoff` |
 | `make image-beam image-overview` | the layout pictures |
 
 `build/` holds every generated file. It is never committed; a link to a cache folder keeps it
