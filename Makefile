@@ -412,7 +412,7 @@ proofs:
 	$(MAKE) proofs-reset-taint
 
 # the sequencer's row reset term, by a taint simulation of the whole partition, and two variants
-# that the outputs show, each of which must fail
+# of it, each of which must fail
 ROW_ADMIT := assign admit = frame_cycle == '0 && head_valid && !head_user[3] && state_ready && (valid & frame_select) == '0
 .PHONY: proofs-reset-taint
 proofs-reset-taint:
