@@ -310,5 +310,5 @@ grade.
      - The grade's outline follows the same rule on its own netlist, and the 850 MHz outline is
        kept only while the netlist grows by less than 0.5% of the core
      - the floorplan stage's rule and the floorplan check at the grade's first floorplan. The
-       grade's netlist grew by 0.31%, so the 850 MHz outline is kept. The die-area goal joins the
-       grade's limits at RTL freeze
+       grade's netlist grew by 0.31%, so the 850 MHz outline is kept, and the die-area goals
+       of both levels are in the grade's limits (21,485 and 219,351 um^2)

@@ -334,8 +334,8 @@ in the ``make signoff`` of commit a8cdcdf.
 
 Release 2.0 is release 1.3's function laid out again from RTL at 1.000 ns. The outline, the pins,
 the supply grid, the scan chains and the port rules of the sections above stay as they are; what
-changes is listed here. Its figures come from the ``make signoff SIGNOFF_FLAGS=--record`` of
-commit d3b3b35 and its flat timing, whose layout the release build rebuilds DEF for DEF.
+changes is listed here. Its figures come from the flat timing of the ``make signoff
+SIGNOFF_FLAGS=--release`` of a clean checkout of commit a2db348, tagged v2.0.
 
 ``clk`` runs at 1 GHz (1000 ps) in functional mode, with the same 35 ps and 8 ps of uncertainty
 and 5% OCV, and at 100 MHz in scan shift. Insertion from ``clk`` to the registers of both levels,
@@ -344,15 +344,15 @@ each register midway between its early and late arrival:
 ======  ==============  =========  ========  ========
 corner  registers       mean (ps)  min (ps)  max (ps)
 ======  ==============  =========  ========  ========
-SS      top, 6,516      778.8      758.9     798.0
-SS      all, 69,428     766.1      754.2     798.0
-TT      top, 6,516      552.8      539.7     567.0
-TT      all, 69,428     544.0      537.5     567.0
-FF      top, 6,516      421.3      411.9     432.9
-FF      all, 69,428     415.7      410.3     432.9
+SS      top, 6,516      779.7      759.3     798.5
+SS      all, 69,428     766.9      754.5     798.5
+TT      top, 6,516      553.4      540.0     567.3
+TT      all, 69,428     544.7      537.8     567.3
+FF      top, 6,516      421.8      411.9     433.1
+FF      all, 69,428     416.2      410.4     433.1
 ======  ==============  =========  ========  ========
 
-The skew check measured 45.6 ps at SS and 23.8 ps at FF (late arrivals) over both levels. Inside
+The skew check measured 45.8 ps at SS and 23.8 ps at FF (late arrivals) over both levels. Inside
 each partition the mean insertion from its ``clk`` pin is 306.5 ps at SS and 164.7 ps at FF in
 the layout's final session. The feedthrough strip has its own branch from the partition's root
 buffer through the pair channels, and its registers are clocked within 5 ps of the partition's
@@ -372,8 +372,8 @@ ports                                     functional, max / min    scan shift, m
 ``scan_in``, ``scan_out``                 200 / 0 ps               5,000 / 0 ps
 ========================================  =======================  =======================
 
-At SS, for example, ``s_axis_tdata`` launched at edge n must be at its pin 1,233.8 ps after it
-(778.8 ps of insertion and 455 ps). The partition's budgets at 1 GHz are versions 1 and 2 of
+At SS, for example, ``s_axis_tdata`` launched at edge n must be at its pin 1,234.7 ps after it
+(779.7 ps of insertion and 455 ps). The partition's budgets at 1 GHz are versions 1 and 2 of
 *Port budgets of arp_beam*, section 1 GHz grade; the top and the partitions are signed off
 against version 2.
 
@@ -384,8 +384,17 @@ What the chip must hold at the top:
 - the clock's insertion above at each corner, because every budget counts from it,
 - ``scan_en`` at 0 in functional mode, as at 850 MHz.
 
+``make handoff`` on the release build wrote the views of both levels at 1 GHz, 24 files, each
+recorded in the manifest with commit a2db348 and a clean tree, and checked them: 16 checks of ``arp_beam`` and 14 of ``arp_top`` passed, and the slow model of ``arp_top`` was within
+6.9 ps of flat timing at all 5,300 values of input setup and hold and of clock to output (hold of
+``s_axis_tvalid``), against the 10 ps tolerance. The partition's SDC files carry budgets v1 and
+v2 of the grade for both modes. Beside the views, ``records/`` holds the partition's budget
+files of the grade, their record (*Port budgets of arp_beam*) and the excerpt of the release
+run's flat timing, which the records check finds of the same commit, clean, with every rule
+met.
+
 Against release 1.3 the changes seen by the chip are the period, the budgets above (each smaller
-in proportion to the period), a clock insertion 39.7 ps lower at SS at the top's registers (778.8 ps against 818.5 ps), and
+in proportion to the period), a clock insertion 38.8 ps lower at SS at the top's registers (779.7 ps against 818.5 ps), and
 the views' figures.
 The outline (423.792 x 517.590 um) and every pin position are those of release 1.3.
 

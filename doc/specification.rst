@@ -714,8 +714,12 @@ release 1.2 with the 18 flip-flops and 109 gates of the gate window placed in si
 only filler and decap cells. No other cell moved, and the pins, the outline and the top's own
 layout are those of release 1.2 (run record *Gate window ECO*).
 
-The main branch holds the 1 GHz grade (section 1 GHz grade), and release 1.3 remains the
-signed-off 850 MHz product until release 2.0.
+Release 2.0, the commit tagged ``v2.0``, is the 1 GHz grade (section 1 GHz grade), signed off in
+one ``make signoff SIGNOFF_FLAGS=--release`` of a clean checkout of commit a2db348: SIGNOFF PASS at
+``arp_beam_1g`` and ``arp_top_1g``, flat timing at 1.000 ns met in both modes (+11.7 ps setup at
+SS, +11.0 ps hold at FF) with no boundary path more than 50 ps worse than at partition level,
+and the project's own checks passed (run record *Release 2.0 sign-off*). Release 1.3 stays
+available at 850 MHz.
 
 Both levels of release 1.3 were built to GDS at full size and passed the whole sign-off command
 in both modes, in one ``make signoff`` of commit a8cdcdf from a clean checkout, with the release

@@ -9,7 +9,9 @@ come from its whole runs in one ``make signoff SIGNOFF_FLAGS=--record`` of commi
 the ECO's rows from whole runs of ``arp_beam_eco`` and ``arp_top_eco`` with ``--record`` (commit
 1fc5844 holds them). The ``make signoff`` of commits 1fc5844, 6b3a09d and a8cdcdf passed that
 check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g``) come from one
-``make signoff SIGNOFF_FLAGS=--record`` of commit f3407e5.
+``make signoff SIGNOFF_FLAGS=--record`` of commit d3b3b35 (those of its first pass, from commit
+f3407e5, were replaced), and the ``make signoff SIGNOFF_FLAGS=--release`` of commits cbed6e1 and
+a2db348 passed that check at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +553,31 @@ check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g`
      - n/a
      - n/a
      - :doc:`17-survivor-tests`
+   * - survivor proofs by induction and by reset taint
+     - 825340b (proofs), a2db348 (make proofs)
+     - arp_beam, RTL of release 1.3
+     - SRAM 1's rewrite rule proved by induction in 1 s; the row reset term's taint dies 172
+       cycles after a release and reaches no port; 27 of 27 proofs and 3 of 3 taint runs as
+       expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`22-survivor-induction-taint`
+   * - make signoff SIGNOFF_FLAGS=--release, clean checkout, release 2.0
+     - a2db348 (cbed6e1 passed the same)
+     - arp_beam_1g, arp_top_1g, flat
+     - whole sign-off, SIGNOFF PASS at both levels (--release, 29 and 31 checks); flat timing and
+       own checks passed
+     - +23.9 (partition), +49.5 (top), +11.7 (flat)
+     - 0
+     - +0.6 (partition), +12.3 (top), +11.0 (flat)
+     - 0 at every global route
+     - 0
+     - 6,809.3 (partition), 4,290.0 (top)
+     - :doc:`21-release-2.0`
 
 .. toctree::
    :hidden:
@@ -575,4 +602,6 @@ check at all four levels. The 1 GHz grade's rows (``arp_beam_1g``, ``arp_top_1g`
    18-strip-clock-branch
    19-layout-port-figures
    20-read-mux-padding
+   21-release-2.0
+   22-survivor-induction-taint
    flat-timing

@@ -10,125 +10,115 @@ over a window of reported gates that each beam's configuration sets. The top bro
 128-bit AXI4-Stream of samples down the spine, merges the moments onto another, and carries the
 beamformer's 512-bit feedthrough bus.
 
-This checkout holds the **1 GHz grade**: release 1.3's function, implemented again from RTL at
-1.000 ns, with its own limits (`signoff/arp_beam_1g.limits.toml`, `signoff/arp_top_1g.limits.toml`),
-budgets and sign-off configurations (`arp_beam_1g`, `arp_top_1g`). It is at its first full pass
-and RTL freeze, not signed off. **Release 1.3, at 850 MHz, stays the signed-off product** until
-release 2.0 of the grade.
+This checkout holds **release 2.0, the 1 GHz grade**: release 1.3's function, implemented again
+from RTL at 1.000 ns, with its own limits (`signoff/arp_beam_1g.limits.toml`,
+`signoff/arp_top_1g.limits.toml`), budgets and sign-off configurations (`arp_beam_1g`,
+`arp_top_1g`). It is signed off: one `make signoff SIGNOFF_FLAGS=--release` of a clean checkout
+of commit a2db348, tagged v2.0, ended SIGNOFF PASS at both levels, with flat timing and the
+project's own checks passed. Release 1.3 stays available at 850 MHz.
 
-<img src="doc/images/arp_top.png" alt="arp_top of the 1 GHz grade, routed" width="360">
+<img src="doc/images/arp_top.png" alt="arp_top of release 2.0, routed" width="360">
 
-The routed top of the grade above shows each partition's SRAM column (blue, with its two
+The routed top of release 2.0 above shows each partition's SRAM column (blue, with its two
 channels), its feedthrough strip on the outer edge (orange) and its cells (grey), and the spine's
-own cells (green), drawn by `make image-overview` from the build of commit f3407e5. The
-partition alone is in [doc/images/arp_beam.png](doc/images/arp_beam.png). The specification
-(with the grade's section), the interface, the integration notes and the design review table
-are in [doc/](doc/index.rst), and the runs that decided something are recorded in
-[runs/](runs/index.rst).
+own cells (green), drawn by `make image-overview` from the release build of commit a2db348. The
+partition alone is in [doc/images/arp_beam.png](doc/images/arp_beam.png), from the same build.
+The specification (with the grade's section), the interface, the integration notes and the
+design review table are in [doc/](doc/index.rst), and the runs that decided something are
+recorded in [runs/](runs/index.rst).
 
 ## Releases
 
 | release | clock | state | how to build it |
 |---|---|---|---|
 | 1.2 | 850 MHz | signed off (SIGNOFF PASS at both levels) | `git worktree add ../arp-1.2 v1.2`, then `make signoff` in that checkout |
-| 1.3 | 850 MHz | signed off, the product: the gate window as an ECO on release 1.2's routed partition | `git worktree add ../arp-1.3 v1.3`, then `make signoff SIGNOFF_FLAGS=--release` in that checkout (it rebuilds release 1.2 and the ECO, 93 minutes on 15 cores) |
-| 1 GHz grade | 1 GHz | first full pass, RTL frozen, not signed off | this checkout: `make signoff` |
+| 1.3 | 850 MHz | signed off: the gate window as an ECO on release 1.2's routed partition | `git worktree add ../arp-1.3 v1.3`, then `make signoff SIGNOFF_FLAGS=--release` in that checkout (it rebuilds release 1.2 and the ECO, 93 minutes on 15 cores) |
+| 2.0 | 1 GHz | signed off (SIGNOFF PASS at `arp_beam_1g` and `arp_top_1g` with `--release`) | `git worktree add ../arp-2.0 v2.0`, then `make signoff SIGNOFF_FLAGS=--release THREADS=8` and `make handoff THREADS=8` in that checkout (69 minutes on 15 cores for the sign-off, 1 for the hand-off) |
 
-Each release builds in a clean checkout of its own tag. Its README gives its figures: those of
-release 1.3 come from one `make signoff SIGNOFF_FLAGS=--release` of commit a8cdcdf (SIGNOFF PASS
-at all four levels, flat +54.0 ps setup at SS and +5.0 ps hold at FF). Both tags were built again
-in worktrees of their own beside the grade's first pass, and their layouts came out DEF for DEF
-as recorded: release 1.2's partition at `6_place` b9c77b621b2f and `9_final` ff7a3065c658 and its
-top at `9_final` 91f54b47292f (`make final-beam gds-beam views-beam final-top`), and release 1.3's
-`10_eco` 90a82a933a81 and `11_final` 34ca20d786f4 (`make eco-beam`). Their sign-off runs were not
-repeated then.
+Each release builds in a clean checkout of its own tag, and the records of its sign-off were
+committed after the tagged commit. Release 1.3's figures come from one `make signoff
+SIGNOFF_FLAGS=--release` of commit a8cdcdf (SIGNOFF PASS at all four levels, flat +54.0 ps setup
+at SS and +5.0 ps hold at FF); its README gives them. Release 1.2's and 1.3's layouts were
+rebuilt DEF for DEF beside the grade's first pass (release 1.2's partition at `9_final`
+ff7a3065c658 and its top at `9_final` 91f54b47292f, release 1.3's `11_final` 34ca20d786f4); their
+sign-off runs were not repeated then.
 
-## Targets and measured results of the 1 GHz grade
+## Targets and measured results of release 2.0
 
-Every figure comes from one `make signoff SIGNOFF_FLAGS=--record` of commit f3407e5 (the
-sign-off runs of both levels, flat timing and the project's own checks), unless the row says
+Every figure comes from the `make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_CORES=6
+TOP_SIGNOFF_CORES=8` of a clean checkout of commit a2db348 (the sign-off runs of both levels, flat
+timing and the project's own checks; run record *Release 2.0 sign-off*), unless the row says
 otherwise. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
-| clock | 1 GHz (1.000 ns) at SS 0.63 V 100 C, 5% OCV, hold at FF, uncertainty 35 / 8 ps | partition setup +36.8 ps, hold -28.0 ps at FF (`ft_in` into the strip, open); top setup +7.1 ps, hold +12.1 ps | sign-off slack, `arp_beam_1g`, `arp_top_1g` |
-| flat timing across both levels | every path met, in both modes | func: setup +28.9 ps (SS), hold +0.7 ps (FF, `s_axis_tdata` into the top's skid register); shift: +957.3 ps, +1.1 ps | `make flat-top`, [runs/flat-timing.rst](runs/flat-timing.rst) |
-| boundary paths, flat against partition | no path more than 50 ps worse, in any instance | 0 in every mode and corner (6,628 compared pins in functional mode, 6,736 in shift), against budgets v2 | `make flat-top` |
-| scan shift mode | 100 MHz, `scan_en` at 1 | eight chains of 9,118 to 9,127 flops shifted in simulation; sign-off slack in shift as in func | `make checks`, sign-off slack |
-| port budgets | 455 ps on `s_axis`, 400 ps on `m_axis`, 555 ps on `ft_in`, 505 ps on `ft_out` | constrained as stated | sign-off sdc and slack |
+| clock | 1 GHz (1.000 ns) at SS 0.63 V 100 C, 5% OCV, hold at FF, uncertainty 35 / 8 ps | partition setup +23.9 ps (SS), hold +0.6 ps (FF, `ft_in` into the strip); top setup +49.5 ps, hold +12.3 ps; the same in scan shift for hold, and +4,377 / +959.7 ps of setup | sign-off slack, `arp_beam_1g`, `arp_top_1g` |
+| flat timing across both levels | every path met, in both modes | func: setup +11.7 ps (SS, inside a partition's reciprocal square root), hold +11.0 ps (FF); shift: +959.6 ps, +11.0 ps | `make flat-top`, [runs/flat-timing.rst](runs/flat-timing.rst) |
+| boundary paths, flat against partition | no path more than 50 ps worse, in any instance | 0 of 6,736 compared pins in every mode and corner, against budgets v2 | `make flat-top` |
+| scan shift mode | 100 MHz, `scan_en` at 1 | eight chains a partition of 1,038 and 1,039 flops, and eight chains over both levels of 9,118 to 9,127, shifted in simulation | `make checks` |
+| four-state reset | every register known after reset | passed on RTL and on the netlist of both levels | `make checks` |
+| port budgets | 455 ps on `s_axis`, 400 ps on `m_axis`, 555 ps on `ft_in`, 505 ps on `ft_out` | constrained as stated; budgets v2 of the grade at the partition | sign-off sdc and slack |
 | feedthrough | within three cycles edge to edge | two register stages, checked every cycle of every bench run | bench |
-| skew across both levels | at most 100 ps | 68.3 ps at SS, 43.2 ps at FF | `make checks` |
-| SLVT share | at most 25% of cells | 0% (LVT 17.3% over both levels) | `make checks` |
-| static IR drop | 2.5% per rail: 1.0% partition, 1.5% top | partition 0.75% VDD, 0.60% VSS; top 1.08% VDD, 1.19% VSS (estimates: the SRAMs are taken at 2 mW each) | sign-off ir |
+| feedthrough strip clock | (the grade's step: the strip's arrival tracks the partition's mean) | strip mean against the partition's mean +4.5, +3.5 and +2.0 ps at SS, TT and FF, from +21.1, +19.0 and +17.7 ps before its own branch | `make strip-clock-beam`, run record *Feedthrough strip clock branch* |
+| skew across both levels | at most 100 ps | 45.8 ps at SS, 23.8 ps at FF (late arrivals, 69,428 registers) | `make checks` |
+| SLVT share | at most 25% of cells | 0% (LVT 16.2% of 397,121 cells over both levels) | `make checks` |
+| static IR drop | 2.5% per rail: 1.0% partition, 1.5% top | partition 0.41% VDD, 0.35% VSS; top 1.02% VDD, 1.11% VSS (estimates: the SRAMs are taken at 2 mW each) | sign-off ir |
 | state read to write-back | within 128 cycles | 107 cycles (schedule), both float units at two cycles | schedule generator, bench |
 | gate-pulse rate | one per 64 cycles per partition | `FIGURE gate_pulse_cycles 64` | bench, workload run |
-| partition shape | about 1.5:1, short edge to the spine, 52% at the start | the 850 MHz outline kept by the grade's rule (netlist 0.31% of the core larger): core 178.69 x 116.64 um, 52.3% at the floorplan | floorplan stage, floorplan check |
+| function | bench with coverage and mutants | 12 runs passed at both levels; lines and branches 100%; mutants 28 of 30 and 19 of 20 at the partition, 30 of 30 and 19 of 20 at the top | sign-off bench, coverage, mutants |
+| partition shape | about 1.5:1, short edge to the spine, 52% at the start | the 850 MHz outline kept by the grade's rule: core 178.69 x 116.64 um, 60.1% utilisation routed | floorplan stage, sign-off figures |
+| die areas | goals of the grade: at most 21,485 um2 (partition) and 219,351 um2 (top) | 21,485 um2 (180.846 x 118.800 um) and 219,351 um2 (423.792 x 517.590 um) | sign-off goals |
+| routing | detailed routing starts with no overflow | 0 gcell edges over capacity at the partition's and the top's global routes; 0 router violations, DRC clean | layout logs, sign-off routing and drc |
 | partition and top layers | M1 to M6; M1 to M7 with M8 and M9 for power, channels at most 12 um | as stated; channels 10.03 um | sign-off routing, floorplan checks |
-| sizes | the sign-off's size check: the synthesized netlist has at most 1.5 times the planned cells (54,000 a partition, 24,000 in the top's own logic) | 37,370 cells a partition (bar 81,000), 14,282 in the top (bar 36,000), 32 SRAMs | synthesis, sign-off size |
-| die areas | joins the grade's limits at RTL freeze | partition 180.846 x 118.800 um (21,485 um2); top 423.792 x 517.590 um | floorplan stages |
-| power | at the workload | partition 46.0 mW; top 383.3 mW for the whole block (estimates) | sign-off power |
+| sizes | the sign-off's size check: at most 1.5 times the planned cells (54,000 a partition, 24,000 in the top's own logic) | 37,370 cells a partition, 14,281 in the top, 32 SRAMs | synthesis, sign-off size |
+| power | at the workload | partition 43.2 mW; top 360.5 mW for the whole block (estimates) | sign-off power |
+| hand-off | views of both levels with their checks | 24 views and 4 records, each recorded with commit a2db348 and a clean tree; 16 checks of `arp_beam`, 14 of `arp_top` and the records check passed; the top's slow model is within 6.9 ps of flat timing at all 5,300 values (hold of `s_axis_tvalid`; tolerance 10 ps) | `make handoff` on the release build |
 
 ## Status
 
-The grade has been through the whole flow and `signoff run` at both levels in both modes, with
-flat timing across both levels at 1.000 ns (run record *First full pass of the 1 GHz grade*).
-`arp_beam_1g` ended SIGNOFF FAIL with 27 checks passed and `slack` failed: hold on the
-feedthrough inputs into the strip registers at the partition alone (the open item below).
-`arp_top_1g` ended SIGNOFF FAIL with 29 checks passed and only `levels` failed, because it reads
-the partition's verdict. Flat timing met setup and hold in both modes with no boundary path more
-than 50 ps worse than alone, and the project's own checks passed. The grade is therefore not
-signed off. The flat excerpt in `runs/flat-timing.rst` says "with uncommitted changes": those were
-generated records and documents, while the RTL, constraints and layout scripts were the
-commit's own.
+Release 2.0 is signed off at `arp_beam_1g` (29 checks passed) and `arp_top_1g` (31 passed) with
+`--release`, which leaves nothing open, with flat timing at 1.000 ns met in both modes and the
+own checks passed (run record *Release 2.0 sign-off*). `tb/pending` is empty. The grade's RTL was
+frozen at its first full pass, and the closure that followed changed the clock structure, the
+layout's constraints and the routing plan only (run records *Feedthrough strip clock branch*,
+*Port figures in the layout's sessions*, *Register file multiplexer padding*), besides a slew
+repair at the top's routing.
 
-**RTL freeze.** The RTL of this checkout is frozen for the grade: the first full pass's reports
-call for no RTL change (no unit-stage or loop path fails at either level or flat, and the one
-open timing item is a clock-tree and budget matter of the feedthrough strip). The frozen netlist
-of the partition has 37,370 cells at synthesis, and by the outline rule it keeps the 850 MHz
-outline of 180.846 x 118.800 um (21,485 um2) with a top of 423.792 x 517.590 um, which can join
-the grade's limits. A later RTL change needs a reason from a report, a review or a failing test.
-Coverage and mutants of the grade's design run in CI against the testbench of release 1.3.
+Closed in this release:
 
-Closed in the first pass:
+- The partition's hold on the feedthrough inputs (-28.0 ps at FF in the first pass): the strip's
+  registers now have their own clock branch from the partition's root buffer through the pair
+  channels, and are clocked within 5 ps of the partition's mean at every corner.
+- The layout's sessions time the ports from the mean register arrival after the tree and
+  extraction, as sign-off does: inputs agree with sign-off to 0.0 ps at the routed stage, and
+  outputs read 7.0 ps (hold) and 13 ps (setup) optimistic there (run record *Port figures in the
+  layout's sessions*).
+- Global routing of the partition starts with no overflow (3 edges in the first pass), after the
+  register file's read multiplexers were padded.
+- The top's margins: its worst setup (+7.1 ps in the first pass, now +49.5 ps) was the
+  partition view's setup arc, which the strip's clock branch shortened; flat hold on the top's
+  inputs is recorded with its cause (below).
+- The two survivors that rested on arguments now have proofs in `make proofs`: SRAM 1's
+  rewrite rule by induction, and the sequencer's row reset term by a taint simulation of the
+  whole partition (run record *Survivor proofs by induction and by reset taint*).
+- The hand-off views of the grade, with the budgets, their record and the flat excerpt of the
+  release run beside them, built and checked by `make handoff`.
+- CI (`.ci/run`) passed from a clean clone with an empty home folder at commit @CI@ in @CIT@.
 
-- Setup at every corner in both modes at both levels and flat, with no boundary path more than
-  50 ps worse flat than at partition level against the grade's budgets v2.
-- DRC and LVS, equivalence, the RTL comparison, the bench with coverage and mutants, static IR
-  drop and power, at both levels (every check of `arp_beam_1g` but `slack`, every check of
-  `arp_top_1g` but `levels`).
-- The scan chains run along the floorplan and every chain shifts in simulation; the four-state
-  reset check passes on RTL and netlist; SLVT 0%; skew within 100 ps.
-- CI (`.ci/run`) passed at commit acb45d5 in 753 s (12.5 minutes) from a clean clone with an
-  empty home folder, beside rebuilds of the release tags, within its 20-minute aim. It runs the
-  bench with coverage and mutants at both levels of the grade.
+Open, with their figures:
 
-Open, with their figures (the pending list [tb/pending](tb/pending), the run records):
-
-- The partition's own hold on the feedthrough inputs: -28.0 ps at FF (508 ends) and -15.1 ps
-  at TT (370 ends) in both modes, so `slack` fails at `arp_beam_1g` and `levels` at `arp_top_1g`.
-  The strip's clock branch runs round the SRAM column and is clocked 13 ps before the mean at SS
-  and 54 ps after it at FF, which leaves too narrow a window between version 2's 775 ps maximum
-  and -10 ps minimum; flat timing meets these ends. The fix belongs to the clock tree of the
-  next pass (run record *First full pass of the 1 GHz grade*).
-- Thin margins at the grade: top setup +7.1 ps at its sign-off, flat hold +0.7 ps at FF
-  (`s_axis_tdata` into the top's skid register; the top's own layout session ends with no hold
-  slack below +12.3 ps).
-- Global routing of the partition starts with 3 gcell edges over capacity and detailed routing
-  with 1, each over by one track, beside the south end of the feedthrough strip; detailed routing
-  is clean.
-- Mutant survivors of the grade's draws: 3 at the partition (28 of 30 and 19 of 20 caught): the
-  adder's leading-zero bit, SRAM 1's write enable stuck at 1 and the sequencer's `next_row`
-  reset term; 1 at the top (30 of 30 and 19 of 20): `gate[]`'s reset value stuck at 0. Each is a
-  survivor of release 1.2's or 1.3's draws with its reason in the testbench notes. The adder's
-  reason is proved by a SAT query and `gate[]`'s by `make proofs` (23 of 23 as expected on this
-  checkout's RTL), and SRAM 1's write enable and `next_row` still rest on arguments from the RTL.
-  SRAM 1's write enable stuck at 1 shows at the partition's ports when `scan_en` rises in
-  functional operation, which the bench and the sign-off never do, and with `scan_en` at 0 its
-  proof gave no answer in 55 minutes (run record *SRAM 1's write enable and the sequencer's row
-  reset*).
-- `make handoff` was not run on the grade, and the die-area goals are not yet in the grade's
-  limits, which are locked.
+- Thin margins: the partition's hold is +0.6 ps at FF on `ft_in` into the strip, and flat hold
+  on the top's inputs reads 5.6 ps worse than the top's own sign-off does, because flat timing
+  counts the top's inputs from the mean over all 69,428 registers and the top's own sessions from
+  its 6,516 (416.2 ps against 421.8 ps at FF); the top's sign-off therefore does not bound flat
+  timing on those inputs by that much. The flat run met hold with +11.0 ps.
+- Mutant survivors: the sign-off still counts 2 of 30 and 1 of 20 at the partition and 1 of 20
+  at the top as survivors, since proofs outside it do not change its draw. The row reset term
+  and the top's `gate[]` reset value are proved by `make proofs` (27 of 27 proofs and 3 of 3
+  taint runs as expected, commit a2db348), SRAM 1's write enable rests on a proved rule and an
+  argued last step, and the adder's leading-zero bit on a SAT query.
 - Power and IR rest on the SRAMs at 2 mW each with typical-only views, so they are estimates.
+  The SRAM's paths at SS and FF are timed on its typical view.
 
 ## Building and testing
 
