@@ -103,7 +103,7 @@ Closed in this release:
   whole partition (run record *Survivor proofs by induction and by reset taint*).
 - The hand-off views of the grade, with the budgets, their record and the flat excerpt of the
   release run beside them, built and checked by `make handoff`.
-- CI (`.ci/run`) passed from a clean clone with an empty home folder at commit @CI@ in @CIT@.
+- CI (`.ci/run`) passed from a clean clone with an empty home folder at commit 555e4f0 in 817 s (13.6 minutes), within its 20-minute aim.
 
 Open, with their figures:
 
