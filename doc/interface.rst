@@ -53,7 +53,10 @@ credit and reset signal is registered beside the pin in the spine.
 port            dir  width  clock  reset value   description
 ==============  ===  =====  =====  ============  ==================================================
 ``clk``         in   1
-``rst_n``       in   1      clk                  synchronous, active low, from a top register
+``rst_n``       in   1      clk                  synchronous, active low, from a top register. The
+                                                 partition's logic leaves reset one edge after the
+                                                 first edge that samples ``rst_n`` high, and
+                                                 ``smp_valid`` must be low at that first edge
 ``smp_valid``   in   1      clk                  a beat for this partition, written into its FIFO
 ``smp_data``    in   128    clk                  ``s_axis_tdata`` of the beat
 ``smp_user``    in   8      clk                  ``s_axis_tuser`` of the beat
@@ -109,7 +112,7 @@ index ``tuser[5:4]``  ``tdata`` bits    field
 0                     as a sample beat  steering vector s_j, Q1.15 (``fp_from_int`` with SHIFT 15)
 1                     [23:0]            lambda, fp24
 1                     [47:24]           delta, fp24
-1                     [127:48]          0
+1                     [127:48]          send 0, ignored
 2                     [7:0]             first reported gate F
 2                     [15:8]            last reported gate L
 2                     [16]              window enable
@@ -120,23 +123,24 @@ index ``tuser[5:4]``  ``tdata`` bits    field
 The second beat carries ``tlast``, but ``tlast`` and ``tuser[2:0]`` are ignored on configuration
 beats, and they do not count as gates. Each beat is written on its own, so a beat of index 0
 changes only the steering vector, a beat of index 1 only lambda and delta, and a beat of index 2
-only the window (section Gate window). A beat of index 2 is optional and may be sent alone at
-any time. Index 3 is reserved. A beat with it changes nothing, but like every configuration beat
-it takes a FIFO entry and a credit and waits for the contexts to empty.
+only the window (section Gate window). A beat of index 2 is optional. Any configuration beat may
+be sent at any time, between the sample beats of a pulse too. Index 3 is reserved. A beat with
+it changes nothing, but like every configuration beat it takes a FIFO entry and a credit and
+waits for the contexts to empty.
 
 TUSER of samples
 ~~~~~~~~~~~~~~~~
 
-===  ===========================
+===  ================================================
 bit  meaning
-===  ===========================
+===  ================================================
 0    first pulse of the dwell
 1    last pulse of the dwell
 2    restart
 3    configuration beat
-5:4  configuration index
+5:4  configuration index, ignored on sample beats
 7:6  reserved, send 0, ignored
-===  ===========================
+===  ================================================
 
 
 The effect of bits 0 to 2 is given in section Dwell flags.
@@ -346,10 +350,12 @@ Where requests meet
        every one after it the new values
    * - two gate-pulses of one beam on one gate, which happens with pulses of one gate
      - The second waits until the first has written its gate back, and then reads the first's
-       result. The outcome is that of processing in order, and only the rate drops, to one
-       gate-pulse every two frames for a run of one-gate pulses
+       result. The outcome is that of processing in order, and only the rate drops, for a run
+       of one-gate pulses to one gate-pulse every two frames at 4 multipliers and every three
+       at 5 and 6
    * - credits at reset
-     - Every counter starts at 4 and every FIFO empty, and all leave reset in the same cycle
+     - Every counter starts at 4 and every FIFO empty, and all leave reset in the same cycle,
+       one edge after the partition's ``rst_n`` is first sampled high
    * - beams contending for ``s_axis``
      - Beats are served in ``s_axis`` order (section Interleaving on s_axis)
    * - moment beats of different beams
@@ -399,8 +405,8 @@ pipeline stages. The top's smoke testbench, which counts the cycle in which ``rs
 as cycle 1, sees ``s_axis_tready`` low in cycle 11 and high again in cycle 26 on commit ba4b184.
 
 After reset each partition takes 256 cycles to zero its state words and admits no gate-pulse
-until then. Its FIFO takes up to four beats meanwhile, so ``s_axis`` accepts up to four beats
-for every beam.
+until then. Configuration beats are written during this zero-fill as at any other time, and each
+FIFO holds up to four sample beats until it ends.
 
 Configuration is lost at every reset. lambda, delta and the steering vector are zero until a
 configuration packet for the beam is written, and the source must send a complete packet to
@@ -417,4 +423,5 @@ Scan
 
 In functional mode ``scan_en`` is 0. In scan shift ``scan_en`` is 1, ``clk`` runs at 100 MHz,
 ``scan_in[k]`` feeds chain k, and ``scan_out[k]`` gives its end. The SRAMs are held disabled
-while ``scan_en`` is 1, so their contents survive a shift.
+while ``scan_en`` is 1, so their contents survive a shift. Every flip-flop takes scan data during
+a shift, so the block must be reset before functional traffic resumes.

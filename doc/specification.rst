@@ -180,8 +180,8 @@ The supported clutter-to-noise range is 0 to 40 dB. It is the range in which the
 percentile of the output error stays below 0.1 of the rms output and no pivot is floored. The
 figures below come from the model's accuracy sweep (``model/accuracy.py``), which compares the
 model with double precision. It runs with its defaults, which are lambda = 1 - 2^-7, delta as
-above, noise of 8 LSB rms and one echo off the look direction, and measures the last 256 of 512
-pulses on 8 gates.
+above, noise of 8 LSB rms per complex sample (sigma^2 = 64) and one echo off the look
+direction, and measures the last 256 of 512 pulses on 8 gates.
 
 .. table:: Accuracy against double precision
 
