@@ -8,9 +8,10 @@ above and provides its clock, reset and scan. The ports and their rules are spec
 *Primrose-ARP interface*, and the floorplan, clocking and budgets are derived in *Primrose-ARP
 specification*.
 
-The block delivered is release 1.3. Its pins, its outline, the partition's LEF abstract, the
-top's own layout and constraints and the budgets are those of release 1.2, which is why some
-figures below come from runs on release 1.2's layout.
+The block delivered is release 2.0, the 1 GHz grade, tagged v2.0. Its figures below come from
+the ``make signoff SIGNOFF_FLAGS=--release`` of a clean checkout of commit a2db348 and from
+``make handoff`` on that build, unless a paragraph names another run. Release 1.3, at 850 MHz,
+stays available from tag v1.3, and the integration notes of that tag give its figures.
 
 
 Views
@@ -55,6 +56,11 @@ gds-top``.
        ``arp_beam_shift_budgets_v1.sdc``
      - ``arp_top_func.sdc``, ``arp_top_shift.sdc``
 
+Beside the views, ``build/handoff/records`` holds the partition's budget files of the grade,
+their record (*Port budgets of arp_beam*) and the excerpt of the release run's flat timing.
+The records check fails unless every one of them was built from one commit with a clean tree and
+the excerpt is of that commit with every rule met.
+
 The top's timing models are written one corner a session from the flat design, which links
 both routed netlists and reads the top's SPEF and each partition instance's SPEF. Their arcs at
 the ports therefore include the paths inside the partitions. They are written under
@@ -63,24 +69,24 @@ too. Their setup and hold arcs include the 5% derate of the constraints, but the
 (clock to output) are nominal and take the derate of the timer that reads them.
 ``rst_n`` gets a plain setup arc and no hold arc, because a Liberty arc can't carry the maximum
 delay of the constraints, which therefore govern it. The area in the models is the cell area of
-both levels (103,395 um2), not the die's.
+both levels (102,795 um2), not the die's.
 
 The SDC files hold the sign-off constraints of each mode with the port budgets resolved on the
 routed clock tree, each as a ``-reference_pin`` on one register's clock pin, so they need none
 of the sign-off's procedures and one file serves every corner. The hand-off check fails a file
 with a port delay that names no reference pin. The sign-off's own sessions, which hold one
-corner each, time the partition's output budgets from that corner's mean clock arrival as a
-number instead, so that they take no clock reconvergence credit that the top does not have. The kit's extraction rules have one model, so the three SPEF files
-of a level carry the same extraction. The kit's SRAM has no layout, and the
-``fakeram_256x128`` cell is empty in both GDS files. The obstructions of ``arp_top.lef``, like
-the layout, reach 23 nm past the south and north edges of the outline, where the supply rails
-lie on the die's edge.
+corner each, time the partition's budgets from that corner's mean clock arrival as a number
+instead, so that they take no clock reconvergence credit that the top does not have. The kit's
+extraction rules have one model, so the three SPEF files of a level carry the same extraction.
+The kit's SRAM has no layout, and the ``fakeram_256x128`` cell is empty in both GDS files. The
+obstructions of ``arp_top.lef``, like the layout, reach 23 nm past the south and north edges of
+the outline, where the supply rails lie on the die's edge.
 
-In the run of ``make handoff`` on the build of the ``make signoff`` of commit a8cdcdf (and of
-commit 1fc5844 before it, with the same results), release 1.3, the slow model of ``arp_top`` was
-within 1.6 ps of flat timing at every port but ``rst_n`` (5,300 values of input setup and hold
-and of clock to output, against a tolerance of 10 ps), and every other view passed its check (16
-checks of ``arp_beam``, 14 of ``arp_top``).
+The hand-off of the release build wrote 24 views and 4 records, each listed in the manifest with
+commit a2db348 and a clean tree. Every view passed its check (16 checks of ``arp_beam``, 14 of
+``arp_top``), and so did the records. The slow model of ``arp_top`` was within 6.9 ps of flat
+timing at every port but ``rst_n`` (5,300 values of input setup and hold and of clock to output,
+the largest difference on the hold of ``s_axis_tvalid``, against a tolerance of 10 ps).
 
 The corners are those of the ASAP7 libraries.
 
@@ -96,24 +102,23 @@ FF      0.77 V   0 C
 Pins
 ----
 
-The pins below are read from the DEF of the routed top that the flat run of *Flat timing across
-both levels* timed. ``clk`` is placed at the middle of the
-spine's south end and each ``ft_in`` bit level with its pin on ``u_beam0``, the south-west
-partition. The pin placer puts the other pins in the spine's width at either end, at least two
-tracks apart and off the tracks of the spine's straps. The east edge has no pins. Positions are
-in um from the die's lower left corner.
+The pins below are read from the DEF of the routed top of the release build. ``clk`` is placed
+at the middle of the spine's south end and each ``ft_in`` bit level with its pin on ``u_beam0``,
+the south-west partition. The pin placer puts the other pins in the spine's width at either end,
+at least two tracks apart and off the tracks of the spine's straps. The east edge has no pins.
+Positions are those of the pin centres, in um from the die's lower left corner.
 
 =====  ============  ====  ===  ===  ===  =============
 side   ports         pins  M5   M6   M7   position
 =====  ============  ====  ===  ===  ===  =============
-north  ``s_axis_*``  142   79        63   x 218.4-233.0
-north  ``m_axis_*``  142   82        60   x 203.7-226.4
-south  ``ft_out``    512   294       218  x 188.3-224.4
+north  ``s_axis_*``  142   82        60   x 198.3-225.6
+north  ``m_axis_*``  142   79        63   x 206.7-227.0
+south  ``ft_out``    512   294       218  x 189.2-228.3
 south  ``clk``       1               1    x 211.9
-south  ``rst_n``     1     1              x 233.6
-south  ``scan_en``   1               1    x 229.6
-south  ``scan_in``   8     4         4    x 187.9-188.5
-south  ``scan_out``  8     5         3    x 235.2-235.5
+south  ``rst_n``     1               1    x 234.2
+south  ``scan_en``   1     1              x 230.6
+south  ``scan_in``   8     4         4    x 187.9-228.4
+south  ``scan_out``  8     4         4    x 235.5-235.9
 west   ``ft_in``     512        512       y 30.7-100.9
 =====  ============  ====  ===  ===  ===  =============
 
@@ -129,33 +134,37 @@ straps end.
 Clock
 -----
 
-``clk`` runs at 850 MHz (1176 ps) in functional mode and at 100 MHz in scan shift. One tree
+``clk`` runs at 1 GHz (1,000 ps) in functional mode and at 100 MHz in scan shift. One tree
 reaches every register of both levels. The top's trunk rises from ``clk`` up the middle of the
 spine, and an H-tree gives each partition its own tap. Each partition then builds its own tree
 from its ``clk`` pin.
 
-The flat run of *Flat timing across both levels* (commit 00d478a) measured the insertion delay
-from ``clk`` to every register on the routed layouts of both levels, in functional mode. Each
-register's figure lies midway between its early and late arrival, as the port budgets count it.
+The flat run of the release build measured the insertion delay from ``clk`` to every register
+on the routed layouts of both levels, in functional mode. Each register's figure lies midway
+between its early and late arrival, as the port budgets count it.
 
-======  ==============  ==================  ==================  =============
-corner  registers       mean (ps)           min (ps)            max (ps)
-======  ==============  ==================  ==================  =============
-SS      top, 6,516      818.5               791.8               840.0
-SS      all, 69,284     790.2               774.9               840.0
-TT      top, 6,516      580.6               562.5               595.8
-TT      all, 69,284     561.0               550.9               595.8
-FF      top, 6,516      442.3               428.4               455.2
-FF      all, 69,284     428.4               421.1               457.6
-======  ==============  ==================  ==================  =============
+======  ==============  =========  ========  ========
+corner  registers       mean (ps)  min (ps)  max (ps)
+======  ==============  =========  ========  ========
+SS      top, 6,516      779.7      759.3     798.5
+SS      all, 69,428     766.9      754.5     798.5
+TT      top, 6,516      553.4      540.0     567.3
+TT      all, 69,428     544.7      537.8     567.3
+FF      top, 6,516      421.8      411.9     433.1
+FF      all, 69,428     416.2      410.4     433.1
+======  ==============  =========  ========  ========
 
 The gated feedthrough flops of ``u_beam1`` to ``u_beam7`` have no clock in functional mode and
-are not counted. With the 5% derates the earliest arrival at any register is 724.8 ps at SS and
-394.3 ps at FF, and the latest is 892.0 ps at SS and 487.4 ps at FF. The project's skew check
-measured 67.0 ps at SS and 39.6 ps at FF over both levels on the same build, against a limit of
-100 ps. The layout of release 1.3 has 18 more flip-flops in each partition, clocked from the
-leaves of their nearest registers. On it the skew check measured 66.9 ps at SS and 39.6 ps at FF
-over 69,428 clock pins, in the ``make signoff`` of commit a8cdcdf.
+are not counted. With the 5% derates the earliest arrival at any register is 706.8 ps at SS and
+384.9 ps at FF, and the latest is 848.1 ps at SS and 459.8 ps at FF. The project's skew check
+measured 45.8 ps at SS and 23.8 ps at FF (late arrivals) over both levels, against a limit of
+100 ps.
+
+Inside each partition the mean insertion from its ``clk`` pin is 306.5 ps at SS and 164.7 ps at
+FF in the layout's final session. The feedthrough strip has its own branch from the partition's
+root buffer through the pair channels, and its registers are clocked within 5 ps of the
+partition's mean at SS, TT and FF (run record *Feedthrough strip clock branch*). The strip's
+clock gate is enabled by ``ft_enable``.
 
 
 Constraints and budgets
@@ -167,21 +176,22 @@ OCV. The outside driver is taken as ``BUFx2_ASAP7_75t_R`` and the outside load a
 port of the top.
 
 The top's port budgets count from the mean clock arrival at the top's registers, so the chip
-adds the insertion delay of section Clock at the corner in question (799.7 ps at SS, 432.5 ps at
+adds the insertion delay of section Clock at the corner in question (779.7 ps at SS, 421.8 ps at
 FF). An input that the block samples at edge n + 1 of ``clk`` must reach its pin no later than
 the insertion delay plus its maximum input delay after edge n, and must stay there until the
 insertion delay plus its minimum input delay after edge n + 1. An output launched at edge n is
 valid at its pin from the insertion delay plus one period less its maximum output delay after
 edge n, and holds until the insertion delay plus its minimum output delay after edge n + 1. At
-SS, for example, ``s_axis_tdata`` launched at edge n must be at its pin 1,329.7 ps after it.
+SS, for example, ``s_axis_tdata`` launched at edge n must be at its pin 1,234.7 ps after it
+(779.7 ps of insertion and 455 ps).
 
 ========================================  =======================  =======================
 ports                                     functional, max / min    scan shift, max / min
 ========================================  =======================  =======================
-``s_axis_*`` in, ``s_axis_tready`` out    530 / 0 ps               530 / 0 ps
-``m_axis_tready`` in, ``m_axis_*`` out    470 / 0 ps               470 / 0 ps
-``ft_in``                                 650 / 0 ps               650 / 0 ps
-``ft_out``                                590 / 0 ps               590 / 0 ps
+``s_axis_*`` in, ``s_axis_tready`` out    455 / 0 ps               455 / 0 ps
+``m_axis_tready`` in, ``m_axis_*`` out    400 / 0 ps               400 / 0 ps
+``ft_in``                                 555 / 0 ps               555 / 0 ps
+``ft_out``                                505 / 0 ps               505 / 0 ps
 ``scan_in``, ``scan_out``                 200 / 0 ps               5,000 / 0 ps
 ========================================  =======================  =======================
 
@@ -193,40 +203,48 @@ the clock latency, and its hold is not checked because the synchronizer takes an
 time.
 
 The flat run times the top with every partition inside it, and there its budgets count from the
-mean over the registers of both levels, which is 34.7 ps earlier at SS. The sign-off of the top
-uses the partition's timing views and counts from the top's own registers.
+mean over the registers of both levels, which is 12.8 ps earlier at SS and 5.6 ps earlier at FF.
+The sign-off of the top uses the partition's timing views and counts from the top's own
+registers.
 
 The partition has one constraint set for all eight instances, both orientations, all four
 positions and the feedthrough live or tied off. Its budgets count from the mean clock arrival at
-the partition's registers. The constraint set keeps version 1 and version 2 of the budgets and
-the record of the rebudget after the first assembly, *Port budgets of arp_beam*. The layout, the
-timing views and the sign-off read version 2.
+the partition's registers. The constraint set keeps versions 1 and 2 of the grade's budgets and
+the record of their derivation, *Port budgets of arp_beam*. The layout, the timing views and
+the sign-off read version 2.
 
 ================================  ==================  ==================
 partition ports, version 2        input max / min     output max / min
 ================================  ==================  ==================
-``smp_data``                      550 / 20 ps
-``smp_user``                      340 / 20 ps
-``smp_last``                      290 / 20 ps
-``smp_valid``                     265 / 20 ps
-``smp_credit``                                        200 / -10 ps
-``mom_credit``                    430 / 20 ps
-``mom_data``                                          200 / -55 ps
-``mom_user``, ``mom_last``                            200 / -50 ps
-``mom_valid``                                         200 / -10 ps
-``rst_n``                         530 / 20 ps
+``smp_data``                      340 / 20 ps
+``smp_user``                      330 / 20 ps
+``smp_last``                      305 / 20 ps
+``smp_valid``                     200 / 20 ps
+``smp_credit``                                        200 / -20 ps
+``mom_credit``                    240 / 20 ps
+``mom_data``, ``mom_user``                            200 / -75 ps
+``mom_last``                                          200 / -35 ps
+``mom_valid``                                         200 / -25 ps
+``rst_n``                         215 / 20 ps
 ``ft_enable``, ``scan_en``        200 / 20 ps
-``ft_in``                         800 / -5 ps
-``ft_out``                                            200 / -40 ps
-``scan_in``, functional           750 / 20 ps
-``scan_out``, functional                              660 / -10 ps
+``ft_in``                         775 / -10 ps
+``ft_out``                                            200 / -70 ps
+``scan_in``, functional           520 / 20 ps
+``scan_out``, functional                              435 / -10 ps
 ``scan_in``, scan shift           4,000 / 20 ps
-``scan_out``, scan shift                              5,465 / -10 ps
+``scan_out``, scan shift                              5,205 / -10 ps
 ================================  ==================  ==================
 
 Every partition input, the clock included, is driven by ``BUFx2_ASAP7_75t_R`` and every output
 drives 3 fF. In the flat run no boundary slack of any instance is more than 50 ps worse than in
-the partition's own timing, in either mode at either corner.
+the partition's own timing, in either mode at either corner (0 of 6,736 compared pins).
+
+What the chip must hold at the top:
+
+- the minimum input delays of 0 ps, against which flat timing met hold with +11.0 ps at FF at
+  the least,
+- the clock's insertion above at each corner, because every budget counts from it,
+- ``scan_en`` at 0 in functional mode.
 
 
 Power
@@ -242,22 +260,24 @@ sign-off's IR check of the top feeds each covered strap at nine points along the
 points on VDD and 3,744 on VSS. The chip's bumps, or its own grid above M9, must land on them.
 
 Static IR drop is limited to 2.5% of the supply on each rail, from the chip's supply to the
-farthest cell of the block. The drops of the levels add. The block's last measured drops leave
-the chip the share below.
+farthest cell of the block. The drops of the levels add, and the block's own allocations are
+1.5% for the top and 1.0% for the partition. The release build's drops leave the chip the share
+below.
 
 =============================================  ==========  ==========
 static IR drop                                 VDD         VSS
 =============================================  ==========  ==========
 limit, chip and block together                 2.5%        2.5%
-top, feed points to the partitions' pins       0.95%       1.05%
-partition, from its M6 pins                    0.61%       0.51%
-left to the chip, up to the feed points        0.94%       0.94%
+top, feed points to the partitions' pins       1.02%       1.11%
+partition, from its M6 pins                    0.41%       0.35%
+left to the chip, up to the feed points        1.07%       1.04%
 =============================================  ==========  ==========
 
-Both levels' drops come from their sign-off runs in ``make signoff`` of commit 00d478a, the
-top's with every partition drawing the 40.6 mW of its own run. Both are estimates, because each SRAM is taken at 2 mW, so the chip's share is
-an estimate too. The block's own allocations, 1.75% for the top and 0.75% for the partition,
-fill the whole limit, so the chip's share holds only for the layouts measured.
+Both drops come from the sign-off runs of the two levels, the top's with every partition
+drawing the 43.2 mW of its own run, and the whole block draws 360.5 mW at the workload. Both are
+estimates, because each SRAM is taken at 2 mW, so the chip's share is an estimate too. The
+block's allocations fill the whole limit, so the chip's share holds only for the layouts
+measured.
 
 
 Reset
@@ -293,10 +313,12 @@ Scan
 
 ``arp_top`` has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted at
 100 MHz with ``scan_en`` at 1. The SRAMs are held disabled while ``scan_en`` is 1, so their
-contents survive a shift. Chain k passes the top's own flip-flops of that chain and then chain k
-of each partition in floorplan order, so that every hop joins neighbours. Both ends of every
-chain are at the south end of the spine, beside the scan ports. The scan flip-flops shift their
-inverted output, so a chain with an odd number of flip-flops returns its input inverted.
+contents survive a shift. Every flip-flop takes scan data during a shift, so the block must be
+reset before functional traffic resumes. Chain k passes the top's own flip-flops of that chain
+and then chain k of each partition in floorplan order, so that every hop joins neighbours. Both
+ends of every chain are at the south end of the spine, beside the scan ports. The scan
+flip-flops shift their inverted output, so a chain with an odd number of flip-flops returns its
+input inverted.
 
 =====  ==========================  ==================================
 order  segment of chain k          place
@@ -312,91 +334,19 @@ order  segment of chain k          place
 9      ``u_beam4``                 east side, south row
 =====  ==========================  ==================================
 
+Each level's scan flip-flops are cut into its eight chains in equal parts.
+
 =============  ===========  ==============  ===========  ========
 chains         top segment  each partition  whole chain  inverted
 =============  ===========  ==============  ===========  ========
-0-2 and 4      814          1,036           9,102        no
-3 and 7        815          1,037           9,111        yes
-5              814          1,044           9,166        no
-6              814          1,046           9,182        no
+0, 2, 4 and 6  814          1,038           9,118        no
+1 and 5        814          1,039           9,126        no
+3 and 7        815          1,039           9,127        yes
 =============  ===========  ==============  ===========  ========
 
-The gate window's 18 flip-flops in each partition are stitched after their nearest registers,
-8 in chain 5 and 10 in chain 6.
-
-A load takes 9,182 cycles, or 91.8 us. The lengths are those of the routed netlists of both
-levels of release 1.3, whose every chain ``make check-scan-top`` traced and shifted in simulation
-in the ``make signoff`` of commit a8cdcdf.
-
-
-1 GHz grade (release 2.0)
--------------------------
-
-Release 2.0 is release 1.3's function laid out again from RTL at 1.000 ns. The outline, the pins,
-the supply grid, the scan chains and the port rules of the sections above stay as they are; what
-changes is listed here. Its figures come from the flat timing of the ``make signoff
-SIGNOFF_FLAGS=--release`` of a clean checkout of commit a2db348, tagged v2.0.
-
-``clk`` runs at 1 GHz (1000 ps) in functional mode, with the same 35 ps and 8 ps of uncertainty
-and 5% OCV, and at 100 MHz in scan shift. Insertion from ``clk`` to the registers of both levels,
-each register midway between its early and late arrival:
-
-======  ==============  =========  ========  ========
-corner  registers       mean (ps)  min (ps)  max (ps)
-======  ==============  =========  ========  ========
-SS      top, 6,516      779.7      759.3     798.5
-SS      all, 69,428     766.9      754.5     798.5
-TT      top, 6,516      553.4      540.0     567.3
-TT      all, 69,428     544.7      537.8     567.3
-FF      top, 6,516      421.8      411.9     433.1
-FF      all, 69,428     416.2      410.4     433.1
-======  ==============  =========  ========  ========
-
-The skew check measured 45.8 ps at SS and 23.8 ps at FF (late arrivals) over both levels. Inside
-each partition the mean insertion from its ``clk`` pin is 306.5 ps at SS and 164.7 ps at FF in
-the layout's final session. The feedthrough strip has its own branch from the partition's root
-buffer through the pair channels, and its registers are clocked within 5 ps of the partition's
-mean at SS, TT and FF (run record *Feedthrough strip clock branch*). The strip's clock gate is
-enabled by ``ft_enable`` as before.
-
-The top's port budgets at 1 GHz count from the mean clock arrival at the top's registers, as at
-850 MHz:
-
-========================================  =======================  =======================
-ports                                     functional, max / min    scan shift, max / min
-========================================  =======================  =======================
-``s_axis_*`` in, ``s_axis_tready`` out    455 / 0 ps               455 / 0 ps
-``m_axis_tready`` in, ``m_axis_*`` out    400 / 0 ps               400 / 0 ps
-``ft_in``                                 555 / 0 ps               555 / 0 ps
-``ft_out``                                505 / 0 ps               505 / 0 ps
-``scan_in``, ``scan_out``                 200 / 0 ps               5,000 / 0 ps
-========================================  =======================  =======================
-
-At SS, for example, ``s_axis_tdata`` launched at edge n must be at its pin 1,234.7 ps after it
-(779.7 ps of insertion and 455 ps). The partition's budgets at 1 GHz are versions 1 and 2 of
-*Port budgets of arp_beam*, section 1 GHz grade; the top and the partitions are signed off
-against version 2.
-
-What the chip must hold at the top:
-
-- the minimum input delays of 0 ps, since the flat run's least hold slack on a top port is about
-  11 ps at FF,
-- the clock's insertion above at each corner, because every budget counts from it,
-- ``scan_en`` at 0 in functional mode, as at 850 MHz.
-
-``make handoff`` on the release build wrote the views of both levels at 1 GHz, 24 files, each
-recorded in the manifest with commit a2db348 and a clean tree, and checked them: 16 checks of ``arp_beam`` and 14 of ``arp_top`` passed, and the slow model of ``arp_top`` was within
-6.9 ps of flat timing at all 5,300 values of input setup and hold and of clock to output (hold of
-``s_axis_tvalid``), against the 10 ps tolerance. The partition's SDC files carry budgets v1 and
-v2 of the grade for both modes. Beside the views, ``records/`` holds the partition's budget
-files of the grade, their record (*Port budgets of arp_beam*) and the excerpt of the release
-run's flat timing, which the records check finds of the same commit, clean, with every rule
-met.
-
-Against release 1.3 the changes seen by the chip are the period, the budgets above (each smaller
-in proportion to the period), a clock insertion 38.8 ps lower at SS at the top's registers (779.7 ps against 818.5 ps), and
-the views' figures.
-The outline (423.792 x 517.590 um) and every pin position are those of release 1.3.
+A load takes 9,127 cycles, or 91.3 us. The lengths are those of the routed netlists of both
+levels of the release build, whose every chain ``make check-scan-top`` traced and shifted in
+simulation.
 
 
 Rules for the source and sink
@@ -420,16 +370,35 @@ specifies in full:
   sends nothing for it (section Gate window).
 
 
+Changes from release 1.3
+------------------------
+
+Release 2.0 is release 1.3's function laid out again from RTL at 1.000 ns. The outline, the pin
+sides, the supply grid and its feed points, the chains' order and the port rules are kept. The
+chip sees these changes:
+
+- the period, 1,000 ps against 1,176 ps, and the top's budgets, each smaller in proportion,
+- a clock insertion 38.8 ps lower at SS at the top's registers (779.7 ps against 818.5 ps),
+- the positions and layers of the pins at the spine's ends, which the pin placer chose again
+  (section Pins),
+- the scan chains' lengths, since every level was stitched afresh (section Scan),
+- the views and their figures.
+
+
 Open items
 ----------
 
-Both levels of release 1.3 have passed the whole sign-off command in one ``make signoff`` of
-commit a8cdcdf, with the release bars on, and the same run's flat timing and project checks
-passed. The flat run's least hold slack is +5.0 ps at FF in functional mode, on ``ft_in`` into
-the feedthrough flops of ``u_beam0``, so the chip's drivers must keep the minimum input delay of
-0 ps. No boundary path is more than 50 ps worse than at partition level. The partition's output
-budgets are timed from the mean clock arrival as a number, and its input budgets from a
-reference register, so an input can still show up to the clock reconvergence credit that the
-reference register shares with the capturing one (33.5 ps at most in that run, on ``u_beam0``
-``ft_in[1]``). Global routing of the partition still ends with 7 gcell edges over capacity at
-the first global route and 3 where detailed routing starts, although detailed routing is clean.
+Both levels of release 2.0 passed the whole sign-off command with the release bars on, and the
+same run's flat timing and project checks passed. These margins and estimates remain:
+
+- The partition's least hold slack is +0.6 ps at FF, on ``ft_in`` into the feedthrough strip.
+- Flat timing counts the top's inputs from the mean over all 69,428 registers, and the top's
+  own sign-off from its 6,516, whose mean is 5.6 ps later at FF. Flat hold on the top's inputs
+  therefore reads up to 5.6 ps worse than the top's sign-off, which does not bound it there.
+  The flat run's least hold slack is +11.0 ps at FF, so the chip's drivers must keep the
+  minimum input delay of 0 ps.
+- Power and static IR drop rest on the SRAM's typical view and on 2 mW for each SRAM, and are
+  estimates.
+
+Global routing ends with no gcell edge over capacity at both levels, and no boundary path is
+more than 50 ps worse than at partition level.
