@@ -56,7 +56,7 @@ otherwise. Figures that rest on the SRAM's typical-only view are estimates.
 | flat timing across both levels | every path met, in both modes | func: setup +11.7 ps (SS, inside a partition's reciprocal square root), hold +11.0 ps (FF); shift: +959.6 ps, +11.0 ps | `make flat-top`, [runs/flat-timing.rst](runs/flat-timing.rst) |
 | boundary paths, flat against partition | no path more than 50 ps worse, in any instance | 0 of 6,736 compared pins in every mode and corner, against budgets v2 | `make flat-top` |
 | scan shift mode | 100 MHz, `scan_en` at 1 | eight chains a partition of 1,038 and 1,039 flops, and eight chains over both levels of 9,118 to 9,127, shifted in simulation | `make checks` |
-| four-state reset | every register known after reset | passed on RTL and on the netlist of both levels | `make checks` |
+| four-state reset | no control output unknown after reset (the top's `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tid`, `m_axis_tuser`, and each partition's `smp_credit`, `mom_valid`, `mom_last`, `mom_user`) | passed on the RTL, and on the partition's synthesized netlist within the top's RTL (the top's own netlist is not simulated from an unknown state) | `make checks` |
 | port budgets | 455 ps on `s_axis`, 400 ps on `m_axis`, 555 ps on `ft_in`, 505 ps on `ft_out` | constrained as stated; budgets v2 of the grade at the partition | sign-off sdc and slack |
 | feedthrough | within three cycles edge to edge | two register stages, checked every cycle of every bench run | bench |
 | feedthrough strip clock | (the grade's step: the strip's arrival tracks the partition's mean) | strip mean against the partition's mean +4.5, +3.5 and +2.0 ps at SS, TT and FF, from +21.1, +19.0 and +17.7 ps before its own branch | `make strip-clock-beam`, run record *Feedthrough strip clock branch* |
